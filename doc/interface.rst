@@ -1,0 +1,324 @@
+Interface
+=========
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - Core clock, 800 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - Core reset, active low
+   * - ``lite_clk``
+     - 1
+     - in
+     -
+     - Register clock, ``clk`` divided by two, rising with every other rising
+       edge of ``clk``
+   * - ``lite_rst_n``
+     - 1
+     - in
+     - async
+     - Register reset, active low
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - 1, 1
+     - in, out
+     - clk
+     - Compressed stream handshake
+   * - ``s_axis_tdata``
+     - 256
+     - in
+     - clk
+     - Byte i of the beat in bits 8i+7 to 8i; the first byte of a frame is
+       byte 0 of its first beat
+   * - ``s_axis_tkeep``
+     - 32
+     - in
+     - clk
+     - All ones, except on the last beat, where it is contiguous from bit 0
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - clk
+     - Last beat of a frame
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - 1, 1
+     - out, in
+     - clk
+     - Decompressed stream handshake
+   * - ``m_axis_tdata``
+     - 256
+     - out
+     - clk
+     - 32 bytes of output, same byte order
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - clk
+     - Last beat of a frame (the 64th, or the beat that reports an error)
+   * - ``m_axis_tuser``
+     - 2
+     - out
+     - clk
+     - Bit 0: the beat completes a 64-byte line. Bit 1: the frame failed
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr``
+     - 1, 1, 12
+     - in, out, in
+     - lite_clk
+     - Write address
+   * - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata``, ``s_axil_wstrb``
+     - 1, 1, 32, 4
+     - in, out, in, in
+     - lite_clk
+     - Write data
+   * - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp``
+     - 1, 1, 2
+     - out, in, out
+     - lite_clk
+     - Write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr``
+     - 1, 1, 12
+     - in, out, in
+     - lite_clk
+     - Read address
+   * - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata``, ``s_axil_rresp``
+     - 1, 1, 32, 2
+     - out, in, out, out
+     - lite_clk
+     - Read data
+   * - ``irq``
+     - 1
+     - out
+     - lite_clk
+     - Interrupt, high while any enabled interrupt status bit is set
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     - Scan shift clock, 100 MHz
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in scan shift: both domains run on ``scan_clk`` and the reset
+       synchronizers are bypassed
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - 8, 8
+     - in, out
+     - scan_clk
+     - Scan chains
+
+Registers
+---------
+
+Addresses are byte offsets; bits 1 and 0 of an address are ignored. Writes
+honour ``s_axil_wstrb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5A440100
+     - Block identifier and version 1.0
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000001
+     - Bit 0 ``enable``: a new frame is accepted only while it is 1. It is
+       sampled before the first beat of each frame is accepted
+   * - 0x008
+     - COMMAND
+     - WO
+     - 0
+     - Bit 0 ``abort``: the frame in flight ends with error 13. Bit 1
+       ``clear``: the four counters return to 0. Reads return 0
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - Bit 0 ``busy``: a frame is in flight
+   * - 0x010
+     - LAST_ERROR
+     - RO
+     - 0
+     - Bits 3 to 0: error code of the last failed frame
+   * - 0x014
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - Bit 0 ``done``: a frame ended without error. Bit 1 ``error``: a frame
+       failed
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - Bits 1 and 0 enable the two status bits onto ``irq``
+   * - 0x020
+     - FRAME_COUNT
+     - RW
+     - 0
+     - Frames ended without error
+   * - 0x024
+     - ERROR_COUNT
+     - RW
+     - 0
+     - Frames that failed
+   * - 0x028
+     - BYTES_IN
+     - RW
+     - 0
+     - Compressed bytes accepted, failed frames included
+   * - 0x02C
+     - BYTES_OUT
+     - RW
+     - 0
+     - Decompressed bytes sent as data of frames that did not fail
+   * - 0x030
+     - LAST_LATENCY
+     - RO
+     - 0
+     - Cycles of ``clk`` from the first beat of the last frame to its last
+       output beat
+   * - 0x034
+     - HUFFMAN_CYCLES
+     - RO
+     - 0
+     - Cycles from the first beat of the last frame to its Huffman tables
+       being full (first block; 0 if it had no Huffman build)
+   * - 0x038
+     - STREAM0_CYCLES
+     - RO
+     - 0
+     - Cycles from the first beat to the last literal of stream 0 written
+       (first block)
+   * - 0x03C
+     - SEQUENCE_CYCLES
+     - RO
+     - 0
+     - Cycles from the first beat to the last sequence retired by the
+       sequence decoder (first block)
+
+Any other offset reads 0 and answers SLVERR for reads and writes. A write to
+a read-only register is ignored and answers OKAY. Counters wrap from
+0xFFFFFFFF to 0. A write to a counter in the same ``lite_clk`` cycle as its
+increment wins, and the increment is lost. A read and a write of one register
+accepted in the same cycle return the value before the write.
+
+Error codes
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Cause
+   * - 1
+     - Magic number is not 0xFD2FB528
+   * - 2
+     - A reserved bit is set (frame header descriptor bit 3, literals or
+       sequences section reserved field)
+   * - 3
+     - Dictionary ID flag is not 0
+   * - 4
+     - Content checksum flag is set
+   * - 5
+     - Window size or frame content size is not 2,048, or the frame ends
+       having produced other than 2,048 bytes
+   * - 6
+     - Reserved block type
+   * - 7
+     - Input ends (``s_axis_tlast``) before the frame does
+   * - 8
+     - Input continues past the end of the frame, or past 2,048 bytes
+   * - 9
+     - Malformed Huffman tree description
+   * - 10
+     - Malformed FSE table description, or repeat mode with no earlier table
+   * - 11
+     - Offset of 0, or larger than the bytes produced so far in the frame
+   * - 12
+     - Output past 2,048 bytes
+   * - 13
+     - Frame aborted by COMMAND
+   * - 14
+     - Corrupt block: a bitstream is not exactly consumed, sizes are
+       inconsistent, or a field is out of range
+   * - 15
+     - ``s_axis_tkeep`` pattern other than the one stated above
+
+Behaviour
+---------
+
+A frame is one packet on the input stream, ended by ``s_axis_tlast``. The
+engine decodes one frame at a time. ``s_axis_tready`` rises for the first
+beat of a frame only when the previous frame has left the output stream and
+CONTROL ``enable`` is 1. Input beats are then taken at up to one every four
+cycles (the buffer is written one 64-bit word a cycle, and readers of the
+buffer come first). A good frame gives exactly 64 output beats, the 64th with
+``m_axis_tlast``. It is presented only after the frame's input has ended with
+``s_axis_tlast`` exactly at the end of its last block.
+
+A frame that fails ends its output with one beat that has ``m_axis_tlast``
+and ``m_axis_tuser[1]`` set. That beat carries the bytes produced since the
+last full beat, with zero above them, or no bytes (all zero) when there are
+none. Beats already sent stay valid output of the frame. The rest of the
+frame's input is accepted and dropped up to ``s_axis_tlast``, after which the
+next frame can start. The error code goes to LAST_ERROR, ERROR_COUNT counts
+the frame and IRQ_STATUS ``error`` is set. A good frame increments
+FRAME_COUNT and sets IRQ_STATUS ``done``.
+
+Back-pressure on either stream only stalls the engine. ``m_axis_tvalid``,
+once high, stays high with stable data until the beat is taken.
+
+Resets. While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are
+low, at once and without a clock edge, and any frame in flight is dropped
+without an error beat. After ``rst_n`` rises, the first beat accepted starts a
+new frame. The register bank keeps its values, and the frame in flight is not
+counted. While ``lite_rst_n`` is low, every AXI4-Lite ready and valid is low
+at once, and the registers return to their reset values. A frame in flight
+is not disturbed: CONTROL ``enable`` returns to 1, and the counters miss
+nothing of a frame that ends after the reset is released. A transfer whose
+address or data was accepted before the reset gets no response. An access
+may start in the first ``lite_clk`` cycle after ``lite_rst_n`` rises, and a
+beat may be accepted in the first ``clk`` cycle after the core reset
+synchronizer releases (the second rising edge of ``clk`` after ``rst_n``
+rises).
+
+AXI4-Lite. A write needs both its address and its data; the two may come in
+either order or together, and the response follows one cycle after both have
+been accepted. One write and one read are served at a time. A read and a write
+of one register accepted in the same cycle return the value before the write.
+A write to COMMAND ``abort`` while no frame is in flight has no effect. An
+abort during a frame ends that frame with error 13 within a few cycles.
+
+Error precedence. Each frame reports the first error that the engine finds,
+in the order of the bytes: the frame header fields in the order of the
+Zstandard frame header, then for each block its header, literals section,
+sequences section and execution. Input that ends early (code 7) is reported
+when a unit needs a byte past the end. Bytes after the last block are
+reported (code 8) once the last block has been executed.
