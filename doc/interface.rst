@@ -1,6 +1,12 @@
 Interface
 =========
 
+The engine has three interfaces besides its clocks, resets and test pins.
+Compressed frames enter on a 256-bit AXI4-Stream slave and decompressed data
+leaves on a 256-bit AXI4-Stream master, both on ``clk``. Software reaches the
+registers through a 32-bit AXI4-Lite slave on ``lite_clk``. This chapter
+specifies what is seen at these ports and registers.
+
 Ports
 -----
 
@@ -42,7 +48,7 @@ Ports
      - 256
      - in
      - clk
-     - Byte i of the beat in bits 8i+7 to 8i; the first byte of a frame is
+     - Byte i of the beat in bits 8i+7 to 8i. The first byte of a frame is
        byte 0 of its first beat
    * - ``s_axis_tkeep``
      - 32
@@ -129,8 +135,8 @@ Ports
 Registers
 ---------
 
-Addresses are byte offsets; bits 1 and 0 of an address are ignored. Writes
-honour ``s_axil_wstrb``.
+Addresses are byte offsets, and bits 1 and 0 of an address are ignored.
+Writes honour ``s_axil_wstrb``.
 
 .. list-table::
    :header-rows: 1
@@ -203,13 +209,15 @@ honour ``s_axil_wstrb``.
      - RO
      - 0
      - Cycles of ``clk`` from the first beat of the last frame to its last
-       output beat
+       output beat, counted as the difference between the cycle in which the
+       first beat is transferred and the cycle in which the last output beat
+       is transferred
    * - 0x034
      - HUFFMAN_CYCLES
      - RO
      - 0
      - Cycles from the first beat of the last frame to its Huffman tables
-       being full (first block; 0 if it had no Huffman build)
+       being full, in the first block (0 if it had no Huffman build)
    * - 0x038
      - STREAM0_CYCLES
      - RO
@@ -226,8 +234,11 @@ honour ``s_axil_wstrb``.
 Any other offset reads 0 and answers SLVERR for reads and writes. A write to
 a read-only register is ignored and answers OKAY. Counters wrap from
 0xFFFFFFFF to 0. A write to a counter in the same ``lite_clk`` cycle as its
-increment wins, and the increment is lost. A read and a write of one register
-accepted in the same cycle return the value before the write.
+increment wins, and the increment is lost. A COMMAND ``clear`` in the same
+cycle as an increment wins in the same way. A write of 1 to an IRQ_STATUS
+bit in the same cycle as the event that sets it leaves the bit set, so no
+frame end is lost. A read and a write of one register accepted in the same
+cycle return the value before the write.
 
 Error codes
 -----------
@@ -309,12 +320,20 @@ beat may be accepted in the first ``clk`` cycle after the core reset
 synchronizer releases (the second rising edge of ``clk`` after ``rst_n``
 rises).
 
-AXI4-Lite. A write needs both its address and its data; the two may come in
+A reset must be held low for at least two rising edges of its own clock, and
+that clock must run while the reset is held, because the registers behind the
+reset synchronizer are reset synchronously.
+
+AXI4-Lite. A write needs both its address and its data. The two may come in
 either order or together, and the response follows one cycle after both have
-been accepted. One write and one read are served at a time. A read and a write
-of one register accepted in the same cycle return the value before the write.
-A write to COMMAND ``abort`` while no frame is in flight has no effect. An
-abort during a frame ends that frame with error 13 within a few cycles.
+been accepted. One write and one read are served at a time.
+
+Abort. A write to COMMAND ``abort`` while no frame is in flight has no effect.
+An abort during a frame ends that frame with error 13 within a few cycles. An
+abort that arrives after the frame's last beat has been presented (the beat
+with ``m_axis_tlast``) has no effect, because a presented beat cannot
+change. When an abort and an error of the frame are found in the same cycle,
+either code may be reported.
 
 Error precedence. Each frame reports the first error that the engine finds,
 in the order of the bytes: the frame header fields in the order of the

@@ -42,7 +42,7 @@ The header parser is also the frame controller. It owns the error register.
    * - ``frame_error``
      - 1
      - header_parser
-     - Pulse together with ``frame_abort``; ``frame_error_code`` holds the
+     - Pulse together with ``frame_abort``. ``frame_error_code`` holds the
        cause until the next frame ends
    * - ``frame_ok``
      - 1
@@ -85,8 +85,8 @@ beat into four 64-bit words and hands them to ``input_buffer_port``.
    * - ``input_bytes``
      - 12
      - out
-     - Bytes of the frame written into the buffer so far (saturates at
-       2,048; a frame longer than 2,048 bytes raises ``input_overflow``)
+     - Bytes of the frame written into the buffer so far, saturating at
+       2,048. A frame longer than 2,048 bytes raises ``input_overflow``
    * - ``input_done``
      - 1
      - out
@@ -137,7 +137,7 @@ decoder, FSE builders LL, OF, ML, Huffman builder, header parser).
        and either covers all eight bytes or ``input_done`` is set
    * - ``read_valid[i]``
      - 1
-     - One cycle after the grant; ``read_data`` (64, shared) is valid then
+     - One cycle after the grant, when ``read_data`` (64, shared) is valid
    * - ``truncated``
      - 1
      - Level: some request waits for a word past the end of a frame whose
@@ -166,7 +166,7 @@ The block descriptor is stable from ``block_start`` until the next
      - Byte address one past the block's content
    * - ``literals_type``
      - 2
-     - ``LITERALS_*``; a raw block is given as raw literals and an RLE block
+     - ``LITERALS_*``. A raw block is given as raw literals and an RLE block
        as RLE literals, each with no sequences
    * - ``literals_size``
      - 12
@@ -193,7 +193,7 @@ The block descriptor is stable from ``block_start`` until the next
      - ``TABLE_*``
    * - ``fse_start``
      - 1
-     - Pulse to the LL builder; the builders then chain
+     - Pulse to the LL builder, after which the builders chain
    * - ``decoder_start[k]``
      - 1 each
      - Pulse to literal decoder k, with ``decoder_mode`` (2),
@@ -393,32 +393,50 @@ two, with either phase), so the signals below cross without synchronizers.
    * - ``control_enable``
      - 1
      - lite to core
-     - Level; the core accepts a new frame only while it is 1
+     - Level. The core accepts a new frame only while it is 1
    * - ``abort_command``
      - 1
      - lite to core
-     - High for one ``lite_clk`` cycle; the core acts on its first cycle
+     - High for one ``lite_clk`` cycle. The core acts on its first cycle
 
 Top-level instances
 -------------------
 
-Units: ``u_input_stream``, ``u_input_buffer_port``, ``u_header_parser``,
-``u_huffman_table_builder``, ``u_huffman_table_port0`` and ``1``,
-``u_literal_decoder0`` to ``3``, ``u_literal_buffer_port``,
-``u_fse_table_builder_ll``, ``_of`` and ``_ml``, ``u_sequence_decoder``,
-``u_sequence_queue``, ``u_sequence_executor``, ``u_output_stream``,
-``u_register_bank``. Memory wrappers: ``u_input_buffer``,
-``u_huffman_table0`` and ``1``, ``u_literal_buffer``, ``u_fse_table_ll``,
-``u_fse_table_ml``, ``u_fse_table_of``, ``u_window_bank0`` and ``1``; each
-wrapper holds its macro as ``u_macro``. Wrapper modules: ``sram_256x64``,
-``sram_256x128``, ``sram_256x32`` (single port: ``clk``, ``enable``,
-``write``, ``address``, ``write_data``, ``read_data``) and
-``sram_128x64_1r1w`` (``clk``, ``read_enable``, ``read_address``,
-``read_data``, ``write_enable``, ``write_address``, ``write_data``,
-``write_mask``). Clock gates are ``u_clock_gate_<unit>`` at the top
-(``clock_gate``: ``clk``, ``enable``, ``test_enable``, ``gated_clk``); the
-clock muxes ``u_clock_mux_core`` and ``u_clock_mux_lite``
-(``clock_mux``: ``functional_clk``, ``test_clk``, ``select``, ``clk_out``),
-and the reset synchronizers ``u_reset_sync_core`` and ``u_reset_sync_lite``
-(``reset_synchronizer``: ``clk``, ``async_rst_n``, ``test_mode``,
-``sync_rst_n``).
+Each wrapper holds its macro as ``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Instances
+     - Module and ports
+   * - Units
+     - ``u_input_stream``, ``u_input_buffer_port``, ``u_header_parser``,
+       ``u_huffman_table_builder``, ``u_huffman_table_port0`` and ``1``,
+       ``u_literal_decoder0`` to ``3``, ``u_literal_buffer_port``,
+       ``u_fse_table_builder_ll``, ``_of`` and ``_ml``,
+       ``u_sequence_decoder``, ``u_sequence_queue``,
+       ``u_sequence_executor``, ``u_output_stream``, ``u_register_bank``
+     - One module for each unit
+   * - Single-port memory wrappers
+     - ``u_input_buffer``, ``u_huffman_table0`` and ``1``,
+       ``u_literal_buffer``, ``u_fse_table_ll``, ``u_fse_table_ml``,
+       ``u_fse_table_of``
+     - ``sram_256x64``, ``sram_256x128``, ``sram_256x32`` (``clk``,
+       ``enable``, ``write``, ``address``, ``write_data``, ``read_data``)
+   * - Window bank wrappers
+     - ``u_window_bank0`` and ``1``
+     - ``sram_128x64_1r1w`` (``clk``, ``read_enable``, ``read_address``,
+       ``read_data``, ``write_enable``, ``write_address``, ``write_data``,
+       ``write_mask``)
+   * - Clock gates
+     - ``u_clock_gate_<unit>``, at the top
+     - ``clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``)
+   * - Clock muxes
+     - ``u_clock_mux_core``, ``u_clock_mux_lite``
+     - ``clock_mux`` (``functional_clk``, ``test_clk``, ``select``,
+       ``clk_out``)
+   * - Reset synchronizers
+     - ``u_reset_sync_core``, ``u_reset_sync_lite``
+     - ``reset_synchronizer`` (``clk``, ``async_rst_n``, ``test_mode``,
+       ``sync_rst_n``)

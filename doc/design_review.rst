@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by engineers who had no part
+in it and who had only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults that they
+could show with a failing case. The plan was then changed as stated below,
+and the Specification describes the changed design. A later change to the
+architecture is reviewed in the same way and added to this table.
+
+Each finding is covered by a run of the testbench, an assertion or a flow
+check of the project. The testbench runs are ``+test=workload``, ``formats``,
+``errors``, ``offsets``, ``residues``, ``backpressure`` (with seeds 1 and 2),
+``reset_core``, ``reset_lite``, ``registers``, ``command`` and ``gated``.
+These runs, the assertions and the flow checks are written together with the
+RTL and the flow. None of them has been run yet, so this table records the
+fixes and their coverage and claims no result.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Window read after write. A written window word is readable only three
+       or four cycles later, and the plan took only offsets below 16 from
+       registers. A match with an offset of 16 to 31 at ``COPY_BYTES`` = 8
+       (16 to 63 at 16) then copies stale bytes. Example: 16 literals at
+       output bytes 256 to 271, then a match of offset 16 and length 32.
+     - serious
+     - Every offset below the in-flight depth, (D + 1) x ``COPY_BYTES`` plus
+       the staging bytes (32 at ``COPY_BYTES`` = 8), is served from the recent
+       bytes register. The window wrapper asserts that no read addresses a
+       pair whose write is in flight.
+     - ``+test=offsets`` (offsets 1 to 64, lengths 8 to 300, every output
+       alignment modulo 16, at ``COPY_BYTES`` 4, 8 and 16),
+       ``+test=backpressure`` with seeds 1 and 2, and the window wrapper
+       assertion in every run
+   * - 2
+     - Literal buffer words shared by two streams. The buffer has no write
+       mask and stream boundaries need not be 8-byte aligned, so a decoder's
+       whole-word write destroys its neighbour's literals. Example: with 700
+       literals, word 21 holds literals 168 to 174 of stream 0 and literal
+       175, the first of stream 1.
+     - serious
+     - Stream k starts at word k x ceil(S / 8), and the executor moves to the
+       next region at the end of each stream.
+     - ``+test=residues`` (697 to 704 literals, every residue modulo 8), and
+       the assertion in ``literal_buffer_port`` that no word is written twice
+       in a block
+   * - 3
+     - Frame schedule too optimistic. The plan left out the weights' FSE
+       table and the sort by weight, counted too few cycles for the sequences
+       after stream 0, and let the input writer hold the buffer port. The
+       slowest frame of the class (255 weights, all of stream 0's literals in
+       the first sequence) ended near cycle 1,550 with a sort of one symbol a
+       cycle.
+     - serious
+     - The schedule is derived again along the critical path, with the sort
+       at eight symbols a cycle and the buffer's readers ahead of the writer.
+       The slowest frame ends near cycle 1,320. ``COPY_BYTES`` below 8 is
+       taken only if the workload run meets the target with it.
+     - ``+test=workload``, which prints ``FIGURE frame_cycles`` and the
+       intermediate cycle counts at the chosen ``COPY_BYTES``, read by sign-off as
+       ``bench_frame_cycles`` against 1,500
+   * - 4
+     - Block hand-offs. In a frame of several blocks the next block's table
+       builds overwrote tables that the previous block's readers still used.
+       A block with no sequences, with literals after its last sequence, or
+       with repeat mode never started the executor, and the engine hung.
+       Example: base64 text with no matches.
+     - serious
+     - Frames and blocks are decoded one at a time, so every table and buffer
+       belongs to one block of one frame. The sequence decoder starts when
+       each of its tables is built or kept, and every block ends with a queue
+       entry for its remaining literals.
+     - ``+test=formats`` (frames of two and three blocks with new tables,
+       treeless literals and repeat mode, blocks with no sequences and with
+       trailing literals, under the testbench's watchdog), and the assertions
+       in ``huffman_table_port`` and ``fse_table_builder`` that no table is
+       written while a reader is busy
+   * - 5
+     - Port transfer at the first edge of a reset. With synchronous reset a
+       ready or valid keeps its value until the next edge, so a beat or an
+       AXI4-Lite write is accepted and then dropped, and the write never gets
+       its response.
+     - serious
+     - Every ready and valid at the ports is gated by its domain's reset
+       synchronizer output, which falls as soon as the reset pin does.
+     - ``+test=reset_core`` and ``+test=reset_lite``: each reset alone, just
+       after an edge, with both streams and an AXI4-Lite write in flight. No
+       handshake may occur while the reset pin is low, and an access starts
+       in the first cycle after release
+   * - 6
+     - Toggle commands across a reset of one domain. A reset of one side
+       alone returned a toggle or its copy to 0, which the core took as a
+       command that nobody issued.
+     - serious
+     - Commands are pulses one ``lite_clk`` cycle long, and control is a
+       level sampled when a frame starts.
+     - ``+test=command``: a command, then ``lite_rst_n`` alone in mid-frame
+       with the frame checked, then ``rst_n`` alone with nothing acting after
+       release
+   * - 7
+     - Clock gates closed during reset. A gated unit with a synchronous reset
+       got no clock edge while the reset was held, so it kept its power-up
+       values (a valid bit, for example), and gate-level runs from random
+       start states failed.
+     - serious
+     - The reset of each domain is ORed into the functional enable of every
+       clock gate of that domain.
+     - ``+test=gated`` on RTL and on the netlist from random start states,
+       and the four-state simulation with the shortest reset and every unit
+       idle
+   * - 8
+     - Static drop with feeds only at the M7 strap ends. At about 65 mA a
+       rail, 3% needs about 15% of M7 for each rail over the busiest columns,
+       and the plan put the window banks at mid-height, farthest from the
+       feeds.
+     - serious
+     - Straps of 1.5 um a rail at a 10 um pitch to start, then set from the
+       drop map. The window banks are placed against the south edge.
+     - Power grid analysis of the first placed design, with sources at the
+       M7 strap ends and the stated macro powers, then sign-off's IR drop
+       check
+   * - 9
+     - The FSE table descriptions follow one another (literal length, offset,
+       match length), so the three builders cannot all start at the sequences
+       section header.
+     - minor
+     - The builders are chained by the byte address where each description
+       ends.
+     - ``+test=formats``, with frames that mix transmitted, predefined, RLE
+       and repeat modes and descriptions of different lengths
+   * - 10
+     - The buffer line of the size table was too small. About 900 macro
+       input pins at about five hold buffers each need 4,500 cells alone.
+     - minor
+     - The line is raised to 6,500 and the unit estimates lowered.
+       Synthesis sets the real figures.
+     - Hold-buffer and placed-instance counts after the first hold repair,
+       compared with the size table
+   * - 11
+     - The macros west of the keep-out fitted with 1 um to spare at 220 by
+       110 um.
+     - minor
+     - The input buffer is moved against the south edge below the keep-out,
+       which it clears for die heights of 104 um and more.
+     - The floorplan check script and ``check_placement`` at the outline
+       frozen at RTL freeze

@@ -1,0 +1,722 @@
+Specification
+=============
+
+``zstd_decoder`` decompresses Zstandard frames in hardware. A frame arrives on
+a 256-bit AXI4-Stream, is decoded one block at a time, and leaves as 2,048
+bytes on a second 256-bit AXI4-Stream. Software controls the engine and reads
+its status and counters through 32-bit AXI4-Lite registers. The block is
+implemented flat in ASAP7 with nine SRAM macros and about 48,000 placed
+instances, and it runs at 800 MHz at the slow corner on a metal stack that
+ends at M7.
+
+The format is that of the Zstandard Compression Format, version 0.4.3. Field
+and section names in this manual are that document's. The ports, registers
+and error codes are specified in the Interface chapter, and the signals
+between units in the Unit interfaces chapter.
+
+Purpose
+-------
+
+The engine is one of 32 in a CXL memory expander. The expander keeps cold
+pages in reused DDR DIMMs, compressed as independent 2 KiB Zstandard frames by
+its own compressor. That compressor never writes dictionaries or checksums.
+A block that stays above 80% of its size after compression is stored raw and
+never reaches the engine.
+
+At this frame size a decode takes under 2 us, so the miss latency that the
+expander sees is set mostly by the wait for a free engine. For that reason the
+expander carries twice the number of engines that DRAM bandwidth alone would
+need.
+
+Targets
+-------
+
+The targets below are the project's requirements. The sizes, budgets and
+margins in the rest of this manual are derived from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 800 MHz at SS, 0.63 V, 100 C. Setup uncertainty 30 ps, hold
+       uncertainty 8 ps, hold also checked at the fast corner
+   * - Register clock ``lite_clk``
+     - 400 MHz, divided from ``clk`` and synchronous to it. Setup
+       uncertainty 75 ps
+   * - Scan clock ``scan_clk``
+     - 100 MHz on its own pin
+   * - Modes
+     - Functional and scan shift, with full scan and clock gating
+   * - Port budgets
+     - Input stream 560 ps, output stream 500 ps, AXI4-Lite 1.25 ns each way.
+       Drivers, loads and the shift-mode budgets are given in the Integration
+       chapter
+   * - Threshold voltage mix
+     - SLVT on at most 32% of cells, LVT unrestricted
+   * - Static IR drop
+     - Within 3% on each rail, with 4 mW for each 256x128 macro and 2.5 mW
+       for every other macro (estimates)
+   * - Latency
+     - A 2 KiB frame of 700 literals and 120 sequences, with every table
+       transmitted, finishes within 1,500 cycles of its first input beat
+   * - Size
+     - About 48,000 placed instances and nine SRAM macros
+   * - Metal stack
+     - M1 to M7 for signals and supply, no shapes on M8, M9, V7 or V8
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stream
+     - ``input_stream``
+     - Accepts beats, checks ``s_axis_tkeep`` and writes the frame into the
+       input buffer as 64-bit words
+   * - Input buffer port
+     - ``input_buffer_port``
+     - Shares the input buffer's single port between the writer and ten
+       readers. Readers come first, in a fixed order, and each has one read
+       outstanding
+   * - Header parser
+     - ``header_parser``
+     - Checks the frame, block, literals section and sequences section
+       headers, starts the other units for each block and acts as the frame
+       controller. It latches the first error of a frame and aborts it
+   * - Huffman table builder
+     - ``huffman_table_builder``
+     - Builds the weights' FSE table in registers, decodes the weights, sorts
+       the symbols by weight eight a cycle and fills both Huffman tables with
+       one 128-bit word a cycle
+   * - Huffman table ports (2)
+     - ``huffman_table_port``
+     - Pass the builder's writes to a Huffman table and give its two
+       decoders reads on alternate cycles
+   * - Literal decoders (4)
+     - ``literal_decoder``
+     - Each decodes one stream backward at one literal every two cycles, or
+       copies raw literals, or writes an RLE byte
+   * - Literal buffer port
+     - ``literal_buffer_port``
+     - Shares the literal buffer between the decoders' writes, which come
+       first, and the executor's reads
+   * - FSE table builders (3)
+     - ``fse_table_builder``
+     - Expand a predefined, RLE or transmitted distribution into a decoding
+       table at two states a cycle, or keep the table in repeat mode
+   * - Sequence decoder
+     - ``sequence_decoder``
+     - Reads the sequence bitstream backward, retires one sequence every two
+       cycles and keeps the three repeat offsets
+   * - Sequence queue
+     - ``sequence_queue``
+     - Holds 16 resolved sequences between the sequence decoder and the
+       executor
+   * - Executor
+     - ``sequence_executor``
+     - Copies literals and matches, overlapping matches included,
+       ``COPY_BYTES`` bytes a cycle through the history window
+   * - Output stream
+     - ``output_stream``
+     - Packs bytes into 256-bit beats, marks each completed 64-byte line and
+       ends the frame
+   * - Register bank
+     - ``register_bank``
+     - AXI4-Lite slave with control, status, counters and the interrupt, on
+       ``lite_clk``
+   * - Wrappers
+     - ``sram_*``, ``clock_gate``, ``clock_mux``, ``reset_synchronizer``
+     - Every macro, clock gate, clock mux and reset synchronizer is
+       instantiated through one of these
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The input stream writes each beat into the input buffer as four words, one a
+cycle, while the header parser reads the headers from the buffer. Once the
+literals section header has been checked, the Huffman table builder reads the
+tree description (Zstandard Compression Format, section Huffman Tree
+Description) and fills both Huffman tables with the same words. When both
+tables are full, the header parser reads the jump table and starts the four
+literal decoders, one for each stream. Decoders 0 and 1 read table 0 and
+decoders 2 and 3 read table 1, on alternate cycles, and all four write their
+literals into the literal buffer.
+
+After the sequences section header has been parsed, the three FSE table
+builders run in turn, because the three table descriptions follow one another
+in the order literal length, offset, match length. Each builder hands the
+byte address where its description ended to the next, and the last one starts
+the sequence decoder. The sequence decoder then pushes resolved sequences
+(repeat offsets already applied) into the queue. Every block ends with one
+more queue entry that carries the literals left after the last sequence. A
+block with no sequences gets that entry alone, so the executor always
+finishes a block.
+
+The executor pops entries, reads literals from the literal buffer and copies
+matches from the history window, and passes bytes to the output stream. It
+stalls only while the queue is empty, a literal that it needs has not been
+written, or the output stream holds it back. In the four-stream case stream 0 holds the first quarter
+of the literals, so the executor follows stream 0 at first and is never held
+up by literals once that quarter is done.
+
+Raw and RLE blocks are given to the decoders and the executor as raw or RLE
+literals with no sequences. Treeless literals keep the previous block's
+Huffman tables, and repeat mode keeps the previous FSE table. Both are valid
+only within the same frame.
+
+One frame and one block at a time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine decodes frames and blocks one at a time. The first beat of a new
+frame is accepted only after the previous frame has left the output stream
+and CONTROL ``enable`` is 1, and the header parser starts a block only after
+the executor has retired the previous block's last queue entry. Every table
+and buffer therefore belongs to exactly one block of one frame while it is
+written or read, and no unit can overwrite data that a unit of an earlier
+block or frame still needs.
+
+The rule is stricter than overlapping frames, and the price is throughput,
+not latency. A frame's latency is counted from its first accepted beat, so it
+does not include the wait. What is lost is the chance to load the next frame's
+input while the current frame executes, which is at most the input phase of
+about 160 cycles a frame. The expander's spare engines absorb that loss.
+
+Memories
+--------
+
+Eight memories use the kit's single-port SRAM views. The history window needs
+a read and a write in every cycle, so its two banks use the kit's 1R1W
+register file, which has separate read and write clocks and a bit write mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Ports
+     - Written by
+     - Read by
+   * - ``u_input_buffer``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 1RW
+     - input stream
+     - header parser, Huffman builder, literal decoders, FSE builders,
+       sequence decoder
+   * - ``u_huffman_table0``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 1RW
+     - Huffman builder
+     - literal decoders 0 and 1
+   * - ``u_huffman_table1``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 1RW
+     - Huffman builder
+     - literal decoders 2 and 3
+   * - ``u_literal_buffer``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 1RW
+     - literal decoders
+     - executor
+   * - ``u_fse_table_ll``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 1RW
+     - literal length builder
+     - sequence decoder
+   * - ``u_fse_table_ml``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 1RW
+     - match length builder
+     - sequence decoder
+   * - ``u_fse_table_of``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 1RW
+     - offset builder
+     - sequence decoder
+   * - ``u_window_bank0``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 1R1W
+     - executor
+     - executor
+   * - ``u_window_bank1``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 1R1W
+     - executor
+     - executor
+
+Read data is valid in the cycle after the address. A read of a word that is
+written in the same cycle returns the old data. The kit ships no usable
+simulation model for the register file, so the project writes its own. Every
+macro view is characterized at the typical corner only, and sign-off derates
+them by 10%.
+
+Literal buffer regions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The literal buffer has no write mask, so a decoder always writes a whole word
+and no word may hold literals of two streams. Each stream therefore starts on
+a word of its own. With four streams of regenerated size R, each of streams 0
+to 2 holds S = (R + 3) / 4 literals, stream 3 holds R - 3S, and stream k starts
+at word k x ceil(S / 8). Because S is at most 512, the four regions fit in the
+256 words. The executor moves to the next region at the end of each stream.
+For example, at R = 700 the streams hold 175 literals each, take 22 words
+each, and start at words 0, 22, 44 and 66.
+
+Table words
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Contents of one word
+   * - Huffman table
+     - Eight 16-bit entries (symbol and code length) for eight consecutive
+       11-bit indexes. The table always has 2,048 entries, and a code of
+       length n fills 2^(11 - n) of them
+   * - Literal length and match length tables
+     - Two 32-bit entries (symbol, bit count and next-state baseline), for
+       states s and s + 256 at word s
+   * - Offset table
+     - One 32-bit entry for state s at word s
+
+The bit fields are given in the Unit interfaces chapter. The largest tables
+that the format allows, 512 states for literal length and match length
+(accuracy log 9) and 256 for offset (accuracy log 8), fill exactly 256 words.
+
+History window
+~~~~~~~~~~~~~~
+
+The window holds the last 2 KiB of output, which is the whole frame. Even
+64-bit words are in bank 0 and odd words in bank 1, so an aligned pair of
+words, one from each bank, is read and written in every cycle. Unaligned
+bytes are selected from two registered pairs. Every ``COPY_BYTES`` value from
+4 to 16 therefore has the bandwidth it needs.
+
+A byte written to the window can be read back only some cycles later. If the
+read address leads the write by D cycles, the bytes of the last
+(D + 1) x ``COPY_BYTES`` output positions, and any bytes held in the write
+staging register, are not yet readable. The executor keeps that many recent
+bytes in registers, and a match whose offset is below that depth takes its
+bytes from them and never from the window. With the planned pipeline the
+depth is 32 bytes at ``COPY_BYTES`` = 8 and 64 bytes at 16. The window
+wrapper asserts that no read addresses a pair whose write is still in flight.
+
+Frame schedule
+--------------
+
+Latency is counted from the cycle in which a frame's first beat is transferred
+to the cycle in which its last output beat is transferred, with the source
+always valid and the sink always ready. The target of 1,500 cycles holds for
+every frame of the class (2 KiB output, 700 literals in four streams, 120
+sequences, an FSE-compressed Huffman tree description and transmitted literal
+length, offset and match length tables).
+
+The slowest frame of the class has 255 Huffman weights, the most that a tree
+description can carry, and puts all of stream 0's literals into its first
+sequence. Its critical path runs through the Huffman build, stream 0 and the
+remaining sequences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step on the critical path
+     - Cycles from the first beat
+     - Derivation
+   * - Headers and the weights' distribution read
+     - 0 to 15
+     - The frame header (7 bytes for a single segment with a 2-byte content
+       size), the block header (3) and the literals section header (3) are in
+       the first beat, and the tree description starts at byte 13
+   * - Weights' FSE table built
+     - 15 to 50
+     - 64 states (accuracy log 6 at most) at two a cycle. Meanwhile the rest
+       of the tree description, at most 128 bytes, arrives with the fifth
+       beat near cycle 20
+   * - Weights decoded
+     - 50 to 305
+     - One weight a cycle, 255 at most
+   * - Symbols sorted by weight
+     - 305 to 340
+     - 256 symbols at eight a cycle
+   * - Huffman tables filled
+     - 340 to 600
+     - 256 words of 128 bits, one a cycle, to both tables at once
+   * - Stream 0 decoded
+     - 600 to 950
+     - S = 175 literals at one every two cycles. Streams 1 to 3 finish at the
+       same time
+   * - Remaining 119 sequences executed
+     - 950 to 1,310
+     - They carry 525 literals and at most 1,348 match bytes, or about 4
+       literals and 11 match bytes each. At 8 bytes a cycle that is one cycle of
+       literals and two of match, about three cycles a sequence
+   * - Last output beat
+     - 1,320
+     - Packing and the output register
+
+The slowest frame thus ends near cycle 1,320 and keeps about 12% of the
+budget in reserve.
+
+Off the critical path, the input buffer is full by about cycle 160, because
+the frame compresses to about 1,100 bytes (35 beats) and readers of the buffer
+delay the writer. The sequences section header sits after the literals, near
+byte 650 in the reference frame, so the FSE builds begin near cycle 80. Even
+at the largest accuracy logs that the format allows (9 for literal length and
+match length, 8 for offset) the three builds write 256 + 128 + 256 = 640 words
+and end near cycle 800. A frame of the class with few Huffman weights but the
+largest FSE tables therefore starts its sequences near cycle 800 and, at about
+three cycles for each of 120 sequences, ends near cycle 1,180, which is still
+earlier than the slowest frame. The sequence decoder retires a sequence every
+two cycles, faster than the executor uses them, so it runs ahead until the
+queue is full and never limits the frame.
+
+The reference frame of the class has about 128 weights and its literals
+spread evenly over the sequences. Its Huffman tables are full near cycle 470,
+and stream 0 ends near cycle 820. The executor follows stream 0 through the
+first 30 or so sequences and completes the other 90 at about three cycles
+each, so the reference frame ends near cycle 1,100.
+
+The testbench's workload run sends reference frames and slowest frames of
+the class back to back and prints ``FIGURE frame_cycles N``, the longest
+latency seen, which sign-off reads as ``bench_frame_cycles``. It also prints
+the cycles at which the Huffman tables are full, stream 0's last literal is
+written and the last sequence retires, for comparison with the table above.
+The same three figures are readable in the HUFFMAN_CYCLES, STREAM0_CYCLES and
+SEQUENCE_CYCLES registers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.25 ns
+     - every unit except the register bank
+   * - ``lite_clk``
+     - 2.5 ns
+     - register bank and the AXI4-Lite port
+   * - ``scan_clk``
+     - 10 ns
+     - every scanned flip-flop in scan shift
+
+Clock crossing
+~~~~~~~~~~~~~~
+
+``lite_clk`` is divided from ``clk`` outside the block, and its rising edges
+arrive at the block with every other rising edge of ``clk``. Either of the two
+phases can occur. The two clocks are timed together as synchronous clocks,
+with no clock groups and no synchronizers between them. Every crossing path is
+timed as an ordinary path within one ``clk`` period, and the two-cycle rule
+below makes the sampling independent of the phase.
+
+Because either ``clk`` edge can be the one that coincides with a ``lite_clk``
+edge, the crossing follows these rules:
+
+- A core signal that the register bank must see is held for at least two
+  ``clk`` cycles. The frame end event is high for exactly two cycles, so
+  exactly one ``lite_clk`` edge samples it, and the values that go with it
+  stay stable until the next event.
+- Control that the core follows, such as CONTROL ``enable``, is a level that
+  the core samples when a frame starts.
+- A command that the core must act on once is a pulse one ``lite_clk`` cycle
+  long, which is exactly two ``clk`` cycles for either phase. The core acts
+  in the first cycle in which it is high.
+
+A reset of either domain can therefore clear a command but never create one.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``lite_rst_n`` for ``lite_clk``. Each enters through a reset synchronizer
+(``u_reset_sync_core``, ``u_reset_sync_lite``) that asserts asynchronously and
+releases on the second rising edge of its clock. Registers behind it use a
+synchronous reset, because the kit's scan flip-flops have no reset pin.
+
+A synchronous reset takes effect only at the next edge, so every ready and
+valid at the ports (``s_axis_tready``, ``m_axis_tvalid`` and the AXI4-Lite
+readies and valids) is also gated by its domain's synchronizer output, which
+falls as soon as the reset pin does. No port can complete a transfer while the
+logic behind it is in reset.
+
+A reset of the core domain alone drops any frame in flight and returns every
+unit to idle. The register bank keeps its values and does not count the
+dropped frame. A reset of the register domain alone returns the registers to
+their reset values and does not disturb a frame in flight, because the core
+samples CONTROL only when a frame starts and acts only on command pulses. The
+outcome seen at the ports and registers is specified in the Interface
+chapter, section Behaviour.
+
+Clock gates and clock muxes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit that can idle has a clock gate (``u_clock_gate_<unit>``), built from
+the kit's ``ICGx*`` cells inside ``clock_gate``. The functional enable of every
+gate is ORed with its domain's reset, so that every gated register is clocked
+while the reset is held and takes its reset value. The test enable is driven
+by ``scan_en``.
+
+A clock mux in each domain (``u_clock_mux_core``, ``u_clock_mux_lite``)
+selects ``scan_clk`` when ``test_mode`` is 1.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``lite_clk``
+     - through the synchronizers
+   * - ``shift``
+     - 1
+     - timed against ``scan_clk``
+     - ``scan_clk`` in both domains
+     - synchronizers bypassed, the pins drive the resets directly
+
+Every flip-flop outside the two reset synchronizers is on one of eight scan
+chains.
+
+Timing of the fixed loops
+-------------------------
+
+Two loops are fixed by the architecture. The sequence decoder retires a
+sequence every two cycles. Its first cycle reads the three FSE tables at the
+current states, and its second extracts each state's bits from the bitstream,
+adds the baseline and selects the next state, which is the next read address.
+Each literal decoder takes a literal every two cycles. Its first cycle reads
+the Huffman table at the next 11 bits, and its second advances the bit
+position and forms the next index.
+
+In both loops the second cycle starts at the SRAM's outputs and ends at its
+address inputs. At the slow corner the 1,250 ps period loses 30 ps to setup
+uncertainty and 50 ps to the SRAM's setup, which leaves 1,170 ps. The SRAM's
+clock to output time of 218 ps is derated by 10% to 240 ps, because its views
+are typical only, so 930 ps remain. On-chip variation adds 5% to the delay of
+the logic's cells and wires, which leaves 886 ps. About 850 ps of logic is
+planned, and the rest covers the derated clock branches to the macro and to
+the flip-flops. The SRAM figures come from the typical-only views, so this
+budget is an estimate.
+
+The third critical path is the executor's read-rotate-write path for short
+offsets. Offsets below the in-flight depth take their bytes from the recent
+bytes register and never from the window, which keeps the macro read out of
+the path. Long paths found in trial synthesis are fixed in the RTL rather than
+left to the flow.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle twice as wide as it is tall, sized so that cells,
+taps and macros fill 53% of the core. The macro areas are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 2
+     - 2,809
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 4
+     - 2,809
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 1
+     - 351
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2
+     - 562
+   * - Total
+     -
+     - 9
+     - 6,531
+
+The cells are estimated at 48,000 instances of 0.13 um\ :sup:`2` on average,
+or 6,240 um\ :sup:`2`. Together with the macros that is 12,771 um\ :sup:`2`,
+and 53% utilization needs 24,100 um\ :sup:`2`. A 2:1 rectangle of that area is
+219.5 by 109.8 um, so the first runs use 220 by 110 um. With the core margin
+of 2.16 um that the floorplan keeps on every side, the core is 215.7 by
+105.7 um, and the same estimate fills 56% of it. The average cell area is an
+assumption. The outline is frozen at RTL freeze from the synthesized cell area
+by the same rule, with the core margin included.
+
+Keep-out
+~~~~~~~~
+
+The chip's process and thermal monitor takes a 20 um square, centred on the
+horizontal midline with its centre a third of the die width from the west
+edge. At 220 by 110 um it spans x = 63.3 to 83.3 um and y = 45 to 65 um. The
+keep-out carries a hard placement blockage, routing blockages on M1 to M4,
+and no power rails or straps below M5.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Data flows from west to east, and the macros are placed along that flow. Every
+macro is found by a query on its master name. All macros have their signal
+pins on M4 on one face, which is the west face in the unrotated view, so a
+macro whose pins face east is mirrored about its vertical axis (``MY``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Pins face
+   * - Input buffer
+     - Against the south edge, directly below the keep-out
+     - West, toward the input stage and the Huffman builder
+   * - Huffman tables 0 and 1
+     - Back to back against the north edge, west of the keep-out
+     - West (table 0) and east (table 1), toward their decoders
+   * - Literal buffer
+     - Against the north edge, east of the keep-out
+     - Toward the executor
+   * - FSE tables (LL, ML, OF)
+     - Against the south edge, east of the input buffer, around the sequence
+       decoder
+     - Toward the sequence decoder
+   * - Window banks 0 and 1
+     - Against the south edge in the east third, short of the east pins,
+       facing each other across one channel
+     - East (bank 0) and west (bank 1), toward the executor, which sits
+       between them and the literal buffer
+
+The input buffer is 42 um tall and the keep-out's lower edge is at half the
+die height less 10 um, so the buffer clears the keep-out for any die height
+of 104 um or more. The Huffman tables are 84 um tall and reach below the
+keep-out's lower edge, so they sit west of it, and at the first outline they
+leave a channel of about 5 um to its west edge. The window banks draw the most
+current for their area and sit against the south edge, close to the feed
+points. Macro channels are wide enough for about five hold buffers on every
+macro input pin.
+
+Pins
+~~~~
+
+Compressed data enters on the west edge and decompressed data leaves on the
+east edge. The AXI4-Lite port, ``irq``, the scan pins, and the clocks and
+resets near the middle, are on the south edge. The pin table is given in the
+Integration chapter. The input stream's register stage sits at the west pins
+and only 64-bit words travel further, so the 256-bit input bus stays west of
+the keep-out. The output packing stage sits at the east pins for the same
+reason.
+
+Power grid
+----------
+
+The grid has rails on M1, vertical straps on M5 and M7, and horizontal straps
+on M6. Macro grids connect the M5 straps to the macros' M4 supply pins. Supply
+enters at feed points at both ends of every M7 strap on the north and south
+edges, where the chip's M7 straps meet the block, and these points are the
+power sources in sign-off's IR drop analysis. Over the keep-out the M1 rails
+are cut, and only the straps on M5 to M7 cross it.
+
+The block is estimated to draw about 65 mA on each rail at the typical corner
+(0.7 V). The macros account for 25.5 mW of that (4 mW for each 256x128 and
+2.5 mW for each of the seven others, about 36 mA), and the remaining 29 mA is
+the estimate for the cells and the clock tree. The limit of 3% is 21 mV.
+
+The drop at the middle of a strap fed at both ends, with current I drawn
+evenly along its length L, is I x R x L / (8 W), where R is the sheet
+resistance and W the width. M7 has 0.4 ohm a square. Applied to the whole
+rail over the die height of 110 um, the total M7 width of one rail must be at
+least 0.065 x 0.4 x 110 / (8 x 0.021) = 17 um, which is 7.7% of the die width.
+The columns over the Huffman tables and the window banks draw up to about 1.6
+times the average current, and M6, M5, the vias and the M1 rails add their own
+drop in series. The first runs therefore use about twice the average share,
+with straps of 1.5 um for each rail at a 10 um pitch (15% of M7 for each
+rail), and the width is then set from the drop map of the placed design. The
+kit allows no M7 wire wider than 0.64 um, so each strap is drawn as three
+parallel wires. The
+current figures rest on the estimated macro powers and are estimates.
+
+Technology and metal stack
+--------------------------
+
+The product drops M8 and M9 to cut mask cost. The project's technology script
+derives the reduced stack from the installed kit by removing M8, M9, V7 and V8
+from routing, extraction and the power grid, and changes nothing else, so the
+kit's rule decks still apply. It writes a technology LEF, the RC settings and
+a GDS layer map without those layers, and every later step of the flow reads
+them. Signals and the grid share M1 to M7.
+
+Sizing parameter
+----------------
+
+``COPY_BYTES`` (in ``zstd_pkg``) is the number of bytes that the executor
+copies a cycle. It starts at 8 and may be set from 4 to 16 after the first
+synthesis, to come nearest the size target, because it moves the size more
+than any other choice. It changes only the executor and the output
+packing. A value below 8 is accepted only if the workload run still meets the
+latency target.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells (estimate)
+   * - Input stream, buffer port and header parser
+     - 4,500
+   * - Huffman table builder
+     - 5,500
+   * - Literal decoders
+     - 7,000
+   * - FSE table builders
+     - 8,000
+   * - Sequence decoder and queue
+     - 6,000
+   * - Executor and output stream (``COPY_BYTES`` = 8)
+     - 8,500
+   * - Register bank and wrappers
+     - 2,000
+   * - Clock tree, repair and hold buffers
+     - 6,500
+   * - Total placed instances
+     - 48,000
+
+The buffer line allows for about 900 driven macro input pins, each needing
+about 50 ps of hold (a figure from the typical-only views), at about five hold
+buffers each, plus the clock tree. Every figure in the table is an estimate
+until the first synthesis, after which ``COPY_BYTES`` is set to come nearest
+48,000 placed instances.
