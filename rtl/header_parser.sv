@@ -7,6 +7,7 @@ module header_parser
   // input stream
   input  logic frame_start,
   input  logic [11:0] input_bytes,
+  input  logic [15:0] accepted_bytes,
   input  logic input_done,
   input  logic input_overflow,
   input  logic keep_error,
@@ -62,6 +63,7 @@ module header_parser
   input  logic sequence_error,
   input  logic sequence_done,
   input  logic exec_error,
+  input  logic units_busy,
   input  logic [3:0] exec_error_code,
   input  logic block_done,
   input  logic [11:0] frame_bytes,
@@ -72,7 +74,7 @@ module header_parser
   input  logic abort_command,
   output logic core_busy,
   output logic frame_end_event,
-  output logic [11:0] frame_in_bytes,
+  output logic [15:0] frame_in_bytes,
   output logic [11:0] frame_out_bytes,
   output logic [15:0] frame_latency,
   output logic [15:0] frame_huffman_cycles,
@@ -96,6 +98,7 @@ module header_parser
     LITERALS_SIZE,
     LITERALS_CHECK,
     SEQUENCES_FIRST,
+    SEQUENCES_COUNT,
     SEQUENCES_HEADER,
     SEQUENCES_CHECK,
     BLOCK_LAUNCH,
@@ -299,10 +302,10 @@ module header_parser
       DESCRIPTOR: begin
         if (field[3]) begin
           parse_error = ERR_RESERVED;
-        end else if (field[2]) begin
-          parse_error = ERR_CHECKSUM;
         end else if (field[1:0] != 2'd0) begin
           parse_error = ERR_DICTIONARY;
+        end else if (field[2]) begin
+          parse_error = ERR_CHECKSUM;
         end
       end
       WINDOW: begin
@@ -360,6 +363,20 @@ module header_parser
     endcase
   end
 
+  // a block that runs past the end of the input fails as truncated, ahead of what its units report
+  logic block_known;
+  logic block_truncated;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == IDLE || state == BLOCK_HEADER) begin
+      block_known <= 1'b0;
+    end else if (state == BLOCK_CHECK) begin
+      block_known <= 1'b1;
+    end
+  end
+
+  assign block_truncated = block_known && input_done && input_bytes < block_end;
+
   // errors of other units, and the abort command
   logic abort_edge;
   logic [3:0] unit_error;
@@ -369,7 +386,7 @@ module header_parser
   always_comb begin
     if (keep_error) begin
       unit_error = ERR_KEEP;
-    end else if (truncated) begin
+    end else if (truncated || block_truncated) begin
       unit_error = ERR_TRUNCATED;
     end else if (huffman_error) begin
       unit_error = ERR_HUFFMAN;
@@ -379,7 +396,7 @@ module header_parser
       unit_error = ERR_FSE;
     end else if (sequence_error) begin
       unit_error = ERR_CORRUPT;
-    end else if (exec_error) begin
+    end else if (exec_error && !units_busy) begin
       unit_error = exec_error_code;
     end else if (abort_edge) begin
       unit_error = ERR_ABORTED;
@@ -638,7 +655,25 @@ module header_parser
         SEQUENCES_FIRST: begin
           need <= {1'b0, sequences_header_size};
           fetch_return <= SEQUENCES_HEADER;
+          if (sequences_header_size == 3'd3) begin
+            need <= 4'd2;
+            fetch_return <= SEQUENCES_COUNT;
+          end
           state <= FETCH_CHECK;
+        end
+
+        // a count of zero in the two-byte form has no modes byte
+        SEQUENCES_COUNT: begin
+          if ({field[6:0], field[15:8]} == 15'd0) begin
+            sequences_end <= {1'b0, cursor} + 13'd2;
+            sequence_total <= 17'd0;
+            modes_byte <= 8'd0;
+            state <= SEQUENCES_CHECK;
+          end else begin
+            need <= 4'd3;
+            fetch_return <= SEQUENCES_HEADER;
+            state <= FETCH_CHECK;
+          end
         end
 
         SEQUENCES_HEADER: begin
@@ -936,14 +971,14 @@ module header_parser
   // values for the register bank, held from one frame end to the next
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_in_bytes <= 12'd0;
+      frame_in_bytes <= 16'd0;
       frame_out_bytes <= 12'd0;
       frame_latency <= 16'd0;
       frame_huffman_cycles <= 16'd0;
       frame_stream0_cycles <= 16'd0;
       frame_sequence_cycles <= 16'd0;
     end else if ((state == SENDING || state == FAILED) && (sent_seen || frame_sent) && input_done) begin
-      frame_in_bytes <= input_bytes;
+      frame_in_bytes <= accepted_bytes;
       frame_out_bytes <= output_value;
       frame_latency <= frame_sent ? cycle_count : latency_value;
       frame_huffman_cycles <= huffman_value;

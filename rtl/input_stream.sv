@@ -19,6 +19,7 @@ module input_stream (
   output logic [63:0] write_data,
 
   output logic [11:0] input_bytes,
+  output logic [15:0] accepted_bytes,
   output logic input_done,
   output logic input_overflow,
   output logic keep_error
@@ -190,6 +191,27 @@ module input_stream (
       if (beat_valid && beat_last && beat_words == 3'd0 && !spill_valid) begin
         input_done <= 1'b1;
       end
+    end
+  end
+
+  // bytes accepted in the frame, discarded ones included
+  logic [5:0] beat_bytes;
+  logic [16:0] accepted_next;
+
+  always_comb begin
+    beat_bytes = 6'd0;
+    for (int byte_index = 0; byte_index < 32; byte_index++) begin
+      beat_bytes = beat_bytes + {5'd0, s_axis_tkeep[byte_index]};
+    end
+  end
+
+  assign accepted_next = (frame_start ? 17'd0 : {1'b0, accepted_bytes}) + {11'd0, beat_bytes};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_bytes <= 16'd0;
+    end else if (beat_taken) begin
+      accepted_bytes <= accepted_next[16] ? 16'hFFFF : accepted_next[15:0];
     end
   end
 

@@ -27,7 +27,7 @@ module register_bank
   input  logic core_busy,
   input  logic frame_end_event,
   input  logic [3:0] frame_error_code,
-  input  logic [11:0] frame_in_bytes,
+  input  logic [15:0] frame_in_bytes,
   input  logic [11:0] frame_out_bytes,
   input  logic [15:0] frame_latency,
   input  logic [15:0] frame_huffman_cycles,
@@ -246,7 +246,7 @@ module register_bank
       if (write_bytes_in) begin
         bytes_in <= merge(bytes_in, write_data, write_strobe);
       end else if (frame_end_event) begin
-        bytes_in <= bytes_in + {20'd0, frame_in_bytes};
+        bytes_in <= bytes_in + {16'd0, frame_in_bytes};
       end
 
       if (write_bytes_out) begin

@@ -109,6 +109,7 @@ module zstd_decoder
   logic [7:0]  write_address;
   logic [63:0] write_data;
   logic [11:0] input_bytes;
+  logic [15:0] accepted_bytes;
   logic        input_done;
   logic        input_overflow;
   logic        keep_error;
@@ -151,7 +152,7 @@ module zstd_decoder
   // register crossing
   logic        core_busy;
   logic        frame_end_event;
-  logic [11:0] frame_in_bytes;
+  logic [15:0] frame_in_bytes;
   logic [11:0] frame_out_bytes;
   logic [15:0] frame_latency;
   logic [15:0] frame_huffman_cycles;
@@ -178,6 +179,7 @@ module zstd_decoder
     .write_address  (write_address),
     .write_data     (write_data),
     .input_bytes    (input_bytes),
+    .accepted_bytes (accepted_bytes),
     .input_done     (input_done),
     .input_overflow (input_overflow),
     .keep_error     (keep_error)
@@ -239,11 +241,17 @@ module zstd_decoder
   logic [11:0] frame_bytes;
   logic        exec_busy;
 
+  // an execution error waits for the block's decoders, whose errors come earlier in the frame
+  logic units_busy;
+
+  assign units_busy = huffman_busy || (|decoder_busy) || (|fse_busy) || sequence_busy;
+
   header_parser u_header_parser (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
     .frame_start           (frame_start),
     .input_bytes           (input_bytes),
+    .accepted_bytes        (accepted_bytes),
     .input_done            (input_done),
     .input_overflow        (input_overflow),
     .keep_error            (keep_error),
@@ -289,6 +297,7 @@ module zstd_decoder
     .sequence_error        (sequence_error),
     .sequence_done         (last_sequence),
     .exec_error            (exec_error),
+    .units_busy            (units_busy),
     .exec_error_code       (exec_error_code),
     .block_done            (block_done),
     .frame_bytes           (frame_bytes),
@@ -656,7 +665,7 @@ module zstd_decoder
     .read_data  (ml_table_read_data)
   );
 
-  // sequence decoder and queue
+  // sequence decoder and queue; after an execution error the queue drains so the decoder can finish
   logic        sequence_clk;
   logic        push_valid;
   logic        push_ready;
@@ -730,7 +739,7 @@ module zstd_decoder
     .push_offset         (push_offset),
     .push_last           (push_last),
     .pop_valid           (pop_valid),
-    .pop_ready           (pop_ready),
+    .pop_ready           (pop_ready || exec_error),
     .pop_literal_length  (pop_literal_length),
     .pop_match_length    (pop_match_length),
     .pop_offset          (pop_offset),
