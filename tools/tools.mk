@@ -1,0 +1,14 @@
+# synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# layout
+LAYOUT = laypnr -threads $(THREADS) -exit
+LAYOUT_LOG_CHECK = tclsh tools/check_layout_log.tcl
+ROUTABILITY = tools/routability.tcl
+
+# equivalence
+EQUIVALENCE_PREPARE = tclsh tools/equivalence_job.tcl
+EQUIVALENCE = eqcheck
+
+# simulation
+SIMULATE = poppy sim
