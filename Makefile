@@ -1,0 +1,117 @@
+include tools/tools.mk
+
+BUILD ?= build
+TECH_DIR ?= build/tech
+THREADS ?= 4
+SIGNOFF_CONFIG ?= signoff/zstd_decoder.toml
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+SYNTH_DIR = $(BUILD)/synth
+PNR_DIR = $(BUILD)/pnr
+STAMP_DIR = $(BUILD)/stamps
+RTL_LIST ?= $(BUILD)/rtl.f
+
+export TECH_DIR
+export QT_QPA_PLATFORM = offscreen
+
+.DELETE_ON_ERROR:
+.PHONY: all tech synth floorplan global_place place image checks equivalence early ci clean FORCE
+
+all: place image checks
+
+# A stage is redone only when the content of its inputs changes: each stamp holds a digest of the inputs and
+# is rewritten only when the digest differs.
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# design sources
+$(BUILD)/rtl.f: design.json
+	@mkdir -p $(dir $@)
+	tclsh scripts/design_files.tcl design.json > $@
+
+# technology
+$(STAMP_DIR)/tech.sum: flow/tech.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
+		$(PLATFORM)/rcx_patterns.rules $(PLATFORM)/KLayout/asap7.lyt FORCE
+	$(stamp)
+$(TECH_DIR)/tech.lef: $(STAMP_DIR)/tech.sum
+	tclsh flow/tech.tcl $(TECH_DIR)
+tech: $(TECH_DIR)/tech.lef
+
+# synthesis
+$(STAMP_DIR)/synth.sum: tools/synth.tcl constraints/func.sdc $(RTL_LIST) FORCE
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) $$(cat $(RTL_LIST)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_LIST) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1
+	-tclsh scripts/slvt_share.tcl $@ > $(SYNTH_DIR)/slvt_share.txt
+	@cat $(SYNTH_DIR)/slvt_share.txt
+synth: $(SYNTH_DIR)/zstd_decoder.v
+
+# floorplan, scan flops and power grid
+LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc $(STAMP_DIR)/tech.sum
+$(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/zstd_decoder.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+		$(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum $(TECH_DIR)/tech.lef
+	@mkdir -p $(PNR_DIR)
+	NETLIST=$(SYNTH_DIR)/zstd_decoder.v SDC=constraints/func.sdc STAGE=$(PNR_DIR)/floorplan \
+		$(LAYOUT) flow/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/floorplan.log
+floorplan: $(PNR_DIR)/floorplan.odb
+
+# global placement and scan chains
+$(STAMP_DIR)/global_place.sum: $(PNR_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl \
+		flow/stage_checks.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/global_place.odb: $(STAMP_DIR)/global_place.sum
+	INPUT=$(PNR_DIR)/floorplan SDC=constraints/func.sdc STAGE=$(PNR_DIR)/global_place \
+		$(LAYOUT) flow/global_place.tcl > $(PNR_DIR)/global_place.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/global_place.log
+global_place: $(PNR_DIR)/global_place.odb
+
+# repair and detailed placement
+$(STAMP_DIR)/place.sum: $(PNR_DIR)/global_place.odb flow/place.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sum
+	INPUT=$(PNR_DIR)/global_place SDC=constraints/func.sdc STAGE=$(PNR_DIR)/place \
+		$(LAYOUT) flow/place.tcl > $(PNR_DIR)/place.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/place.log
+	INPUT=$(PNR_DIR)/place $(LAYOUT) $(ROUTABILITY) > $(PNR_DIR)/routability.log 2>&1
+	-tclsh scripts/slvt_share.tcl $(PNR_DIR)/place.v > $(PNR_DIR)/slvt_share.txt
+	@cat $(PNR_DIR)/slvt_share.txt
+place: $(PNR_DIR)/place.odb
+
+# picture of the placed design
+$(PNR_DIR)/place.png: $(PNR_DIR)/place.odb scripts/picture.tcl
+	DEF=$(PNR_DIR)/place.def IMAGE=$@ openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+image: $(PNR_DIR)/place.png
+
+# floorplan and threshold checks on the placed design
+checks: $(PNR_DIR)/place.odb
+	DEF=$(PNR_DIR)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
+	tclsh scripts/slvt_share.tcl $(PNR_DIR)/place.v
+
+# equivalence of the last netlist of the CI flow with the RTL
+equivalence: $(PNR_DIR)/global_place.odb
+	$(EQUIVALENCE_PREPARE) $(BUILD)/equivalence $(RTL_LIST) $(PNR_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS)
+	cd $$(readlink -f $(BUILD)/equivalence) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
+		|| { tail -20 equivalence.log; exit 1; }
+	tail -3 $(BUILD)/equivalence/equivalence.log
+
+# early sign-off of the constraints on the placed DEF
+early: $(PNR_DIR)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/global_place.def
+
+ci: global_place equivalence
+	DEF=$(PNR_DIR)/global_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD) $(TECH_DIR)
+
+FORCE:

@@ -1,0 +1,37 @@
+source [file dirname [info script]]/setup.tcl
+
+read_db $::env(INPUT).odb
+read_sdc $::env(SDC)
+source $tech_dir/set_rc.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+estimate_parasitics -placement
+
+# port buffers, slew and load
+# scan_en reaches every scan flop and clock gate. Its case analysis is lifted while ports and nets are
+# buffered, because a held port would keep all its loads.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+write_db $::env(STAGE)_repair_design.odb
+write_def $::env(STAGE)_repair_design.def
+
+# setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup
+write_db $::env(STAGE)_repair_timing.odb
+write_def $::env(STAGE)_repair_timing.def
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_db $::env(STAGE).odb
+write_def $::env(STAGE).def
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $::env(STAGE).v
+
+# reports
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,60 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# flops in serpentine order over bands 5 um tall
+set band [expr {5.0 * $dbu}]
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match *u_reset_sync_* [$inst getName]]} { error "scan: a synchronizer stage is a scan flop" }
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key [$inst getName] $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+if {$count < $scan_chains} { error "scan: only $count scan flops" }
+
+# Chains take consecutive stretches of that order. The flops have only QN, so every stage inverts, and the
+# list written below records which stages hold the scan input inverted.
+set record [open $::env(STAGE)_chains.tsv w]
+puts $record "chain\tstage\tinstance\tinverted"
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set end [expr {($chain + 1) * $count / $scan_chains}]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$port getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $previous
+    }
+    for {set index $start} {$index < $end} {incr index} {
+        set inst [lindex $flops $index 3]
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+        $scan_input connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_[expr {$index - $start}]"]
+            $output connect $previous
+        }
+        puts $record "$chain\t[expr {$index - $start}]\t[$inst getName]\t[expr {($index - $start) % 2}]"
+    }
+
+    # the port buffer that synthesis tied low now takes the last stage
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set driver ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set buffer_input [expr {$driver eq "" ? "NULL" : [$driver findITerm A]}]
+    if {$buffer_input eq "NULL"} { error "scan: scan_out\[$chain\] has no port buffer" }
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    puts "scan: chain $chain has [expr {$end - $start}] stages"
+    set start $end
+}
+close $record

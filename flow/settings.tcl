@@ -1,0 +1,46 @@
+# floorplan
+set die_width 220.0
+set die_height 110.0
+set core_margin 2.16
+set keepout_size 20.0
+set keepout_center_x [expr {$die_width / 3.0}]
+set keepout_center_y [expr {$die_height / 2.0}]
+set huffman_channel 5.0
+set macro_row_halo 2.16
+set tap_distance 25
+set sequence_decoder_gap 20.0
+set fse_channel 6.0
+set window_offset 20.0
+set window_channel 16.0
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.168
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.384
+set m6_pitch 5.4
+# A 1.5 um rail is drawn as three straps of 0.544 um, because the kit allows no M7 wire wider than 0.64 um.
+set m7_width 0.544
+set m7_straps 3
+set m7_gap 0.16
+set m7_pitch 9.984
+# strap centres on M7 tracks (0.016 um plus multiples of 0.064 um from the die edge)
+set m7_offset 2.016
+set macro_m5_pitch 2.7
+
+# routing
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+
+# placement
+set place_density 0.62
+set scan_chains 8
+
+# checks
+# Until the outline is frozen, a utilization above the limit is reported and does not fail the check.
+set outline_frozen 0
+set utilization_target 0.53
+set utilization_limit 0.60
