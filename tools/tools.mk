@@ -12,3 +12,4 @@ EQUIVALENCE = eqcheck
 
 # simulation
 SIMULATE = poppy sim
+SIMULATE_TOP = poppy sim --threads 4 --top
