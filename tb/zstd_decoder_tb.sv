@@ -1,0 +1,1646 @@
+module zstd_decoder_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_COMMAND = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_LAST_ERROR = 12'h010;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h014;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h018;
+  localparam logic [11:0] REG_FRAME_COUNT = 12'h020;
+  localparam logic [11:0] REG_ERROR_COUNT = 12'h024;
+  localparam logic [11:0] REG_BYTES_IN = 12'h028;
+  localparam logic [11:0] REG_BYTES_OUT = 12'h02C;
+  localparam logic [11:0] REG_LAST_LATENCY = 12'h030;
+  localparam logic [11:0] REG_HUFFMAN_CYCLES = 12'h034;
+  localparam logic [11:0] REG_STREAM0_CYCLES = 12'h038;
+  localparam logic [11:0] REG_SEQUENCE_CYCLES = 12'h03C;
+  localparam logic [31:0] ID_VALUE = 32'h5A44_0100;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int FRAME_BYTES = 2048;
+  localparam int FRAME_BEATS = FRAME_BYTES / 32;
+  localparam int SUITE_LIMIT = 1 << 20;
+  localparam int LITE_TIMEOUT = 200;
+  localparam int WATCHDOG_IDLE = 20000;
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic lite_clk = 1'b0;
+  logic lite_rst_n = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic [255:0] m_axis_tdata;
+  logic m_axis_tlast;
+  logic [1:0] m_axis_tuser;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic irq;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  zstd_decoder dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lite_clk(lite_clk),
+    .lite_rst_n(lite_rst_n),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .irq(irq),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string test_name = "";
+  string cases_dir = "tests/cases";
+  real period_ns = 1.25;
+  int lite_phase = 0;
+  int seed = 1;
+  int failures = 0;
+  bit clocks_running = 1'b0;
+
+  // Inputs are written a twentieth of a period after the edge, with blocking assignments. In one simulator a value
+  // written at the edge reached the design's flip-flops in that same edge, and a delayed nonblocking write stalled its process.
+  realtime drive_delay = 0.0625;
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (failures >= 25) begin
+      $display("BENCH FAIL: stopped after %0d failures", failures);
+      $finish;
+    end
+  endtask
+
+  // clocks
+  longint cycle = 0;
+  longint lite_cycle = 0;
+  longint clock_edges = 0;
+
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      lite_clk = (int'(clock_edges % 2) == lite_phase);
+      clock_edges++;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge lite_clk) lite_cycle <= lite_cycle + 1;
+
+  // random numbers
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  // test cases
+  logic [7:0] suite [SUITE_LIMIT];
+
+  typedef struct {
+    string name;
+    int input_base;
+    int file_length;
+    int send_length;
+    int output_base;
+    int output_length;
+    int error_code;
+    int slow;
+    int bad_keep_beat;
+    longint first_cycle;
+    longint last_cycle;
+    int beats_out;
+    int bytes_accepted;
+    int bytes_slack;
+    bit started;
+    bit input_finished;
+    bit output_finished;
+    bit failed;
+    bit dropped;
+    bit accounted;
+  } frame_t;
+
+  frame_t frames[$];
+  int suite_frames[$];
+
+  function automatic int byte_pair(input int position);
+    return int'(suite[position]) | (int'(suite[position + 1]) << 8);
+  endfunction
+
+  function automatic int add_frame(input string name, input int input_base, input int file_length,
+                                   input int output_base, input int output_length, input int error_code,
+                                   input int slow);
+    frame_t f;
+    f.name = name;
+    f.input_base = input_base;
+    f.file_length = file_length;
+    f.send_length = file_length;
+    f.output_base = output_base;
+    f.output_length = output_length;
+    f.error_code = error_code;
+    f.slow = slow;
+    f.bad_keep_beat = -1;
+    f.first_cycle = 0;
+    f.last_cycle = 0;
+    f.beats_out = 0;
+    f.bytes_accepted = 0;
+    f.bytes_slack = 0;
+    f.started = 1'b0;
+    f.input_finished = 1'b0;
+    f.output_finished = 1'b0;
+    f.failed = 1'b0;
+    f.dropped = 1'b0;
+    f.accounted = 1'b0;
+    frames.push_back(f);
+    return frames.size() - 1;
+  endfunction
+
+  function automatic int copy_frame(input int source, input string name);
+    frame_t f;
+    f = frames[source];
+    return add_frame(name, f.input_base, f.file_length, f.output_base, f.output_length, f.error_code, f.slow);
+  endfunction
+
+  task automatic load_suite(input string name);
+    string path;
+    int handle;
+    int position;
+    int input_length;
+    int output_length;
+    path = {cases_dir, "/", name, ".hex"};
+    suite_frames.delete();
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < SUITE_LIMIT; i++) suite[i] = 8'h00;
+    $readmemh(path, suite);
+    position = 0;
+    forever begin
+      if (position + 8 > SUITE_LIMIT) begin
+        fail($sformatf("%s has no end record", path));
+        break;
+      end
+      input_length = byte_pair(position);
+      output_length = byte_pair(position + 2);
+      if (input_length == 0 && output_length == 0) break;
+      if (output_length != 0 && output_length != FRAME_BYTES) fail($sformatf("%s record %0d has output length %0d", path, suite_frames.size(), output_length));
+      if ((output_length == 0) != (suite[position + 4] != 0)) fail($sformatf("%s record %0d has error code %0d with output length %0d", path, suite_frames.size(), suite[position + 4], output_length));
+      suite_frames.push_back(add_frame($sformatf("%s[%0d]", name, suite_frames.size()), position + 8, input_length,
+                                       position + 8 + input_length, output_length, suite[position + 4], suite[position + 5] & 1));
+      position += 8 + input_length + output_length;
+    end
+    $display("suite %s: %0d frames", name, suite_frames.size());
+    if (suite_frames.size() == 0) fail($sformatf("%s holds no frames", path));
+  endtask
+
+  function automatic logic [7:0] input_byte(input int f, input int index);
+    if (index < frames[f].file_length) return suite[frames[f].input_base + index];
+    return 8'h00;
+  endfunction
+
+  // expected register state
+  logic [31:0] expect_frame_count = '0;
+  logic [31:0] expect_error_count = '0;
+  logic [31:0] expect_bytes_in = '0;
+  int expect_bytes_slack = 0;
+  logic [31:0] expect_bytes_out = '0;
+  logic [1:0] expect_irq_status = '0;
+  logic [31:0] expect_last_latency = '0;
+  logic [3:0] expect_last_error = '0;
+  logic [1:0] irq_enable = '0;
+  int frames_done = 0;
+  longint longest_latency = 0;
+
+  task automatic reset_register_model();
+    expect_frame_count = '0;
+    expect_error_count = '0;
+    expect_bytes_in = '0;
+    expect_bytes_slack = 0;
+    expect_bytes_out = '0;
+    expect_irq_status = '0;
+    expect_last_latency = '0;
+    expect_last_error = '0;
+    irq_enable = '0;
+  endtask
+
+  task automatic clear_counter_model();
+    expect_frame_count = '0;
+    expect_error_count = '0;
+    expect_bytes_in = '0;
+    expect_bytes_slack = 0;
+    expect_bytes_out = '0;
+  endtask
+
+  // counted once both input and output have ended
+  task automatic account(input int f);
+    if (frames[f].accounted || frames[f].dropped || !frames[f].input_finished || !frames[f].output_finished) return;
+    frames[f].accounted = 1'b1;
+    if (frames[f].failed) begin
+      expect_error_count += 1;
+      expect_irq_status[1] = 1'b1;
+      expect_last_error = frames[f].error_code[3:0];
+    end else begin
+      expect_frame_count += 1;
+      expect_irq_status[0] = 1'b1;
+      expect_bytes_out += FRAME_BYTES;
+    end
+    expect_bytes_in += frames[f].bytes_accepted;
+    expect_bytes_slack += frames[f].bytes_slack;
+  endtask
+
+  // input stream source
+  int send_queue[$];
+  int flight_queue[$];
+  bit source_gaps = 1'b0;
+  bit source_stop = 1'b0;
+  bit source_busy = 1'b0;
+  longint source_start_cycle = 0;
+  longint stream_handshakes = 0;
+
+  task automatic drive_beat(input int f, input int beat, input int beats);
+    logic [255:0] data;
+    logic [31:0] keep;
+    int count;
+    count = frames[f].send_length - 32 * beat;
+    if (count > 32) count = 32;
+    for (int i = 0; i < 32; i++) data[8*i +: 8] = (i < count) ? input_byte(f, 32 * beat + i) : 8'h00;
+    keep = (count == 32) ? '1 : ((32'd1 << count) - 32'd1);
+    if (beat == frames[f].bad_keep_beat) keep = 32'hFFFF_7FFF;
+    #(drive_delay);
+    s_axis_tdata = data;
+    s_axis_tkeep = keep;
+    s_axis_tlast = (beat == beats - 1);
+    s_axis_tvalid = 1'b1;
+  endtask
+
+  task automatic send_frame(input int f);
+    int beats;
+    int count;
+    beats = (frames[f].send_length + 31) / 32;
+    for (int beat = 0; beat < beats; beat++) begin
+      if (source_gaps && random_below(3) == 0) begin
+        #(drive_delay);
+        s_axis_tvalid = 1'b0;
+        repeat (1 + random_below(4)) @(posedge clk);
+        if (source_stop) return;
+      end
+      drive_beat(f, beat, beats);
+      do begin
+        @(posedge clk);
+        if (source_stop) return;
+      end while (!s_axis_tready);
+      if (beat == 0) begin
+        if (flight_queue.size() != 0) fail($sformatf("%s: first beat accepted before %s left the output stream", frames[f].name, frames[flight_queue[0]].name));
+        frames[f].first_cycle = cycle;
+        frames[f].started = 1'b1;
+        flight_queue.push_back(f);
+      end
+      count = frames[f].send_length - 32 * beat;
+      if (count > 32) count = 32;
+      frames[f].bytes_accepted += count;
+      if (beat == frames[f].bad_keep_beat) frames[f].bytes_slack += 32;
+    end
+    frames[f].input_finished = 1'b1;
+    account(f);
+  endtask
+
+  initial begin
+    int f;
+    wait (clocks_running);
+    forever begin
+      if (send_queue.size() == 0 || cycle < source_start_cycle || source_stop) begin
+        if (s_axis_tvalid && !source_stop) begin
+          #(drive_delay);
+          s_axis_tvalid = 1'b0;
+        end
+        @(posedge clk);
+      end else begin
+        f = send_queue.pop_front();
+        source_busy = 1'b1;
+        send_frame(f);
+        source_busy = 1'b0;
+      end
+    end
+  end
+
+  // output stream sink
+  bit sink_random = 1'b0;
+  logic sink_ready = 1'b0;
+  bit sink_hold = 1'b0;
+  bit sink_force = 1'b0;
+  bit core_held = 1'b1;
+  int beat_failures = 0;
+
+  task automatic end_frame(input int f, input bit failed);
+    longint latency;
+    frames[f].last_cycle = cycle;
+    frames[f].failed = failed;
+    frames[f].output_finished = 1'b1;
+    void'(flight_queue.pop_front());
+    latency = cycle - frames[f].first_cycle;
+    expect_last_latency = latency[31:0];
+    if (latency > longest_latency) longest_latency = latency;
+    frames_done++;
+    account(f);
+  endtask
+
+  task automatic take_beat();
+    int f;
+    int beat;
+    int first_bad;
+    logic [7:0] expected;
+    if (flight_queue.size() == 0) begin
+      fail("output beat with no frame in flight");
+      return;
+    end
+    f = flight_queue[0];
+    beat = frames[f].beats_out;
+    frames[f].beats_out++;
+    if (beat >= FRAME_BEATS) fail($sformatf("%s: output beat %0d, more than %0d", frames[f].name, beat, FRAME_BEATS));
+    if (m_axis_tuser[1]) begin
+      if (!m_axis_tlast) fail($sformatf("%s: beat %0d has the error flag without tlast", frames[f].name, beat));
+      if (frames[f].error_code == 0) fail($sformatf("%s: failed at output beat %0d, a good frame was expected", frames[f].name, beat));
+      end_frame(f, 1'b1);
+      return;
+    end
+    if (m_axis_tuser[0] != beat[0]) fail($sformatf("%s: beat %0d has line end flag %0d", frames[f].name, beat, m_axis_tuser[0]));
+    if (frames[f].error_code == 0) begin
+      first_bad = -1;
+      for (int i = 0; i < 32; i++) begin
+        expected = suite[frames[f].output_base + 32 * beat + i];
+        if (m_axis_tdata[8*i +: 8] !== expected && first_bad < 0) first_bad = i;
+      end
+      if (first_bad >= 0 && beat_failures < 8) begin
+        beat_failures++;
+        fail($sformatf("%s: beat %0d byte %0d is %02x, expected %02x", frames[f].name, beat, first_bad,
+                       m_axis_tdata[8*first_bad +: 8], suite[frames[f].output_base + 32 * beat + first_bad]));
+      end
+      if (m_axis_tlast != (beat == FRAME_BEATS - 1)) fail($sformatf("%s: tlast is %0d on beat %0d", frames[f].name, m_axis_tlast, beat));
+    end else if (m_axis_tlast) begin
+      fail($sformatf("%s: ended without the error flag, error %0d was expected", frames[f].name, frames[f].error_code));
+    end
+    if (m_axis_tlast) end_frame(f, 1'b0);
+  endtask
+
+  always @(posedge clk) begin
+    if (m_axis_tvalid && m_axis_tready && !core_held) begin
+      stream_handshakes++;
+      take_beat();
+    end
+    if (s_axis_tvalid && s_axis_tready && !core_held) stream_handshakes++;
+    if (sink_force) sink_ready = 1'b1;
+    else if (sink_hold || core_held) sink_ready = 1'b0;
+    else if (sink_random) sink_ready = (random_below(8) < 5);
+    else sink_ready = 1'b1;
+    #(drive_delay);
+    m_axis_tready = sink_ready;
+  end
+
+  // handshakes while a reset pin is low
+  int core_reset_stream_handshakes = 0;
+  int core_reset_lite_handshakes = 0;
+  int lite_reset_lite_handshakes = 0;
+  bit lite_held = 1'b1;
+  longint lite_handshakes = 0;
+  longint write_responses = 0;
+  longint read_responses = 0;
+  longint writes_completed = 0;
+  longint reads_completed = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || (core_held && clocks_running && cycle > 0)) begin
+      if (s_axis_tvalid && s_axis_tready) core_reset_stream_handshakes++;
+      if (m_axis_tvalid && m_axis_tready) core_reset_stream_handshakes++;
+    end
+  end
+
+  always @(posedge lite_clk) begin
+    int count;
+    count = int'(s_axil_awvalid && s_axil_awready) + int'(s_axil_wvalid && s_axil_wready) +
+            int'(s_axil_bvalid && s_axil_bready) + int'(s_axil_arvalid && s_axil_arready) +
+            int'(s_axil_rvalid && s_axil_rready);
+    if (!lite_held) lite_handshakes += count;
+    if (!lite_rst_n) lite_reset_lite_handshakes += count;
+    if (!rst_n) core_reset_lite_handshakes += count;
+    if (!lite_held && s_axil_bvalid && s_axil_bready) write_responses++;
+    if (!lite_held && s_axil_rvalid && s_axil_rready) read_responses++;
+  end
+
+  // valid held until ready, payload stable meanwhile
+  bit protocol_on = 1'b0;
+  bit s_waiting = 1'b0;
+  bit m_waiting = 1'b0;
+  logic [288:0] s_payload = '0;
+  logic [258:0] m_payload = '0;
+
+  always @(posedge clk) begin
+    if (protocol_on && rst_n && !core_held) begin
+      if (m_waiting) begin
+        assert (m_axis_tvalid) else fail("m_axis_tvalid fell before the beat was taken");
+        assert ({m_axis_tdata, m_axis_tlast, m_axis_tuser} == m_payload) else fail("m_axis payload changed while waiting for tready");
+      end
+      if (s_waiting && !source_stop) begin
+        assert (s_axis_tvalid) else fail("s_axis_tvalid fell before the beat was taken");
+        assert ({s_axis_tdata, s_axis_tkeep, s_axis_tlast} == s_payload) else fail("s_axis payload changed while waiting for tready");
+      end
+    end
+    m_waiting <= rst_n && !core_held && m_axis_tvalid && !m_axis_tready;
+    s_waiting <= rst_n && !core_held && s_axis_tvalid && !s_axis_tready;
+    m_payload <= {m_axis_tdata, m_axis_tlast, m_axis_tuser};
+    s_payload <= {s_axis_tdata, s_axis_tkeep, s_axis_tlast};
+  end
+
+  bit aw_waiting = 1'b0;
+  bit w_waiting = 1'b0;
+  bit b_waiting = 1'b0;
+  bit ar_waiting = 1'b0;
+  bit r_waiting = 1'b0;
+  logic [11:0] aw_payload = '0;
+  logic [35:0] w_payload = '0;
+  logic [1:0] b_payload = '0;
+  logic [11:0] ar_payload = '0;
+  logic [33:0] r_payload = '0;
+  bit lite_source_reset = 1'b0;
+
+  always @(posedge lite_clk) begin
+    if (protocol_on && lite_rst_n && !lite_held) begin
+      if (b_waiting) begin
+        assert (s_axil_bvalid) else fail("s_axil_bvalid fell before the response was taken");
+        assert (s_axil_bresp == b_payload) else fail("s_axil_bresp changed while waiting for bready");
+      end
+      if (r_waiting) begin
+        assert (s_axil_rvalid) else fail("s_axil_rvalid fell before the response was taken");
+        assert ({s_axil_rdata, s_axil_rresp} == r_payload) else fail("s_axil_rdata changed while waiting for rready");
+      end
+      if (!lite_source_reset) begin
+        if (aw_waiting) assert (s_axil_awvalid && s_axil_awaddr == aw_payload) else fail("write address withdrawn or changed");
+        if (w_waiting) assert (s_axil_wvalid && {s_axil_wdata, s_axil_wstrb} == w_payload) else fail("write data withdrawn or changed");
+        if (ar_waiting) assert (s_axil_arvalid && s_axil_araddr == ar_payload) else fail("read address withdrawn or changed");
+      end
+    end
+    aw_waiting <= lite_rst_n && !lite_held && s_axil_awvalid && !s_axil_awready;
+    w_waiting <= lite_rst_n && !lite_held && s_axil_wvalid && !s_axil_wready;
+    b_waiting <= lite_rst_n && !lite_held && s_axil_bvalid && !s_axil_bready;
+    ar_waiting <= lite_rst_n && !lite_held && s_axil_arvalid && !s_axil_arready;
+    r_waiting <= lite_rst_n && !lite_held && s_axil_rvalid && !s_axil_rready;
+    aw_payload <= s_axil_awaddr;
+    w_payload <= {s_axil_wdata, s_axil_wstrb};
+    b_payload <= s_axil_bresp;
+    ar_payload <= s_axil_araddr;
+    r_payload <= {s_axil_rdata, s_axil_rresp};
+  end
+
+  // watchdog
+  longint idle_cycles = 0;
+  longint last_activity = 0;
+
+  always @(posedge clk) begin
+    if (clocks_running) begin
+      if (stream_handshakes + lite_handshakes != last_activity) idle_cycles <= 0;
+      else idle_cycles <= idle_cycles + 1;
+      last_activity <= stream_handshakes + lite_handshakes;
+      if (idle_cycles > WATCHDOG_IDLE || cycle > WATCHDOG_CYCLES) begin
+        $display("BENCH FAIL watchdog: no progress in test %s at cycle %0d (%0d frames in flight, %0d queued)",
+                 test_name, cycle, flight_queue.size(), send_queue.size());
+        $finish;
+      end
+    end
+  end
+
+  // register port
+  longint write_accept_cycle = 0;
+  longint read_accept_cycle = 0;
+
+  typedef enum int {WRITE_ADDRESS, WRITE_DATA, READ_ADDRESS} channel_t;
+
+  function automatic logic channel_ready(input channel_t channel);
+    case (channel)
+      WRITE_ADDRESS: return s_axil_awready;
+      WRITE_DATA: return s_axil_wready;
+      default: return s_axil_arready;
+    endcase
+  endfunction
+
+  task automatic wait_lite_ready(input string what, input channel_t channel, output longint accepted);
+    int count;
+    count = 0;
+    do begin
+      @(posedge lite_clk);
+      count++;
+    end while (!channel_ready(channel) && count < LITE_TIMEOUT);
+    if (!channel_ready(channel)) fail($sformatf("%s not accepted in %0d lite_clk cycles", what, LITE_TIMEOUT));
+    accepted = lite_cycle;
+    #(drive_delay);
+    case (channel)
+      WRITE_ADDRESS: s_axil_awvalid = 1'b0;
+      WRITE_DATA: s_axil_wvalid = 1'b0;
+      default: s_axil_arvalid = 1'b0;
+    endcase
+  endtask
+
+  // register port agents, one for writes and one for reads
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int address_delay;
+    int data_delay;
+    int response_delay;
+  } lite_request_t;
+
+  lite_request_t write_requests[$];
+  lite_request_t read_requests[$];
+  int write_tickets = 0;
+  int writes_served = 0;
+  int read_tickets = 0;
+  int reads_served = 0;
+  logic [1:0] write_results [int];
+  logic [33:0] read_results [int];
+  event write_served;
+  event read_served;
+
+  initial begin
+    lite_request_t request;
+    longint address_at;
+    longint data_at;
+    bit address_done;
+    bit data_done;
+    bit address_taken;
+    bit data_taken;
+    int count;
+    logic [1:0] response;
+    wait (clocks_running);
+    forever begin
+      @(posedge lite_clk);
+      #(drive_delay);
+      if (write_requests.size() != 0) begin
+        request = write_requests.pop_front();
+        address_at = 0;
+        data_at = 0;
+        response = 2'b11;
+        if (request.response_delay > 0) s_axil_bready = 1'b0;
+        address_done = 1'b0;
+        data_done = 1'b0;
+        count = 0;
+        while (!(address_done && data_done) && count <= LITE_TIMEOUT) begin
+          if (count == request.address_delay) begin
+            s_axil_awaddr = request.address;
+            s_axil_awvalid = 1'b1;
+          end
+          if (count == request.data_delay) begin
+            s_axil_wdata = request.data;
+            s_axil_wstrb = request.strobe;
+            s_axil_wvalid = 1'b1;
+          end
+          @(posedge lite_clk);
+          count++;
+          address_taken = !address_done && count > request.address_delay && s_axil_awready;
+          data_taken = !data_done && count > request.data_delay && s_axil_wready;
+          if (address_taken) address_at = lite_cycle;
+          if (data_taken) data_at = lite_cycle;
+          #(drive_delay);
+          if (address_taken) begin
+            address_done = 1'b1;
+            s_axil_awvalid = 1'b0;
+          end
+          if (data_taken) begin
+            data_done = 1'b1;
+            s_axil_wvalid = 1'b0;
+          end
+        end
+        if (!(address_done && data_done)) fail($sformatf("write to %03x not accepted in %0d lite_clk cycles", request.address, LITE_TIMEOUT));
+        write_accept_cycle = (address_at > data_at) ? address_at : data_at;
+        count = 0;
+        if (request.response_delay > 0) begin
+          do begin
+            @(posedge lite_clk);
+            count++;
+          end while (!s_axil_bvalid && count < LITE_TIMEOUT);
+          repeat (request.response_delay) @(posedge lite_clk);
+          #(drive_delay);
+          s_axil_bready = 1'b1;
+        end
+        do begin
+          @(posedge lite_clk);
+          count++;
+        end while (!(s_axil_bvalid && s_axil_bready) && count < LITE_TIMEOUT);
+        if (!(s_axil_bvalid && s_axil_bready)) begin
+          fail($sformatf("no write response for %03x", request.address));
+        end else begin
+          if (request.response_delay == 0 && count != 1)
+            fail($sformatf("write response for %03x came %0d cycles after the write was accepted", request.address, count));
+          response = s_axil_bresp;
+          writes_completed++;
+        end
+        write_results[writes_served + 1] = response;
+        writes_served++;
+        ->write_served;
+      end
+    end
+  end
+
+  initial begin
+    lite_request_t request;
+    longint accepted;
+    int count;
+    logic [33:0] result;
+    wait (clocks_running);
+    forever begin
+      @(posedge lite_clk);
+      #(drive_delay);
+      if (read_requests.size() != 0) begin
+        request = read_requests.pop_front();
+        result = {32'd0, 2'b11};
+        if (request.response_delay > 0) s_axil_rready = 1'b0;
+        s_axil_araddr = request.address;
+        s_axil_arvalid = 1'b1;
+        wait_lite_ready($sformatf("read address %03x", request.address), READ_ADDRESS, accepted);
+        read_accept_cycle = accepted;
+        count = 0;
+        if (request.response_delay > 0) begin
+          do begin
+            @(posedge lite_clk);
+            count++;
+          end while (!s_axil_rvalid && count < LITE_TIMEOUT);
+          repeat (request.response_delay) @(posedge lite_clk);
+          #(drive_delay);
+          s_axil_rready = 1'b1;
+        end
+        do begin
+          @(posedge lite_clk);
+          count++;
+        end while (!(s_axil_rvalid && s_axil_rready) && count < LITE_TIMEOUT);
+        if (!(s_axil_rvalid && s_axil_rready)) begin
+          fail($sformatf("no read response for %03x", request.address));
+        end else begin
+          result = {s_axil_rdata, s_axil_rresp};
+          reads_completed++;
+        end
+        read_results[reads_served + 1] = result;
+        reads_served++;
+        ->read_served;
+      end
+    end
+  end
+
+  // a request pushed at a lite_clk edge is driven in the cycle that follows that edge
+  function automatic int start_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                     input int address_delay, input int data_delay, input int response_delay);
+    write_requests.push_back('{address, data, strobe, address_delay, data_delay, response_delay});
+    write_tickets++;
+    return write_tickets;
+  endfunction
+
+  function automatic int start_read(input logic [11:0] address, input int response_delay);
+    read_requests.push_back('{address, 32'd0, 4'd0, 0, 0, response_delay});
+    read_tickets++;
+    return read_tickets;
+  endfunction
+
+  task automatic finish_write(input int ticket, output logic [1:0] response);
+    while (writes_served < ticket) @(write_served);
+    response = write_results[ticket];
+  endtask
+
+  task automatic finish_read(input int ticket, output logic [31:0] data, output logic [1:0] response);
+    while (reads_served < ticket) @(read_served);
+    {data, response} = read_results[ticket];
+  endtask
+
+  task automatic lite_write_full(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int address_delay, input int data_delay, input int response_delay,
+                                 output logic [1:0] response);
+    int ticket;
+    @(posedge lite_clk);
+    ticket = start_write(address, data, strobe, address_delay, data_delay, response_delay);
+    finish_write(ticket, response);
+  endtask
+
+  task automatic lite_read_full(input logic [11:0] address, input int response_delay,
+                                output logic [31:0] data, output logic [1:0] response);
+    int ticket;
+    @(posedge lite_clk);
+    ticket = start_read(address, response_delay);
+    finish_read(ticket, data, response);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    lite_write_full(address, data, 4'hF, 0, 0, 0, response);
+    if (response !== OKAY) fail($sformatf("write to %03x answered %0d", address, response));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    lite_read_full(address, 0, data, response);
+    if (response !== OKAY) fail($sformatf("read of %03x answered %0d", address, response));
+  endtask
+
+  task automatic expect_register(input string name, input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) fail($sformatf("%s reads %08x, expected %08x", name, data & mask, expected & mask));
+  endtask
+
+  // reset values of every register but ID
+  // STATUS and IRQ_ENABLE are left out after a register reset, because a frame is in flight then and the first access writes IRQ_ENABLE.
+  localparam logic [11:0] RESET_ADDRESS [14] = '{REG_CONTROL, REG_COMMAND, REG_STATUS, REG_LAST_ERROR, REG_IRQ_STATUS,
+    REG_IRQ_ENABLE, REG_FRAME_COUNT, REG_ERROR_COUNT, REG_BYTES_IN, REG_BYTES_OUT, REG_LAST_LATENCY,
+    REG_HUFFMAN_CYCLES, REG_STREAM0_CYCLES, REG_SEQUENCE_CYCLES};
+  localparam logic [31:0] RESET_VALUE [14] = '{32'h1, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+    32'h0, 32'h0, 32'h0, 32'h0};
+  localparam logic [31:0] RESET_MASK [14] = '{32'h1, 32'hFFFF_FFFF, 32'h1, 32'hF, 32'h3, 32'h3, 32'hFFFF_FFFF,
+    32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+  localparam logic [11:0] READ_ONLY [7] = '{REG_ID, REG_STATUS, REG_LAST_ERROR, REG_LAST_LATENCY,
+    REG_HUFFMAN_CYCLES, REG_STREAM0_CYCLES, REG_SEQUENCE_CYCLES};
+
+  task automatic expect_reset_values(input string where, input bit after_access);
+    foreach (RESET_ADDRESS[i]) begin
+      if (!(after_access && RESET_ADDRESS[i] inside {REG_STATUS, REG_IRQ_ENABLE}))
+        expect_register($sformatf("%s register %03x", where, RESET_ADDRESS[i]), RESET_ADDRESS[i], RESET_VALUE[i], RESET_MASK[i]);
+    end
+  endtask
+
+  // clock and reset helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_lite_cycles(input int count);
+    repeat (count) @(posedge lite_clk);
+  endtask
+
+  // Each reset pin rises just after an edge of its clock, and its synchronizer releases two edges later.
+  task automatic release_resets(input int core_edges, input int lite_edges);
+    int core_seen;
+    int lite_seen;
+    core_seen = 0;
+    lite_seen = 0;
+    while (!rst_n || !lite_rst_n) begin
+      @(posedge clk);
+      core_seen++;
+      if (lite_clk) lite_seen++;
+      #(period_ns / 10.0);
+      if (!rst_n && core_seen >= core_edges) rst_n = 1'b1;
+      if (!lite_rst_n && lite_seen >= lite_edges) begin
+        lite_rst_n = 1'b1;
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+      end
+    end
+    while (core_held || lite_held) @(posedge clk);
+    @(posedge clk);
+    protocol_on = 1'b1;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge rst_n);
+      repeat (2) @(posedge clk);
+      core_held = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge lite_rst_n);
+      repeat (2) @(posedge lite_clk);
+      lite_held = 1'b0;
+    end
+  end
+
+  // traffic helpers
+  task automatic queue_frame(input int f);
+    send_queue.push_back(f);
+  endtask
+
+  task automatic wait_frame(input int f, input int limit = 40000);
+    int count;
+    count = 0;
+    while (!(frames[f].output_finished && frames[f].input_finished) && count < limit) begin
+      @(posedge clk);
+      count++;
+    end
+    if (count >= limit) fail($sformatf("%s did not finish", frames[f].name));
+  endtask
+
+  task automatic wait_quiet();
+    int count;
+    count = 0;
+    while ((send_queue.size() != 0 || source_busy || flight_queue.size() != 0) && count < 2000000) begin
+      @(posedge clk);
+      count++;
+    end
+    wait_cycles(24);
+  endtask
+
+  task automatic serve_serial(input int f);
+    queue_frame(f);
+    finish_serial(f);
+  endtask
+
+  task automatic finish_serial(input int f);
+    wait_frame(f);
+    wait_cycles(16);
+    if (frames[f].error_code != 0) expect_register($sformatf("LAST_ERROR after %s", frames[f].name), REG_LAST_ERROR, frames[f].error_code, 32'hF);
+  endtask
+
+  task automatic run_suite_frames(input bit serial);
+    int list[$];
+    list = suite_frames;
+    foreach (list[i]) begin
+      if (serial) run_serial(list[i]);
+      else queue_frame(list[i]);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic serve_counter_check(input string where);
+    logic [31:0] data;
+    wait_quiet();
+    expect_register({where, ": FRAME_COUNT"}, REG_FRAME_COUNT, expect_frame_count);
+    expect_register({where, ": ERROR_COUNT"}, REG_ERROR_COUNT, expect_error_count);
+    expect_register({where, ": BYTES_OUT"}, REG_BYTES_OUT, expect_bytes_out);
+    read_register(REG_BYTES_IN, data);
+    if (data > expect_bytes_in || data < expect_bytes_in - expect_bytes_slack)
+      fail($sformatf("%s: BYTES_IN reads %0d, expected %0d (less up to %0d)", where, data, expect_bytes_in, expect_bytes_slack));
+    expect_register({where, ": LAST_LATENCY"}, REG_LAST_LATENCY, expect_last_latency);
+    expect_register({where, ": LAST_ERROR"}, REG_LAST_ERROR, expect_last_error, 32'hF);
+    expect_register({where, ": STATUS"}, REG_STATUS, 32'd0, 32'h1);
+    expect_register({where, ": IRQ_STATUS"}, REG_IRQ_STATUS, expect_irq_status, 32'h3);
+    if (irq !== |(expect_irq_status & irq_enable)) fail($sformatf("%s: irq is %b with status %b and enable %b", where, irq, expect_irq_status, irq_enable));
+    write_register(REG_IRQ_STATUS, 32'h3);
+    expect_irq_status = '0;
+    expect_register({where, ": IRQ_STATUS after clearing"}, REG_IRQ_STATUS, 32'd0, 32'h3);
+    $display("%s: %0d good, %0d failed, %0d bytes in, %0d bytes out, last latency %0d",
+             where, expect_frame_count, expect_error_count, expect_bytes_in, expect_bytes_out, expect_last_latency);
+  endtask
+
+  // Serial frames and counter checks are served by their own processes. Inlined at every call site they made the simulator build take minutes.
+  int serial_requests = 0;
+  int serial_served = 0;
+  int serial_frame = 0;
+  event serial_request_event;
+  event serial_served_event;
+  int counter_check_requests = 0;
+  int counter_checks_served = 0;
+  string counter_check_name = "";
+  event counter_check_event;
+  event counter_check_served_event;
+
+  task automatic run_serial(input int f);
+    serial_frame = f;
+    serial_requests++;
+    ->serial_request_event;
+    while (serial_served < serial_requests) @(serial_served_event);
+  endtask
+
+  task automatic check_counters(input string where);
+    counter_check_name = where;
+    counter_check_requests++;
+    ->counter_check_event;
+    while (counter_checks_served < counter_check_requests) @(counter_check_served_event);
+  endtask
+
+  initial begin
+    forever begin
+      while (serial_served == serial_requests) @(serial_request_event);
+      serve_serial(serial_frame);
+      serial_served++;
+      ->serial_served_event;
+    end
+  end
+
+  initial begin
+    forever begin
+      while (counter_checks_served == counter_check_requests) @(counter_check_event);
+      serve_counter_check(counter_check_name);
+      counter_checks_served++;
+      ->counter_check_served_event;
+    end
+  end
+
+  // The source keeps a beat offered and the sink stays ready while rst_n is low, so an ungated ready or valid shows as a handshake.
+  task automatic core_reset_pulse(input int low_cycles, input int next_frame);
+    longint release_cycle;
+    int handshakes_before;
+    @(posedge clk);
+    #(period_ns / 10.0);
+    handshakes_before = core_reset_stream_handshakes;
+    rst_n = 1'b0;
+    core_held = 1'b1;
+    source_stop = 1'b1;
+    sink_force = 1'b1;
+    m_axis_tready = 1'b1;
+    #(period_ns / 10.0);
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("while rst_n is low: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+    if (!s_axis_tvalid) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tkeep = '1;
+    end
+
+    // drop whatever was in flight
+    foreach (flight_queue[i]) frames[flight_queue[i]].dropped = 1'b1;
+    flight_queue.delete();
+    foreach (send_queue[i]) frames[send_queue[i]].dropped = 1'b1;
+    send_queue.delete();
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b1;
+    s_axis_tvalid = 1'b0;
+    sink_force = 1'b0;
+    release_cycle = cycle;
+    source_start_cycle = release_cycle + 1;
+    if (next_frame >= 0) send_queue.push_back(next_frame);
+    @(posedge clk);
+    source_stop = 1'b0;
+    @(posedge clk);
+    if (core_reset_stream_handshakes != handshakes_before) fail($sformatf("%0d stream handshakes while rst_n was low", core_reset_stream_handshakes - handshakes_before));
+    if (next_frame >= 0) begin
+      @(posedge clk);
+      @(posedge clk);
+      if (!frames[next_frame].started || frames[next_frame].first_cycle != release_cycle + 2)
+        fail($sformatf("%s: first beat after the core reset not accepted in the first cycle after release", frames[next_frame].name));
+    end
+  endtask
+
+  task automatic lite_reset_pulse(input int low_cycles, input bit align);
+    if (align) @(posedge lite_clk);
+    #(period_ns / 10.0);
+    lite_rst_n = 1'b0;
+    lite_held = 1'b1;
+    #(period_ns / 10.0);
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      fail("an AXI4-Lite ready or valid is high while lite_rst_n is low");
+    repeat (low_cycles) @(posedge lite_clk);
+    #(period_ns / 10.0);
+    lite_rst_n = 1'b1;
+    reset_register_model();
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int list[$];
+    int done;
+    logic [31:0] latency, huffman, stream0, sequence_cycles;
+    string kind;
+    load_suite("workload");
+    list = suite_frames;
+    foreach (list[i]) queue_frame(list[i]);
+    foreach (list[i]) begin
+      wait_frame(list[i]);
+      wait_cycles(8);
+      read_register(REG_LAST_LATENCY, latency);
+      read_register(REG_HUFFMAN_CYCLES, huffman);
+      read_register(REG_STREAM0_CYCLES, stream0);
+      read_register(REG_SEQUENCE_CYCLES, sequence_cycles);
+      if (latency != frames[list[i]].last_cycle - frames[list[i]].first_cycle)
+        fail($sformatf("%s: LAST_LATENCY %0d, measured %0d", frames[list[i]].name, latency, frames[list[i]].last_cycle - frames[list[i]].first_cycle));
+      kind = frames[list[i]].slow ? "slowest of class" : "reference";
+      $display("%s (%s): latency %0d, huffman_cycles %0d, stream0_cycles %0d, sequence_cycles %0d",
+               frames[list[i]].name, kind,
+               frames[list[i]].last_cycle - frames[list[i]].first_cycle, huffman, stream0, sequence_cycles);
+    end
+    check_counters("workload");
+    $display("FIGURE frame_cycles %0d", longest_latency);
+  endtask
+
+  task automatic run_plain_suite(input string name);
+    load_suite(name);
+    run_suite_frames(1'b0);
+    check_counters(name);
+  endtask
+
+  task automatic run_errors();
+    int base;
+    int f;
+    load_suite("errors");
+    run_suite_frames(1'b1);
+    check_counters("errors suite");
+
+    // error classes made by the bench from a good frame
+    load_suite("random");
+    base = suite_frames[0];
+
+    f = copy_frame(base, "bad tkeep");
+    frames[f].bad_keep_beat = 1;
+    frames[f].output_length = 0;
+    frames[f].error_code = 15;
+    run_serial(f);
+
+    f = copy_frame(base, "aborted");
+    frames[f].output_length = 0;
+    frames[f].error_code = 13;
+    queue_frame(f);
+    while (!frames[f].started) @(posedge clk);
+    wait_cycles(24);
+    write_register(REG_COMMAND, 32'h1);
+    finish_serial(f);
+
+    f = copy_frame(base, "input past 2048 bytes");
+    frames[f].send_length = FRAME_BYTES + 64;
+    frames[f].output_length = 0;
+    frames[f].error_code = 8;
+    run_serial(f);
+
+    f = copy_frame(base, "early tlast");
+    frames[f].send_length = frames[f].file_length / 2;
+    frames[f].output_length = 0;
+    frames[f].error_code = 7;
+    run_serial(f);
+
+    f = copy_frame(suite_frames[1], "good frame after the errors");
+    run_serial(f);
+    check_counters("made-up errors");
+  endtask
+
+  task automatic run_backpressure();
+    source_gaps = 1'b1;
+    sink_random = 1'b1;
+    run_plain_suite("random");
+    run_plain_suite("formats");
+  endtask
+
+  task automatic run_reset_core();
+    int a, b, c, d, e, f;
+    int lite_before;
+    int ticket;
+    logic [1:0] response;
+    load_suite("random");
+    source_gaps = 1'b1;
+    a = suite_frames[0];
+    run_serial(a);
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    irq_enable = 2'b01;
+    check_counters("before the core resets");
+
+    // output stalled mid-frame with the next frame offered, and a register write in flight
+    b = suite_frames[1];
+    c = suite_frames[2];
+    d = copy_frame(c, "random[2] after the core reset");
+    queue_frame(b);
+    queue_frame(c);
+    while (!(frames[b].beats_out >= 10)) @(posedge clk);
+    sink_hold = 1'b1;
+    while (!(frames[c].started == 1'b0 && s_axis_tvalid && m_axis_tvalid)) @(posedge clk);
+    wait_cycles(4);
+    lite_before = core_reset_lite_handshakes;
+    @(posedge lite_clk);
+    ticket = start_write(REG_IRQ_ENABLE, 32'h3, 4'hF, 0, 0, 0);
+    core_reset_pulse(6, d);
+    finish_write(ticket, response);
+    if (response !== OKAY) fail("register write across the core reset failed");
+    sink_hold = 1'b0;
+    irq_enable = 2'b11;
+    $display("core reset during output: %0d register handshakes while rst_n was low", core_reset_lite_handshakes - lite_before);
+    if (frames[c].started) fail("the offered beat was accepted during the core reset");
+    wait_frame(d);
+    check_counters("after a core reset during output");
+    expect_register("IRQ_ENABLE after the core reset", REG_IRQ_ENABLE, 32'h3, 32'h3);
+    expect_register("CONTROL after the core reset", REG_CONTROL, 32'h1, 32'h1);
+
+    // input half sent, sink ready
+    e = suite_frames[3];
+    f = suite_frames[4];
+    queue_frame(e);
+    while (frames[e].bytes_accepted < 256) @(posedge clk);
+    @(posedge lite_clk);
+    ticket = start_write(REG_IRQ_ENABLE, 32'h1, 4'hF, 0, 3, 0);
+    core_reset_pulse(3, f);
+    finish_write(ticket, response);
+    if (response !== OKAY) fail("register write across the core reset failed");
+    irq_enable = 2'b01;
+    wait_frame(f);
+    check_counters("after a core reset during input");
+    expect_register("IRQ_ENABLE after the core reset", REG_IRQ_ENABLE, 32'h1, 32'h3);
+
+    // traffic goes on
+    for (int i = 5; i < suite_frames.size(); i++) queue_frame(suite_frames[i]);
+    check_counters("random suite after the core resets");
+  endtask
+
+  task automatic run_reset_lite();
+    int a, b, c, bad;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    int read_ticket;
+    int write_ticket;
+    longint accepted;
+    load_suite("random");
+    a = suite_frames[0];
+    run_serial(a);
+    bad = copy_frame(suite_frames[1], "early tlast");
+    frames[bad].send_length = frames[bad].file_length / 2;
+    frames[bad].output_length = 0;
+    frames[bad].error_code = 7;
+    run_serial(bad);
+    write_register(REG_IRQ_ENABLE, 32'h3);
+    irq_enable = 2'b11;
+    wait_cycles(8);
+    if (irq !== 1'b1) fail("irq is low with both status bits set and enabled");
+
+    // enable cleared mid-frame, then a write whose address is taken before the reset
+    b = suite_frames[2];
+    queue_frame(b);
+    while (!frames[b].started) @(posedge clk);
+    write_register(REG_CONTROL, 32'h0);
+    @(posedge lite_clk);
+    #(drive_delay);
+    s_axil_awaddr = REG_FRAME_COUNT;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = 32'h0000_0100;
+    s_axil_wstrb = 4'hF;
+    wait_lite_ready("write address before the register reset", WRITE_ADDRESS, accepted);
+    s_axil_wvalid = 1'b1;
+    s_axil_araddr = REG_ID;
+    s_axil_arvalid = 1'b1;
+    lite_source_reset = 1'b1;
+    lite_reset_pulse(5, 1'b0);
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    lite_source_reset = 1'b0;
+    if (lite_reset_lite_handshakes != 0) fail($sformatf("%0d AXI4-Lite handshakes while lite_rst_n was low", lite_reset_lite_handshakes));
+    if (frames[b].output_finished) fail("the frame ended during the register reset, so the test did not cover a frame in flight");
+
+    // first access after release, a read and a write of IRQ_ENABLE together
+    @(posedge lite_clk);
+    read_ticket = start_read(REG_IRQ_ENABLE, 0);
+    write_ticket = start_write(REG_IRQ_ENABLE, 32'h1, 4'hF, 0, 0, 0);
+    finish_read(read_ticket, data, response);
+    finish_write(write_ticket, write_response);
+    if (write_response !== OKAY) fail("first write after the register reset failed");
+    irq_enable = 2'b01;
+    if (response !== OKAY || (data & 32'h3) != ((read_accept_cycle > write_accept_cycle) ? 32'h1 : 32'h0))
+      fail($sformatf("first read of IRQ_ENABLE after the register reset: %08x, response %0d", data, response));
+    expect_reset_values("after the register reset,", 1'b1);
+    if (irq !== 1'b0) fail("irq is high after the register reset");
+    expect_register("STATUS with the frame in flight", REG_STATUS, 32'h1, 32'h1);
+    if (frames[b].output_finished) fail("the frame ended before the registers were checked");
+
+    // the frame in flight ends, is counted, and enable is back to 1
+    wait_frame(b);
+    wait_cycles(16);
+    if (irq !== 1'b1) fail("irq is low after a good frame with done enabled");
+    if (write_responses != writes_completed) fail($sformatf("%0d write responses for %0d writes", write_responses, writes_completed));
+    check_counters("frame across the register reset");
+    c = suite_frames[3];
+    run_serial(c);
+    check_counters("frame after the register reset");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    int f;
+    int same_cycle;
+    int read_ticket;
+    int write_ticket;
+    logic [11:0] unmapped [4] = '{12'h01C, 12'h040, 12'h800, 12'hFFC};
+    load_suite("random");
+
+    // identification and reset values
+    expect_register("ID", REG_ID, ID_VALUE);
+    expect_register("ID at offset 3", REG_ID | 12'h3, ID_VALUE);
+    expect_reset_values("reset value of", 1'b0);
+
+    // unmapped offsets
+    foreach (unmapped[i]) begin
+      lite_read_full(unmapped[i], 0, data, response);
+      if (response !== SLVERR || data !== 32'h0) fail($sformatf("read of unmapped %03x: %08x, response %0d", unmapped[i], data, response));
+      lite_write_full(unmapped[i], 32'hFFFF_FFFF, 4'hF, 0, 0, 0, response);
+      if (response !== SLVERR) fail($sformatf("write to unmapped %03x answered %0d", unmapped[i], response));
+    end
+
+    // read-only registers ignore writes
+    foreach (READ_ONLY[i]) write_register(READ_ONLY[i], 32'hFFFF_FFFF);
+    expect_register("ID after a write", REG_ID, ID_VALUE);
+    expect_reset_values("after a write to read-only registers,", 1'b0);
+    write_register(REG_COMMAND, 32'h0);
+    expect_register("COMMAND", REG_COMMAND, 32'h0);
+
+    // read-write registers and byte strobes
+    write_register(REG_FRAME_COUNT, 32'h1122_3344);
+    write_register(REG_ERROR_COUNT, 32'h5566_7788);
+    write_register(REG_BYTES_IN, 32'h99AA_BBCC);
+    write_register(REG_BYTES_OUT, 32'hDDEE_FF00);
+    expect_register("FRAME_COUNT", REG_FRAME_COUNT, 32'h1122_3344);
+    expect_register("ERROR_COUNT", REG_ERROR_COUNT, 32'h5566_7788);
+    expect_register("BYTES_IN", REG_BYTES_IN, 32'h99AA_BBCC);
+    expect_register("BYTES_OUT", REG_BYTES_OUT, 32'hDDEE_FF00);
+    lite_write_full(REG_FRAME_COUNT, 32'hAABB_CCDD, 4'b0101, 0, 0, 0, response);
+    expect_register("FRAME_COUNT after strobes 0101", REG_FRAME_COUNT, 32'h11BB_33DD);
+    lite_write_full(REG_ERROR_COUNT, 32'h0000_0000, 4'b1000, 0, 0, 0, response);
+    expect_register("ERROR_COUNT after strobes 1000", REG_ERROR_COUNT, 32'h0066_7788);
+    lite_write_full(REG_BYTES_IN, 32'hFFFF_FFFF, 4'b0000, 0, 0, 0, response);
+    expect_register("BYTES_IN after strobes 0000", REG_BYTES_IN, 32'h99AA_BBCC);
+    write_register(REG_IRQ_ENABLE, 32'h3);
+    expect_register("IRQ_ENABLE", REG_IRQ_ENABLE, 32'h3, 32'h3);
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    expect_register("IRQ_ENABLE", REG_IRQ_ENABLE, 32'h0, 32'h3);
+
+    // address before data, data before address, and a stalled response
+    lite_write_full(REG_FRAME_COUNT, 32'h0000_0005, 4'hF, 0, 3, 0, response);
+    if (response !== OKAY) fail("write with the address first failed");
+    expect_register("FRAME_COUNT after address first", REG_FRAME_COUNT, 32'h5);
+    lite_write_full(REG_ERROR_COUNT, 32'h0000_0006, 4'hF, 4, 0, 0, response);
+    if (response !== OKAY) fail("write with the data first failed");
+    expect_register("ERROR_COUNT after data first", REG_ERROR_COUNT, 32'h6);
+    lite_write_full(REG_BYTES_OUT, 32'h0000_0007, 4'hF, 0, 0, 3, response);
+    lite_read_full(REG_BYTES_OUT, 3, data, response);
+    if (data !== 32'h7 || response !== OKAY) fail($sformatf("BYTES_OUT read with a stalled response: %08x", data));
+
+    // read and write of one register accepted together return the old value
+    same_cycle = 0;
+    for (int attempt = 0; attempt < 4 && same_cycle == 0; attempt++) begin
+      write_register(REG_BYTES_IN, 32'h0000_0010 + attempt);
+      @(posedge lite_clk);
+      write_ticket = start_write(REG_BYTES_IN, 32'h0000_0020 + attempt, 4'hF, 0, 0, 0);
+      read_ticket = start_read(REG_BYTES_IN, 0);
+      finish_write(write_ticket, response);
+      finish_read(read_ticket, data, response);
+      if (read_accept_cycle == write_accept_cycle) begin
+        same_cycle = 1;
+        if (data !== 32'h0000_0010 + attempt) fail($sformatf("read together with a write returned %08x, expected the old value", data));
+      end
+      expect_register("BYTES_IN after the write", REG_BYTES_IN, 32'h0000_0020 + attempt);
+    end
+    if (same_cycle == 0) fail("a read and a write were never accepted in the same cycle");
+
+    // counters wrap, and a frame while enable is 0 waits
+    write_register(REG_FRAME_COUNT, 32'hFFFF_FFFF);
+    write_register(REG_BYTES_OUT, 32'hFFFF_F800);
+    write_register(REG_BYTES_IN, 32'hFFFF_FFF0);
+    write_register(REG_ERROR_COUNT, 32'hFFFF_FFFF);
+    write_register(REG_CONTROL, 32'h0);
+    expect_register("CONTROL", REG_CONTROL, 32'h0, 32'h1);
+    f = suite_frames[0];
+    queue_frame(f);
+    wait_cycles(400);
+    if (frames[f].started) fail("a frame was accepted while CONTROL enable was 0");
+    expect_register("STATUS while disabled", REG_STATUS, 32'h0, 32'h1);
+    write_register(REG_CONTROL, 32'h1);
+    while (!frames[f].started) @(posedge clk);
+    wait_cycles(20);
+    expect_register("STATUS with a frame in flight", REG_STATUS, 32'h1, 32'h1);
+    wait_frame(f);
+    wait_cycles(16);
+    expect_register("FRAME_COUNT after wrapping", REG_FRAME_COUNT, 32'h0);
+    expect_register("BYTES_OUT after wrapping", REG_BYTES_OUT, 32'h0);
+    expect_register("BYTES_IN after wrapping", REG_BYTES_IN, 32'hFFFF_FFF0 + frames[f].bytes_accepted);
+    expect_register("STATUS after the frame", REG_STATUS, 32'h0, 32'h1);
+    if (irq !== 1'b0) fail("irq is high with IRQ_ENABLE 0");
+
+    // interrupt enables
+    expect_register("IRQ_STATUS after a good frame", REG_IRQ_STATUS, 32'h1, 32'h3);
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    wait_lite_cycles(2);
+    if (irq !== 1'b0) fail("irq is high with only error enabled after a good frame");
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    wait_lite_cycles(2);
+    if (irq !== 1'b1) fail("irq is low with done set and enabled");
+    write_register(REG_IRQ_STATUS, 32'h0);
+    expect_register("IRQ_STATUS after writing 0", REG_IRQ_STATUS, 32'h1, 32'h3);
+    write_register(REG_IRQ_STATUS, 32'h1);
+    expect_register("IRQ_STATUS after clearing done", REG_IRQ_STATUS, 32'h0, 32'h3);
+    wait_lite_cycles(2);
+    if (irq !== 1'b0) fail("irq stays high after done was cleared");
+
+    f = copy_frame(suite_frames[1], "early tlast");
+    frames[f].send_length = frames[f].file_length / 2;
+    frames[f].output_length = 0;
+    frames[f].error_code = 7;
+    run_serial(f);
+    expect_register("ERROR_COUNT after wrapping", REG_ERROR_COUNT, 32'h0);
+    expect_register("IRQ_STATUS after a failed frame", REG_IRQ_STATUS, 32'h2, 32'h3);
+    if (irq !== 1'b0) fail("irq is high with error not enabled");
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    wait_lite_cycles(2);
+    if (irq !== 1'b1) fail("irq is low with error set and enabled");
+    write_register(REG_IRQ_STATUS, 32'h2);
+    wait_lite_cycles(2);
+    if (irq !== 1'b0) fail("irq stays high after error was cleared");
+
+    // counters clear by command
+    write_register(REG_COMMAND, 32'h2);
+    expect_register("FRAME_COUNT after clear", REG_FRAME_COUNT, 32'h0);
+    expect_register("ERROR_COUNT after clear", REG_ERROR_COUNT, 32'h0);
+    expect_register("BYTES_IN after clear", REG_BYTES_IN, 32'h0);
+    expect_register("BYTES_OUT after clear", REG_BYTES_OUT, 32'h0);
+    expect_register("COMMAND after clear", REG_COMMAND, 32'h0);
+    clear_counter_model();
+    expect_irq_status = '0;
+    irq_enable = 2'b10;
+    run_serial(copy_frame(suite_frames[2], "random[2]"));
+    wait_lite_cycles(2);
+    if (write_responses != writes_completed || read_responses != reads_completed)
+      fail($sformatf("%0d write and %0d read responses for %0d writes and %0d reads", write_responses, read_responses, writes_completed, reads_completed));
+    check_counters("registers");
+  endtask
+
+  task automatic run_command();
+    int f;
+    longint write_done;
+    load_suite("random");
+
+    // abort while idle does nothing
+    write_register(REG_COMMAND, 32'h1);
+    wait_cycles(20);
+    run_serial(suite_frames[0]);
+    expect_register("ERROR_COUNT after an idle abort", REG_ERROR_COUNT, 32'h0);
+
+    // abort during the input, then during the output
+    f = copy_frame(suite_frames[1], "aborted during input");
+    frames[f].output_length = 0;
+    frames[f].error_code = 13;
+    queue_frame(f);
+    while (!frames[f].started) @(posedge clk);
+    wait_cycles(30);
+    write_register(REG_COMMAND, 32'h1);
+    finish_serial(f);
+    run_serial(suite_frames[2]);
+    f = copy_frame(suite_frames[3], "aborted during output");
+    frames[f].output_length = 0;
+    frames[f].error_code = 13;
+    write_done = 0;
+    queue_frame(f);
+    while (frames[f].beats_out < 5) @(posedge clk);
+    write_register(REG_COMMAND, 32'h1);
+    write_done = cycle;
+    finish_serial(f);
+    if (frames[f].last_cycle > write_done + 32) fail($sformatf("abort took %0d cycles after its write response", frames[f].last_cycle - write_done));
+    run_serial(suite_frames[4]);
+    check_counters("aborts");
+
+    // a command, then the register reset alone mid-frame
+    write_register(REG_COMMAND, 32'h1);
+    write_register(REG_COMMAND, 32'h2);
+    clear_counter_model();
+    f = suite_frames[5];
+    queue_frame(f);
+    while (!frames[f].started) @(posedge clk);
+    wait_cycles(40);
+    lite_reset_pulse(3, 1'b1);
+    wait_frame(f);
+    check_counters("command, then register reset mid-frame");
+
+    // a command, then the core reset alone mid-frame; nothing may act after release
+    run_serial(suite_frames[6]);
+    write_register(REG_COMMAND, 32'h1);
+    write_register(REG_COMMAND, 32'h2);
+    clear_counter_model();
+    run_serial(suite_frames[7]);
+    write_register(REG_COMMAND, 32'h1);
+    f = suite_frames[8];
+    queue_frame(f);
+    while (frames[f].bytes_accepted < 128) @(posedge clk);
+    core_reset_pulse(4, suite_frames[9]);
+    wait_frame(suite_frames[9]);
+    run_serial(suite_frames[10]);
+    check_counters("command, then core reset mid-frame");
+  endtask
+
+  task automatic run_gated();
+    int f;
+    load_suite("random");
+    run_serial(suite_frames[0]);
+    wait_cycles(2000);
+    run_serial(suite_frames[1]);
+    wait_cycles(500);
+    run_serial(suite_frames[2]);
+    check_counters("after idle gaps");
+
+    // shortest reset of both domains with every unit idle
+    wait_cycles(1000);
+    @(posedge clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    core_held = 1'b1;
+    lite_held = 1'b1;
+    reset_register_model();
+    release_resets(1, 1);
+    run_serial(suite_frames[3]);
+    wait_cycles(3000);
+    run_serial(suite_frames[4]);
+    check_counters("after the shortest reset");
+  endtask
+
+  // one process a run
+  event test_start;
+  event test_end;
+  bit test_done = 1'b0;
+
+  initial begin
+    @(test_start);
+    if (test_name == "workload") begin
+      run_workload();
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "formats") begin
+      run_plain_suite("formats");
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "errors") begin
+      run_errors();
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "offsets") begin
+      run_plain_suite("offsets");
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "residues") begin
+      run_plain_suite("residues");
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "reset_lite") begin
+      run_reset_lite();
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "registers") begin
+      run_registers();
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "command") begin
+      run_command();
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "gated") begin
+      run_gated();
+      test_done = 1'b1;
+      ->test_end;
+    end
+  end
+
+  // main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("cases_dir=%s", cases_dir));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("lite_phase=%d", lite_phase));
+    void'($value$plusargs("seed=%d", seed));
+    lite_phase = lite_phase & 1;
+    drive_delay = period_ns / 20.0;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (random_state == 0) random_state = 32'h1;
+    $display("test %s, clk period %0.3f ns, lite_clk phase %0d, seed %0d", test_name, period_ns, lite_phase, seed);
+    clocks_running = 1'b1;
+
+    // the gated run takes the shortest reset from power-up
+    if (test_name == "gated") release_resets(1, 1);
+    else release_resets(8, 6);
+
+    if (!(test_name inside {"workload", "formats", "errors", "offsets", "residues", "backpressure", "reset_core",
+                            "reset_lite", "registers", "command", "gated"}))
+      fail($sformatf("unknown test %s", test_name));
+    else begin
+      ->test_start;
+      while (!test_done) @(test_end);
+    end
+
+    wait_lite_cycles(2);
+    if (core_reset_stream_handshakes != 0) fail($sformatf("%0d stream handshakes while rst_n was low", core_reset_stream_handshakes));
+    if (lite_reset_lite_handshakes != 0) fail($sformatf("%0d AXI4-Lite handshakes while lite_rst_n was low", lite_reset_lite_handshakes));
+    if (write_responses != writes_completed) fail($sformatf("%0d write responses for %0d writes", write_responses, writes_completed));
+    if (read_responses != reads_completed) fail($sformatf("%0d read responses for %0d reads", read_responses, reads_completed));
+    $display("%0d frames ended, %0d cycles", frames_done, cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule
