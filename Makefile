@@ -15,7 +15,8 @@ export TECH_DIR
 export QT_QPA_PLATFORM = offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan global_place place image checks equivalence early ci clean FORCE
+.PHONY: all tech synth floorplan global_place place image checks equivalence early flow-ci ci clean FORCE
+.PHONY: cases cases-check function x-check
 
 all: place image checks
 
@@ -106,10 +107,27 @@ equivalence: $(PNR_DIR)/global_place.odb
 
 # early sign-off of the constraints on the placed DEF
 early: $(PNR_DIR)/global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/global_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/global_place.def -j 8 --out $(BUILD)/signoff/early
 
-ci: global_place equivalence
+flow-ci: global_place equivalence
 	DEF=$(PNR_DIR)/global_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+# test frames, generated and held to the model and the installed zstd decoder
+cases:
+	python3 model/frame_gen.py --out tests/cases
+
+cases-check:
+	python3 model/check_cases.py --fresh
+
+# testbench and mutants under the sign-off command, and the four-state reset check
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
+
+x-check:
+	scripts/x_check.sh
+
+# the checks that run at every landing
+ci: cases-check function x-check flow-ci early
 
 clean:
 	rm -rf $(BUILD) $(TECH_DIR)
