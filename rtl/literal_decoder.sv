@@ -449,6 +449,17 @@ module literal_decoder
   end
 
   // literal packing and output word
+  logic [63:0] pack_next;
+
+  always_comb begin
+    pack_next = pack;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (literal_count[2:0] == 3'(lane)) begin
+        pack_next[8*lane +: 8] = entry_symbol;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (decoder_start) begin
       pack <= '0;
@@ -456,15 +467,14 @@ module literal_decoder
       if (word_complete) begin
         pack <= '0;
       end else begin
-        pack[8*literal_count[2:0] +: 8] <= entry_symbol;
+        pack <= pack_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == HUFFMAN_DECODE && do_shift && word_complete) begin
-      out_data <= pack;
-      out_data[8*literal_count[2:0] +: 8] <= entry_symbol;
+      out_data <= pack_next;
       out_address <= base + literal_count[10:3];
     end else if (state == RAW_COPY && read_valid && fetch_outstanding && response_address != first_word) begin
       out_data <= (out_count == words_out - 9'd1) ? funnel & last_mask : funnel;
