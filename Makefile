@@ -15,8 +15,8 @@ export TECH_DIR
 export QT_QPA_PLATFORM = offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan global_place place image checks equivalence early flow-ci ci clean FORCE
-.PHONY: cases cases-check function x-check
+.PHONY: all tech synth floorplan global_place place cts global_route route final gds views image checks equivalence early flow-ci ci clean FORCE
+.PHONY: cases cases-check function assertions x-check
 
 all: place image checks
 
@@ -88,6 +88,75 @@ $(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	@cat $(PNR_DIR)/slvt_share.txt
 place: $(PNR_DIR)/place.odb
 
+# clock trees, then setup and hold repair at both corners
+$(STAMP_DIR)/cts.sum: $(PNR_DIR)/place.odb flow/cts.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
+	INPUT=$(PNR_DIR)/place SDC=constraints/func.sdc STAGE=$(PNR_DIR)/cts \
+		$(LAYOUT) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/cts.log
+cts: $(PNR_DIR)/cts.odb
+
+# global route, with repair on the routes
+$(STAMP_DIR)/global_route.sum: $(PNR_DIR)/cts.odb flow/global_route.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/global_route.odb: $(STAMP_DIR)/global_route.sum
+	INPUT=$(PNR_DIR)/cts SDC=constraints/func.sdc STAGE=$(PNR_DIR)/global_route \
+		$(LAYOUT) flow/global_route.tcl > $(PNR_DIR)/global_route.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/global_route.log
+global_route: $(PNR_DIR)/global_route.odb
+
+# detailed route and fill
+$(STAMP_DIR)/route.sum: $(PNR_DIR)/global_route.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sum
+	INPUT=$(PNR_DIR)/global_route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/route \
+		$(LAYOUT) flow/route.tcl > $(PNR_DIR)/route.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/route.log
+route: $(PNR_DIR)/route.odb
+
+# extraction, reports at both corners, final netlist and abstract
+$(STAMP_DIR)/final.sum: $(PNR_DIR)/route.odb flow/final.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/final.v: $(STAMP_DIR)/final.sum
+	INPUT=$(PNR_DIR)/route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/final \
+		$(LAYOUT) flow/final.tcl > $(PNR_DIR)/final.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/final.log
+final: $(PNR_DIR)/final.v
+
+# GDS with the kit's cells; the memories have no layout in the kit and stay empty
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEF = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
+$(PNR_DIR)/route.gds: $(PNR_DIR)/route.odb flow/gds.py $(TECH_DIR)/tech.lef
+	klayout -zz -rd design=$(PNR_DIR)/route.def -rd gds=$@ -rd tech=$(TECH_DIR)/asap7.lyt \
+		-rd cells="$(CELL_GDS)" -rd macro_lefs="$(MACRO_LEF)" -rd allow_empty='fake.*' \
+		-r flow/gds.py > $(PNR_DIR)/gds.log 2>&1 || { tail $(PNR_DIR)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_gds_layers.py $@
+gds: $(PNR_DIR)/route.gds
+
+# hand-off views, the timing model and parasitics of each corner in a session of its own
+VIEWS_DIR = $(BUILD)/views
+$(VIEWS_DIR)/model.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_DIR)/zstd_decoder_%.lib: $(PNR_DIR)/route.odb $(VIEWS_DIR)/model.sdc flow/views.tcl
+	INPUT=$(PNR_DIR)/route SDC=$(VIEWS_DIR)/model.sdc CORNER=$* VIEW=$(VIEWS_DIR)/zstd_decoder_$* \
+		$(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(VIEWS_DIR)/$*.log
+views: $(VIEWS_DIR)/zstd_decoder_slow.lib $(VIEWS_DIR)/zstd_decoder_fast.lib $(PNR_DIR)/final.v $(PNR_DIR)/route.gds
+	cp $(PNR_DIR)/route.gds $(VIEWS_DIR)/zstd_decoder.gds
+	cp $(PNR_DIR)/final.lef $(VIEWS_DIR)/zstd_decoder.lef
+	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/zstd_decoder.v
+	cp $(PNR_DIR)/final.sdc $(VIEWS_DIR)/zstd_decoder.sdc
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	mkdir -p $(VIEWS_DIR)/tech
+	cp $(TECH_DIR)/tech.lef $(TECH_DIR)/set_rc.tcl $(TECH_DIR)/rcx.rules $(TECH_DIR)/layers.map $(TECH_DIR)/asap7.lyt $(VIEWS_DIR)/tech/
+	ls -l $(VIEWS_DIR)
+
+# picture of the routed design, small enough for the run records
+$(PNR_DIR)/route.png: $(PNR_DIR)/route.odb scripts/picture.tcl
+	DEF=$(PNR_DIR)/route.def IMAGE=$@ RESOLUTION=0.4 openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/route_picture.log 2>&1
+
 # picture of the placed design
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb scripts/picture.tcl
 	DEF=$(PNR_DIR)/place.def IMAGE=$@ openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1
@@ -126,8 +195,12 @@ function:
 x-check:
 	scripts/x_check.sh
 
+# the testbench runs again in the four-state simulator, where the design's assertions are checked
+assertions:
+	scripts/bench_assertions.sh
+
 # the checks that run at every landing
-ci: cases-check function x-check flow-ci early
+ci: cases-check function assertions x-check flow-ci early
 
 clean:
 	rm -rf $(BUILD) $(TECH_DIR)

@@ -1,0 +1,31 @@
+#!/bin/sh
+set -eu
+cd "$(dirname "$0")/.."
+
+# every testbench run of design.json in the four-state simulator, with the design's assertions checked
+simulate_top=$(sed -n 's/^SIMULATE_TOP *= *//p' tools/tools.mk)
+if [ -z "$simulate_top" ]; then
+  echo "bench_assertions: FAIL, no SIMULATE_TOP in tools/tools.mk"
+  exit 1
+fi
+files=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+models="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+mkdir -p build/bench_assertions
+failed=0
+passed=0
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/bench_assertions/runs.txt
+while read -r run; do
+  name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
+  log=build/bench_assertions/$name.log
+  if $simulate_top zstd_decoder_tb --timescale 1ns/1ps $models $files $run +period_ns=1.25 > "$log" 2>&1 \
+      && [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" = "BENCH PASS" ] \
+      && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $run (log $log)"
+  fi
+done < build/bench_assertions/runs.txt
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
