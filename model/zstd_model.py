@@ -695,10 +695,10 @@ def decode_within(data):
     last = 0
     while not last:
         position, last = frame.block(position)
-    if len(frame.output) != FRAME_BYTES:
-        raise FrameError(ERR_SIZE, f"frame produced {len(frame.output)} bytes")
     if position != len(data):
         raise FrameError(ERR_EXCESS_INPUT, f"{len(data) - position} bytes after the last block")
+    if len(frame.output) != FRAME_BYTES:
+        raise FrameError(ERR_SIZE, f"frame produced {len(frame.output)} bytes")
     return bytes(frame.output)
 
 
