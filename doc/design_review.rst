@@ -12,9 +12,14 @@ Each finding is covered by a run of the testbench, an assertion or a flow
 check of the project. The testbench runs are ``+test=workload``, ``formats``,
 ``errors``, ``offsets``, ``residues``, ``backpressure`` (with seeds 1 and 2),
 ``reset_core``, ``reset_lite``, ``registers``, ``command`` and ``gated``.
-These runs, the assertions and the flow checks are written together with the
-RTL and the flow. None of them has been run yet, so this table records the
-fixes and their coverage and claims no result.
+All twelve runs pass on the RTL, both under the sign-off command (which
+builds the testbench without assertions) and in the four-state simulator with
+the design's assertions checked (``make assertions``). The offsets run covers
+``COPY_BYTES`` at 8 only, because the testbench cannot change the package
+constant; 4 and 16 were run in the executor's own unit testbench, which is
+not kept in the repository. The netlist runs from random starts (finding 7),
+the power grid analysis (finding 8) and the hold-buffer count (finding 10)
+need the clock tree and routing, and have not been run yet.
 
 Findings
 --------

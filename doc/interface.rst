@@ -329,7 +329,8 @@ either order or together, and the response follows one cycle after both have
 been accepted. One write and one read are served at a time.
 
 Abort. A write to COMMAND ``abort`` while no frame is in flight has no effect.
-An abort during a frame ends that frame with error 13 within a few cycles. An
+An abort during a frame ends that frame with error 13 within 32 ``clk``
+cycles of the write response. An
 abort that arrives after the frame's last beat has been presented (the beat
 with ``m_axis_tlast``) has no effect, because a presented beat cannot
 change. When an abort and an error of the frame are found in the same cycle,
@@ -338,6 +339,49 @@ either code may be reported.
 Error precedence. Each frame reports the first error that the engine finds,
 in the order of the bytes: the frame header fields in the order of the
 Zstandard frame header, then for each block its header, literals section,
-sequences section and execution. Input that ends early (code 7) is reported
-when a unit needs a byte past the end. Bytes after the last block are
-reported (code 8) once the last block has been executed.
+sequences section and execution. The cases below settle what that order
+leaves open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Code
+   * - Frame header descriptor with several faults: reserved bit, then
+       dictionary flag, then checksum flag
+     - 2, 3, 4
+   * - Unused bit (bit 4) of the descriptor set
+     - accepted
+   * - A block whose Block_Size runs past the end of the input, whatever its
+       units report
+     - 7
+   * - An error of the execution (offset, output size) in a block whose
+       literal or sequence decoding also fails; the execution error waits
+       until the block's decoders have finished
+     - 14
+   * - A sequences section header fault in a block whose literals section
+       is also faulty
+     - the literals section's
+   * - Input longer than 2,048 bytes, with no earlier error in its first
+       2,048 bytes
+     - 8
+   * - Bytes after the last block, with fewer or more than 2,048 bytes
+       produced
+     - 8
+   * - Treeless literals with no earlier tree in the frame
+     - 9
+   * - Four streams with fewer than 6 literals, a jump table stream size of
+       0, a regenerated size above 2,048, bytes left in a block whose
+       sequence count is 0, more than 2,048 sequences
+     - 14
+   * - FSE description past the end of the block, offset code above 31, RLE
+       symbol out of range
+     - 10
+   * - Sequence count 0 written in the two-byte form
+     - accepted, with no modes byte
+   * - ``s_axis_tkeep`` of 0 on the last beat
+     - 15
+
+BYTES_IN counts, for every accepted beat, the bytes whose ``s_axis_tkeep``
+bit is set, including the discarded rest of a failed frame and bytes past
+2,048, up to 65,535 bytes a frame.
