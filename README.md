@@ -54,7 +54,7 @@ The test command, which CI runs:
     make ci
 
 It checks the test frames against the model and the installed `zstd`, runs
-`signoff run signoff/zstd_decoder.toml --only lock,design,bench,mutants`, the
+`signoff run signoff/zstd_decoder.toml --only lock,design,bench,coverage,mutants`, the testbench again with assertions in the simulator, the
 four-state reset check, the flow through global placement with the floorplan
 checks and the equivalence check, and `signoff run --early` on the placed
 design. Other targets: `make synth`, `make place`, `make image`, `make cases`.
