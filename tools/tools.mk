@@ -13,3 +13,4 @@ EQUIVALENCE = eqcheck
 # simulation
 SIMULATE = poppy sim
 SIMULATE_TOP = poppy sim --threads 4 --top
+SIMULATE_NETLIST = poppy sim --threads 4 -nospecify --top
