@@ -401,7 +401,8 @@ module fse_table_builder
   end
 
   // busy covers the done pulse so that a gated clock can clear it
-  assign busy = state != IDLE || done;
+  // a read still in flight keeps the clock running, or its grant is missed behind the gate
+  assign busy = state != IDLE || done || request_pending || request_outstanding;
   assign error = state == FAILED;
 
   always_ff @(posedge clk) begin

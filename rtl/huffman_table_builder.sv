@@ -119,7 +119,7 @@ module huffman_table_builder
       cache_valid <= 2'b00;
     end else if (active && fail) begin
       fetch_pending <= 1'b0;
-    end else if (active) begin
+    end else if (active || fetch_pending || fetch_outstanding) begin
       if (fetch_pending && read_grant) begin
         fetch_pending <= 1'b0;
         fetch_outstanding <= 1'b1;
@@ -1023,6 +1023,7 @@ module huffman_table_builder
   end
 
   assign huffman_done = table_write && (table_address == 8'd255);
-  assign huffman_busy = active;
+  // a prefetch still in flight keeps the clock running, or its grant is missed behind the gate
+  assign huffman_busy = active || fetch_pending || fetch_outstanding;
 
 endmodule

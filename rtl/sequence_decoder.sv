@@ -432,7 +432,7 @@ module sequence_decoder
   // control
   assign push_valid = out_valid;
   // busy covers the output pulses so that a gated clock can clear them
-  assign busy = state != IDLE || raw_valid || out_valid || done || last_sequence;
+  assign busy = state != IDLE || raw_valid || out_valid || done || last_sequence || request_pending || request_outstanding;
   assign error = state == FAILED;
   assign tables_in_use = state inside {LOAD, PADDING, INITIAL_STATES, READ, DECODE};
 
