@@ -794,7 +794,25 @@ def formats_suite():
     suite.add("zero_sequences_2byte_count", encoder.frame())
 
     multi_block_cases(suite, rng)
+    suite.add("huffman_tree_in_last_word", tree_at_end_frame(rng))
     return suite
+
+
+def tree_at_end_frame(rng):
+    """Ends the frame with a block whose tree description reaches the last, partly filled word."""
+    literals = skewed_literals(rng, 12, list(b"abc"))
+    for padding in range(16):
+        encoder = Encoder("single2")
+        encoder.rle_block(0x2E, 2048 - len(literals) - padding)
+        if padding:
+            encoder.raw_block(bytes(rng.getrandbits(8) for _ in range(padding)))
+        encoder.compressed_block(literals, [], last=True, streams=1, weights="direct")
+        frame = encoder.frame()
+        marks = encoder.marks[-1]
+        tree_last = marks["streams"] - 1
+        if len(frame) % 8 and tree_last // 8 == (len(frame) - 1) // 8:
+            return frame
+    raise ValueError("no padding puts the tree in the last word")
 
 
 def multi_block_cases(suite, rng):
@@ -1291,6 +1309,35 @@ def residues_suite():
     return suite
 
 
+def stalls_suite():
+    suite = Suite("stalls")
+    rng = random.Random(800)
+    for kind in ("ll", "of", "ml"):
+        suite.add(f"{kind}_description_before_beat_1", beat_end_frame(rng, kind))
+    return suite
+
+
+def beat_end_frame(rng, kind):
+    """A first block whose only transmitted table lies in bytes 28 to 30, the last word of the first beat.
+
+    The description starts in the upper half of that word, so its builder asks for the next word at once
+    and can finish before the next beat arrives.
+    """
+    literals = skewed_literals(rng, 15, TEXT_ALPHABET)
+    sequences = [(1, 3, 1)] * len(literals)
+    tables = {"ll": "predefined", "of": "predefined", "ml": "predefined"}
+    tables[kind] = "compressed"
+    encoder = Encoder("single2")
+    encoder.compressed_block(literals, sequences, literals_type="raw", repeat_codes=False,
+                             tables=tables, ll_log=5, of_log=5, ml_log=5)
+    marks = encoder.marks[0]
+    start = marks[kind]
+    end = marks["bitstream"]
+    assert start == 28 and end <= 31, (kind, start, end)
+    fill_frame(encoder, rng)
+    return encoder.frame()
+
+
 def random_frame(rng):
     encoder = Encoder(rng.choice(list(FRAME_HEADERS)))
     limits = {"ll": range(0, 20), "of": range(0, 11), "ml": range(0, 36)}
@@ -1376,7 +1423,7 @@ def main():
 
 
 SUITES = [workload_suite, formats_suite, errors_suite, offsets_suite, residues_suite,
-          random_suite]
+          random_suite, stalls_suite]
 
 if __name__ == "__main__":
     sys.exit(main())

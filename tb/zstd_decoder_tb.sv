@@ -28,6 +28,7 @@ module zstd_decoder_tb;
   localparam int SUITE_LIMIT = 1 << 20;
   localparam int LITE_TIMEOUT = 200;
   localparam int WATCHDOG_IDLE = 20000;
+  localparam int STALL_CYCLES = 1000;
   localparam longint WATCHDOG_CYCLES = 400000;
 
   // ports
@@ -134,6 +135,7 @@ module zstd_decoder_tb;
   // clocks
   longint cycle = 0;
   longint lite_cycle = 0;
+  bit scan_clock_on = 1'b0;
   longint clock_edges = 0;
 
   initial begin
@@ -142,6 +144,7 @@ module zstd_decoder_tb;
       #(period_ns / 2.0);
       clk = 1'b1;
       lite_clk = (int'(clock_edges % 2) == lite_phase);
+      scan_clk = scan_clock_on && lite_clk;
       clock_edges++;
       #(period_ns / 2.0);
       clk = 1'b0;
@@ -178,6 +181,8 @@ module zstd_decoder_tb;
     int error_code;
     int slow;
     int bad_keep_beat;
+    int stall_beat;
+    int stall_cycles;
     longint first_cycle;
     longint last_cycle;
     int beats_out;
@@ -211,6 +216,8 @@ module zstd_decoder_tb;
     f.error_code = error_code;
     f.slow = slow;
     f.bad_keep_beat = -1;
+    f.stall_beat = -1;
+    f.stall_cycles = 0;
     f.first_cycle = 0;
     f.last_cycle = 0;
     f.beats_out = 0;
@@ -352,6 +359,12 @@ module zstd_decoder_tb;
     int count;
     beats = (frames[f].send_length + 31) / 32;
     for (int beat = 0; beat < beats; beat++) begin
+      if (beat == frames[f].stall_beat) begin
+        #(drive_delay);
+        s_axis_tvalid = 1'b0;
+        repeat (frames[f].stall_cycles) @(posedge clk);
+        if (source_stop) return;
+      end
       if (source_gaps && random_below(3) == 0) begin
         #(drive_delay);
         s_axis_tvalid = 1'b0;
@@ -1128,13 +1141,45 @@ module zstd_decoder_tb;
     f = copy_frame(suite_frames[1], "good frame after the errors");
     run_serial(f);
     check_counters("made-up errors");
+
+    // bad tkeep on the beat after a long source stall, then the frame again whole
+    load_suite("stalls");
+    f = copy_frame(suite_frames[0], "bad tkeep after a stall");
+    frames[f].stall_beat = 1;
+    frames[f].stall_cycles = STALL_CYCLES;
+    frames[f].bad_keep_beat = 1;
+    frames[f].output_length = 0;
+    frames[f].error_code = 15;
+    run_serial(f);
+    run_serial(copy_frame(suite_frames[0], "stalls[0] after the bad tkeep"));
+    check_counters("bad tkeep after a stall");
   endtask
 
   task automatic run_backpressure();
+    int f;
     source_gaps = 1'b1;
     sink_random = 1'b1;
     run_plain_suite("random");
     run_plain_suite("formats");
+
+    // source stalls long enough for a table builder to finish while its next word is still missing
+    load_suite("stalls");
+    foreach (suite_frames[i]) begin
+      for (int beat = 1; beat <= 2; beat++) begin
+        f = copy_frame(suite_frames[i], $sformatf("%s, stall before beat %0d", frames[suite_frames[i]].name, beat));
+        frames[f].stall_beat = beat;
+        frames[f].stall_cycles = STALL_CYCLES;
+        queue_frame(f);
+      end
+    end
+    wait_quiet();
+    load_suite("random");
+    foreach (suite_frames[i]) begin
+      frames[suite_frames[i]].stall_beat = 1 + random_below(8);
+      frames[suite_frames[i]].stall_cycles = STALL_CYCLES;
+    end
+    run_suite_frames(1'b0);
+    check_counters("source stalls");
   endtask
 
   task automatic run_reset_core();
@@ -1263,6 +1308,65 @@ module zstd_decoder_tb;
     c = suite_frames[3];
     run_serial(c);
     check_counters("frame after the register reset");
+    run_test_mode();
+  endtask
+
+  // In test mode scan_clk runs in step with lite_clk, so the register port keeps its timing while both
+  // domains take scan_clk. The mode changes only while both resets are low and every clock is low.
+  task automatic enter_test_mode(input bit on);
+    wait_quiet();
+    @(posedge clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b0;
+    lite_rst_n = 1'b0;
+    core_held = 1'b1;
+    lite_held = 1'b1;
+    protocol_on = 1'b0;
+    reset_register_model();
+    while (lite_clk) @(negedge clk);
+    @(negedge clk);
+    test_mode = on;
+    scan_clock_on = on;
+    wait_lite_cycles(3);
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] data;
+    logic [1:0] response;
+    enter_test_mode(1'b1);
+    #(period_ns / 10.0);
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("test mode, rst_n low: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+      fail("test mode: an AXI4-Lite ready or valid is high while lite_rst_n is low");
+
+    // reset pins act with no synchronizer delay
+    @(posedge lite_clk);
+    #(period_ns / 10.0);
+    lite_rst_n = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    lite_read_full(REG_ID, 0, data, response);
+    if (response !== OKAY || data !== ID_VALUE) fail($sformatf("test mode: first read of ID after lite_rst_n rises: %08x, response %0d", data, response));
+    expect_register("test mode: CONTROL", REG_CONTROL, 32'h1, 32'h1);
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    expect_register("test mode: IRQ_ENABLE", REG_IRQ_ENABLE, 32'h2, 32'h3);
+    if (s_axis_tready !== 1'b0) fail("test mode: s_axis_tready rose while rst_n is low");
+    @(posedge lite_clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b1;
+    wait_lite_cycles(1);
+    #(period_ns / 10.0);
+    if (s_axis_tready !== 1'b1) fail("test mode: s_axis_tready is low after the first scan_clk edge with rst_n high");
+    lite_reset_pulse(2, 1'b1);
+    expect_register("test mode: IRQ_ENABLE after lite_rst_n", REG_IRQ_ENABLE, 32'h0, 32'h3);
+    if (s_axis_tready !== 1'b1) fail("test mode: s_axis_tready fell with the register reset");
+
+    // back to functional mode
+    enter_test_mode(1'b0);
+    release_resets(3, 3);
+    run_serial(suite_frames[4]);
+    check_counters("frame after test mode");
   endtask
 
   task automatic run_registers();
