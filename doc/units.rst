@@ -6,6 +6,15 @@ unit runs on ``clk`` (or a gated copy of it) and has a synchronous active-low
 reset ``rst_n``, driven by the clock domain's reset synchronizer. Shared
 constants (error codes, type codes, ``COPY_BYTES``) are in ``zstd_pkg``.
 
+The Huffman table builder, the literal decoders, the FSE table builders and
+the sequence decoder run on gated clocks. Each gate is enabled by the unit's
+``busy``, its start pulse, ``frame_start``, ``frame_abort`` and the reset. A
+unit changes no state while ``busy`` is low, and ``busy`` stays high while
+any read of the input buffer that the unit asked for is still pending or in
+flight. Otherwise a grant that comes after the unit has finished is never
+taken, the port keeps granting it ahead of the writer, and the engine hangs
+while the source pauses.
+
 Byte addresses into the input buffer are 12 bits and count from the first
 byte of the frame. Byte ``b`` is in word ``b >> 3``, bits ``8*(b & 7) + 7``
 down to ``8*(b & 7)`` (little-endian). The same byte order holds for the
