@@ -136,17 +136,18 @@ module zstd_decoder_tb;
   longint cycle = 0;
   longint lite_cycle = 0;
   bit scan_clock_on = 1'b0;
+  localparam realtime SCAN_PERIOD_NS = 10.0;
   longint clock_edges = 0;
 
   initial begin
     wait (clocks_running);
     forever begin
-      #(period_ns / 2.0);
+      #(scan_clock_on ? SCAN_PERIOD_NS / 4.0 : period_ns / 2.0);
       clk = 1'b1;
       lite_clk = (int'(clock_edges % 2) == lite_phase);
       scan_clk = scan_clock_on && lite_clk;
       clock_edges++;
-      #(period_ns / 2.0);
+      #(scan_clock_on ? SCAN_PERIOD_NS / 4.0 : period_ns / 2.0);
       clk = 1'b0;
     end
   end
@@ -1311,8 +1312,9 @@ module zstd_decoder_tb;
     run_test_mode();
   endtask
 
-  // In test mode scan_clk runs in step with lite_clk, so the register port keeps its timing while both
-  // domains take scan_clk. The mode changes only while both resets are low and every clock is low.
+  // In test mode scan_clk runs in step with lite_clk, which slows to the 10 ns shift period, so the register
+  // port keeps its timing while both domains take scan_clk. The mode changes only while both resets are low
+  // and every clock is low.
   task automatic enter_test_mode(input bit on);
     wait_quiet();
     @(posedge clk);
