@@ -19,6 +19,21 @@ module reset_synchronizer (
   end
 
   // scan bypass
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  // Kit cells keep the bypass apart from the synchronizer. Synthesis otherwise merges it with the asynchronous
+  // clear into an AND of the raw pin and stage2, and the raw reset then reaches the logic in functional mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(stage2),
+    .A2(test_mode_n),
+    .B1(async_rst_n),
+    .B2(test_mode),
+    .Y(sync_rst_n)
+  );
 
 endmodule
