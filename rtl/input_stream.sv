@@ -194,23 +194,24 @@ module input_stream (
     end
   end
 
-  // bytes accepted in the frame, discarded ones included
+  // bytes accepted in the frame, discarded ones included, counted from the registered beat
+  // because the input port's budget leaves no room for the count in the cycle of the handshake
   logic [5:0] beat_bytes;
   logic [16:0] accepted_next;
 
   always_comb begin
     beat_bytes = 6'd0;
     for (int byte_index = 0; byte_index < 32; byte_index++) begin
-      beat_bytes = beat_bytes + {5'd0, s_axis_tkeep[byte_index]};
+      beat_bytes = beat_bytes + {5'd0, beat_keep[byte_index]};
     end
   end
 
-  assign accepted_next = (frame_start ? 17'd0 : {1'b0, accepted_bytes}) + {11'd0, beat_bytes};
+  assign accepted_next = {1'b0, accepted_bytes} + {11'd0, beat_bytes};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || frame_start) begin
       accepted_bytes <= 16'd0;
-    end else if (beat_taken) begin
+    end else if (beat_new) begin
       accepted_bytes <= accepted_next[16] ? 16'hFFFF : accepted_next[15:0];
     end
   end
