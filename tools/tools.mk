@@ -5,6 +5,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -exit
 LAYOUT_LOG_CHECK = tclsh tools/check_layout_log.tcl
 ROUTABILITY = tools/routability.tcl
+ROUTE_CHECK = tools/route_check.tcl
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # equivalence
 EQUIVALENCE_PREPARE = tclsh tools/equivalence_job.tcl
