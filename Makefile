@@ -15,7 +15,7 @@ export TECH_DIR
 export QT_QPA_PLATFORM = offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan global_place place cts global_route route final gds views image checks equivalence early flow-ci ci clean FORCE
+.PHONY: all tech synth floorplan global_place place cts global_route route final gds views signoff image checks equivalence early flow-ci ci clean FORCE
 .PHONY: cases cases-check function assertions x-check
 
 all: place image checks
@@ -88,13 +88,17 @@ $(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	@cat $(PNR_DIR)/slvt_share.txt
 place: $(PNR_DIR)/place.odb
 
-# clock trees, then setup and hold repair at both corners
-$(STAMP_DIR)/cts.sum: $(PNR_DIR)/place.odb flow/cts.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+# clock trees, setup and hold repair at both corners, then hold in shift mode
+$(STAMP_DIR)/cts.sum: $(PNR_DIR)/place.odb flow/cts.tcl flow/shift_hold.tcl $(LAYOUT_HOOKS) flow/reports.tcl \
+		constraints/shift.sdc $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
-	INPUT=$(PNR_DIR)/place SDC=constraints/func.sdc STAGE=$(PNR_DIR)/cts \
+	INPUT=$(PNR_DIR)/place SDC=constraints/func.sdc STAGE=$(PNR_DIR)/cts_func \
 		$(LAYOUT) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/cts.log
+	INPUT=$(PNR_DIR)/cts_func SDC=constraints/shift.sdc STAGE=$(PNR_DIR)/cts \
+		$(LAYOUT) flow/shift_hold.tcl > $(PNR_DIR)/shift_hold.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/shift_hold.log
 cts: $(PNR_DIR)/cts.odb
 
 # global route, with repair on the routes
@@ -107,12 +111,14 @@ $(PNR_DIR)/global_route.odb: $(STAMP_DIR)/global_route.sum
 global_route: $(PNR_DIR)/global_route.odb
 
 # detailed route and fill
-$(STAMP_DIR)/route.sum: $(PNR_DIR)/global_route.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/route.sum: $(PNR_DIR)/global_route.odb flow/route.tcl $(ROUTE_CHECK) $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sum
 	INPUT=$(PNR_DIR)/global_route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/route \
 		$(LAYOUT) flow/route.tcl > $(PNR_DIR)/route.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/route.log
+	INPUT=$(PNR_DIR)/route $(LAYOUT) $(ROUTE_CHECK) > $(PNR_DIR)/route_check.log 2>&1 \
+		|| { tail -3 $(PNR_DIR)/route_check.log; exit 1; }
 route: $(PNR_DIR)/route.odb
 
 # extraction, reports at both corners, final netlist and abstract
@@ -157,6 +163,23 @@ views: $(VIEWS_DIR)/zstd_decoder_slow.lib $(VIEWS_DIR)/zstd_decoder_fast.lib $(P
 $(PNR_DIR)/route.png: $(PNR_DIR)/route.odb scripts/picture.tcl
 	DEF=$(PNR_DIR)/route.def IMAGE=$@ RESOLUTION=0.4 openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/route_picture.log 2>&1
 
+# Sign-off from a clean tree: the layout to GDS and views, the sign-off command, then the project's own
+# checks. The sign-off command reads the layout of the default build folder unless its configuration
+# takes the folder as a variable.
+signoff: views $(PNR_DIR)/route.png
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
+		--out $(BUILD)/signoff/zstd_decoder || status=1; \
+	DEF=$(PNR_DIR)/route.def openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	tclsh scripts/slvt_share.tcl $(PNR_DIR)/final.v || status=1; \
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/route.gds || status=1; \
+	INPUT=$(PNR_DIR)/route SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \
+	INPUT=$(PNR_DIR)/route SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/power_grid.tcl || status=1; \
+	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/scan_shift.sh $(PNR_DIR)/final.v $(PNR_DIR)/global_place_chains.tsv \
+		|| status=1; \
+	scripts/x_check.sh || status=1; \
+	exit $$status
+
 # picture of the placed design
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb scripts/picture.tcl
 	DEF=$(PNR_DIR)/place.def IMAGE=$@ openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1
@@ -190,7 +213,7 @@ cases-check:
 
 # testbench and mutants under the sign-off command, and the four-state reset check
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
 
 x-check:
 	scripts/x_check.sh

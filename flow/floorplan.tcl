@@ -65,11 +65,19 @@ proc macro_right {inst} {
 }
 
 # Macros go on the placement sites and on multiples of 2.16 um in y, where rows and M4 tracks meet, so
-# that their M4 pins lie on tracks.
+# that their M4 pins lie on tracks. A macro is then moved by whole sites, the way its pins face, until no
+# M5 track crosses its pin column. With a track inside the 24 nm pins, the router reached window bank 0
+# through vias at its edge, which broke the spacing to the macro's own M4 rails.
 proc place_on_grid {inst x y orientation} {
     global core_margin
     set x [expr {$core_margin + 0.054 * round(($x - $core_margin) / 0.054)}]
     set y [expr {2.16 * floor($y / 2.16 + 1e-6)}]
+    set width [lindex [macro_size $inst] 0]
+    set step [expr {$orientation eq "MY" ? 0.054 : -0.054}]
+    set pin [expr {$orientation eq "MY" ? $width - 0.012 : 0.012}]
+    while {abs(fmod($x + $pin - 0.012 + 0.024, 0.048) - 0.024) < 0.0121} {
+        set x [expr {$x + $step}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -118,11 +126,14 @@ foreach layer {M1 M2 M3 M4} {
         [expr {round($keepout_left * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
         [expr {round($keepout_right * $dbu)}] [expr {round($keepout_top * $dbu)}]
 }
+# Rows within one row height below or above it are cut as well, because the vias of their rails would
+# otherwise stand closer to the blockage than the M3 and M4 spacing allows.
 set left_dbu [expr {round($keepout_left * $dbu)}]
 set right_dbu [expr {round($keepout_right * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= round($keepout_bottom * $dbu) || [$box yMin] >= round($keepout_top * $dbu)} continue
+    if {[$box yMax] + $row_height <= round($keepout_bottom * $dbu) || [$box yMin] - $row_height >= round($keepout_top * $dbu)} continue
     set site [$row getSite]
     set site_width [$site getWidth]
     set name [$row getName]

@@ -25,7 +25,8 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 0.5 -gr
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset 0.5 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
+# The core grid's M6 and M7 straps cross the macros and are joined there already. A second via array
+# from this grid overlapped them and broke the V6 cut spacing.
 
 pdngen
 

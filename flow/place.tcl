@@ -11,6 +11,27 @@ estimate_parasitics -placement
 # buffered, because a held port would keep all its loads.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs
+
+# Outputs that gates drive straight, such as the readies and valids gated by a reset synchronizer, get
+# a buffer of their own, as every port must have a buffer or a register.
+foreach port [get_ports -filter "direction == output" *] {
+    set net [get_nets -of_objects $port]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[regexp {^(BUF|INV|HB|SDF|DFF)} $master]} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_name $net] -buffer_name output_buffer
+}
+
+# The port buffers are kept through every later repair, which would otherwise remove those on late paths.
+foreach port [get_ports *] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            set_dont_touch $cell
+        }
+    }
+}
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 write_db $::env(STAGE)_repair_design.odb

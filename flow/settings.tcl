@@ -1,6 +1,6 @@
 # floorplan
-set die_width 220.0
-set die_height 110.0
+set die_width 268.0
+set die_height 134.0
 set core_margin 2.16
 set keepout_size 20.0
 set keepout_center_x [expr {$die_width / 3.0}]
@@ -8,9 +8,9 @@ set keepout_center_y [expr {$die_height / 2.0}]
 set huffman_channel 5.0
 set macro_row_halo 2.16
 set tap_distance 25
-set sequence_decoder_gap 20.0
+set sequence_decoder_gap 24.0
 set fse_channel 6.0
-set window_offset 20.0
+set window_offset 24.0
 set window_channel 16.0
 
 # power grid
@@ -38,6 +38,27 @@ set clock_min_layer M4
 # placement
 set place_density 0.62
 set scan_chains 8
+
+# clock tree, in ps
+# The skew bound keeps the registers of the port paths within 30 ps of the mean, and the slew aim at the
+# slow corner leaves the typical corner under the 60 ps limit at the register pins.
+set clock_skew_limit 40
+set clock_slew_target 50
+set clock_balance_tolerance 8
+set lite_delay_buffers 16
+
+# timing repair, in ps
+set setup_margin 15
+set hold_margin 10
+set hold_buffer_percent 15
+
+# fill, largest first, in each threshold flavour because rows take the implant of the cells beside them
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # checks
 # Until the outline is frozen, a utilization above the limit is reported and does not fail the check.

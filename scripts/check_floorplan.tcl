@@ -16,12 +16,13 @@ proc overlaps {box left bottom right top} {
     expr {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom}
 }
 
-# utilization of cells, taps and macros over the core
+# utilization of cells, taps and macros over the core, fill left out
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {$used / $core_area}]
