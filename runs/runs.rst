@@ -36,3 +36,93 @@ area without fill, taps or macros.
      - n/a
      - 77,383 placed cells
      - ``place_220x110.rst``
+   * - place-2 (268 x 134 um)
+     - detailed placement
+     - +50.4
+     - 0
+     - n/a
+     - none predicted
+     - n/a
+     - 77,399 placed cells, 53.1%
+     - ``outline.rst``
+   * - cts-1
+     - clock tree, repair with estimated wires
+     - -6.5
+     - -63.4
+     - +9.9 at the fast corner
+     - n/a
+     - n/a
+     - 3,774 hold buffers
+     - ``clock_tree.rst``
+   * - cts-3 (trees balanced)
+     - clock tree, repair with estimated wires
+     - +1.0
+     - 0
+     - +10.0 at the fast corner
+     - n/a
+     - n/a
+     - 2,332 hold buffers
+     - ``clock_tree.rst``
+   * - route-1
+     - detailed route, fill failed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3,302
+     - n/a
+     - ``route.rst``
+   * - route-2
+     - routed, filled, extracted
+     - +26.9
+     - 0
+     - +10.7 at the fast corner
+     - 0
+     - 0 (6 in a fresh check)
+     - n/a
+     - ``route.rst``
+   * - route-3
+     - routed, filled, extracted, GDS and views
+     - +33.5
+     - 0
+     - +8.2 at the fast corner
+     - 0
+     - 0
+     - 54.3% without fill
+     - ``route.rst``
+   * - route-4 (shift hold, output buffers)
+     - routed, filled, extracted, GDS and views
+     - +29.9
+     - 0
+     - +9.6 at the fast corner
+     - 0
+     - 0
+     - 54% without fill
+     - ``shift_hold.rst``
+   * - route-5 (current RTL)
+     - routed, filled, extracted, GDS and views, sign-off
+     - -28.7
+     - -296.5
+     - +10.0 at the fast corner
+     - 0
+     - 0
+     - 78,302 placed cells, 54% without fill
+     - ``current_rtl.rst``
+   * - route-6 (port and shift buffers kept)
+     - routed, filled, extracted, GDS and views, sign-off slack and electrical
+     - -28.3
+     - -240.3
+     - +6.2 at the fast corner
+     - 0
+     - 0
+     - 74,231 cells after synthesis
+     - ``current_rtl.rst``
+   * - route-7 (latest RTL, default build)
+     - routed, filled, extracted, GDS and views
+     - +30.4
+     - 0
+     - +8.8 at the fast corner
+     - 0
+     - 0
+     - 74,318 cells after synthesis, 54.4%
+     - ``current_rtl.rst``
