@@ -577,12 +577,20 @@ of 2.16 um that the floorplan keeps on every side, the core is 215.7 by
 assumption. The outline is frozen at RTL freeze from the synthesized cell area
 by the same rule, with the core margin included.
 
+The first synthesis gave 73,178 cells, 1.7 times the estimate, and the first
+placement on 220 by 110 um filled the core to 79%. Cells, taps and macros
+then took about 18,100 um\ :sup:`2`, so 53% needs a core of 34,150
+um\ :sup:`2`. With the 2.16 um margin and a die twice as wide as tall,
+(2H - 4.32)(H - 4.32) = 34,150 gives H = 133.9 um. The outline is therefore
+268 by 134 um (35,912 um\ :sup:`2` of die), and the placed design fills 53.1%
+of its core. This is the outline at RTL freeze.
+
 Keep-out
 ~~~~~~~~
 
 The chip's process and thermal monitor takes a 20 um square, centred on the
 horizontal midline with its centre a third of the die width from the west
-edge. At 220 by 110 um it spans x = 63.3 to 83.3 um and y = 45 to 65 um. The
+edge. At 268 by 134 um it spans x = 79.3 to 99.3 um and y = 57 to 77 um. The
 keep-out carries a hard placement blockage, routing blockages on M1 to M4,
 and no power rails or straps below M5.
 
@@ -688,6 +696,11 @@ than any other choice. It changes only the executor and the output
 packing. A value below 8 is accepted only if the workload run still meets the
 latency target.
 
+The design is above 48,000 placed instances at every value, so the smallest
+value that meets the latency target was wanted. At 4 the workload run
+measured 1,665 cycles, which misses 1,500, so ``COPY_BYTES`` is 8 (1,443
+cycles).
+
 Size
 ----
 
@@ -720,3 +733,13 @@ about 50 ps of hold (a figure from the typical-only views), at about five hold
 buffers each, plus the clock tree. Every figure in the table is an estimate
 until the first synthesis, after which ``COPY_BYTES`` is set to come nearest
 48,000 placed instances.
+
+The first synthesis counted 73,178 cells (each unit synthesized alone: input
+side 6,143, Huffman table builder 19,770, literal decoders 14,524, FSE
+builders 13,878, sequence decoder and queue 7,932, executor and output
+stream 10,190, register bank 1,503, ports 764). The Huffman table builder
+keeps its 256 symbols sorted by weight as the weights are decoded, which
+removes the sort step from the schedule and costs about 9,000 cells. A fill
+in passes over the weights would save about 5,500 cells but add 100 to 130
+cycles to the slowest frame, which has 57 cycles in reserve. The design is
+therefore larger than planned, and the outline follows the cell count.

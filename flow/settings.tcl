@@ -62,6 +62,6 @@ foreach vt {L R SL} {
 
 # checks
 # Until the outline is frozen, a utilization above the limit is reported and does not fail the check.
-set outline_frozen 0
+set outline_frozen 1
 set utilization_target 0.53
 set utilization_limit 0.60
