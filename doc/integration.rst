@@ -191,11 +191,11 @@ The exact pin positions and layers are those of the LEF abstract.
 Outline and keep-out
 --------------------
 
-The outline is a rectangle twice as wide as it is tall. The first runs use
-220 by 110 um, and the size is frozen at RTL freeze. The chip's process and
-thermal monitor is placed in a 20 by 20 um keep-out, centred on the block's
-horizontal midline with its centre a third of the block's width from the west
-edge.
+The outline is a rectangle of 268 by 134 um (35,912 um\ :sup:`2`), frozen
+at RTL freeze. The chip's process and thermal monitor is placed in a 20 by
+20 um keep-out, centred on the block's horizontal midline with its centre a
+third of the block's width from the west edge (x = 79.3 to 99.3 um, y = 57 to
+77 um).
 
 Inside the keep-out the block has:
 
