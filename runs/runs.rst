@@ -126,3 +126,12 @@ area without fill, taps or macros.
      - 0
      - 74,318 cells after synthesis, 54.4%
      - ``current_rtl.rst``
+   * - signoff-full (frozen design)
+     - routed, GDS, whole sign-off run
+     - +46.8
+     - 0
+     - +3.3 at the fast corner
+     - 0
+     - 46 (V1.S.3, deck only)
+     - 82,458 placed cells, 11,902 um2
+     - ``signoff_full.rst``

@@ -14,38 +14,50 @@ and its 1R1W register file `fakeregfile_128x64` serves the two window banks,
 with a simulation model of the project's own because the kit's has the wrong
 ports.
 
-![Placed design on the first outline](runs/place_220x110.png)
+![Routed design](runs/route.png)
 
 ## Targets and results
 
-Figures are from commit 8e47456 and the runs named (see `runs/runs.rst`).
-Placement figures use ideal clocks. The design is not signed off.
+The RTL and the outline (268 by 134 um) are frozen. The figures below come
+from the whole sign-off run on the routed design of commit 0be1583
+(`runs/signoff_full.rst`, figures in `runs/signoff.csv`), unless a row names
+another run. Figures that touch the macros rest on their typical-only views
+and are estimates. **The design is not signed off**: the run ended SIGNOFF
+FAIL (25 checks passed, `drc` and `electrical` failed, `mutants` open), and
+those three items now stand in `signoff/pending` with their figures.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock `clk` | 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps | WNS +20.1 ps at placement | place-1 | open: no clock tree or routing yet |
-| Register clock `lite_clk` | 400 MHz, setup uncertainty 75 ps | WNS +298.7 ps at placement | place-1 | open |
-| Hold | 8 ps uncertainty, at SS and FF | not measured | | open |
-| Scan shift | 100 MHz | setup +4,417 ps, hold -18.6 ps before the tree | place-1 | open |
-| Frame latency | 1,500 cycles | 1,443 (`bench_frame_cycles`) | testbench workload | met |
-| SLVT share | at most 32% of cells | 3.0% | place-1 | met at placement |
-| Static IR drop | 3% per rail | not measured | | open |
-| Utilization | 53% | 79.3% of 220 x 110 um | place-1 | open: outline to be sized at RTL freeze |
-| Placed instances | about 48,000 | 81,485 | place-1 | over, see `runs/first_synthesis.rst` |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; the whole run has not been made | | open |
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| Core clock `clk` | 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps | setup WNS +46.8 ps at SS | met |
+| Register clock `lite_clk` | 400 MHz, setup uncertainty 75 ps | met at every corner | met |
+| Hold | 8 ps uncertainty, at SS and FF | worst +3.3 ps (FF, both modes) | met |
+| Power | workload at the typical corner | 63.0 mW, 50.4 mW of it macros | estimate |
+| Scan shift | 100 MHz, 8 chains | setup +4.3 ns; all 8 chains flush (`scan_shift.sh`) | met |
+| Port budgets | 560 ps in, 500 ps out, 1.25 ns AXI4-Lite | inside `slack` and `sdc`, both pass | met |
+| Frame latency | 1,500 cycles | 1,443 (`bench_frame_cycles`) | met |
+| SLVT share | at most 32% of cells | 3.0% of the final netlist (`slvt_share.tcl`) | met |
+| Static IR drop | 3% per rail | 2.01% (14.1 mV) worst rail | met (estimate) |
+| Utilization | 53% | 53.1% at placement, 54.4% routed without fill | met |
+| Placed instances | about 48,000 | 82,458 cells in the final netlist, fill aside | over: see `runs/first_synthesis.rst` |
+| Slew | Liberty limits | 11 pins at 323 ps against 320 ps | open |
+| DRC | no class of error beyond a stock block's | V1.S.3 corner spacing (see pending) | open |
+| Mutants | 85% of 30, 70% of 20 | 24 of 30, 17 of 20 | open |
 
 ## Closed and open
 
-Closed: the specification and interface documents, the reference model and
-frame generator, the full RTL of every unit, the self-checking testbench with
-twelve runs (all pass), the constraints of both modes, synthesis, the
-floorplan, power grid, scan insertion and placement, the equivalence of the
-placed netlist with the RTL, and the early sign-off of the constraints.
+Closed: the specification, interface and integration documents and the
+design review table; the reference model and frame generator with their
+suites; the full RTL; the testbench (twelve runs, all pass, coverage 97.5% of
+lines and 95.5% of branches); constraints for `func` and `shift`; synthesis,
+scan insertion, floorplan, power grid, clock tree, routing, GDS and hand-off
+views; equivalence, crossings, structure, gate-level runs, timing in both
+modes at every corner, power and IR drop under the sign-off command.
 
-Open: clock tree, routing, GDS and the whole sign-off run; the outline at 53%
-utilization; the cell count, which is 1.7 times the planned one (the Huffman
-table builder above all); coverage. The items that the sign-off command
-reports as failing are listed in `signoff/pending`.
+Open, each in `signoff/pending` with its figure: the slew limit on 11 nets
+(3 ps over), the DRC rule V1.S.3 (a via corner spacing that the router does
+not see), and the mutant bar. The cell count is 1.7 times the planned one,
+the Huffman table builder above all. A change of the design after this point
+goes through an ECO.
 
 ## Use
 
@@ -54,18 +66,25 @@ The test command, which CI runs:
     make ci
 
 It checks the test frames against the model and the installed `zstd`, runs
-`signoff run signoff/zstd_decoder.toml --only lock,design,bench,coverage,mutants`, the testbench again with assertions in the simulator, the
-four-state reset check, the flow through global placement with the floorplan
-checks and the equivalence check, and `signoff run --early` on the placed
-design. Other targets: `make synth`, `make place`, `make image`, `make cases`.
+`signoff run signoff/zstd_decoder.toml --only lock,design,bench,coverage,mutants`,
+the testbench again with assertions in the simulator, the four-state reset
+check, the flow through global placement with the floorplan checks and the
+equivalence check, and `signoff run --early` on the placed design (about 20
+minutes).
+
+`make signoff` rebuilds the design from a clean checkout to GDS and views,
+runs the whole sign-off and the project's own checks (floorplan, SLVT share,
+GDS layers, clock skew, power grid, scan shift, four-state reset). Other
+targets: `make synth`, `make place`, `make route`, `make gds`, `make views`,
+`make cases`.
 
 The project needs these installed tools: the sign-off command `signoff`,
 which is the project's sign-off and is never wrapped or changed; the
 synthesis, layout, equivalence and simulation tools named in `tools/`
 (`tools/README.rst` gives their versions and the step each runs); OpenROAD
-for pictures and DEF checks; Verilator; Python 3 and Debian's `zstd`; the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` is a scratch
-folder and is never committed.
+for pictures and DEF checks; KLayout for the GDS merge; Verilator; Python 3
+and Debian's `zstd`; the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. `build/` is a scratch folder and is never committed.
 
 ## Layout of the repository
 
@@ -73,7 +92,7 @@ folder and is never committed.
 |---|---|
 | `doc/` | Specification, interface, unit interfaces, design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module a file; `sim/` holds the macro simulation models |
-| `tb/` | Top-level testbench and the four-state reset check |
+| `tb/` | Top-level testbench, four-state reset check, scan shift bench |
 | `model/` | Reference decoder and frame generator; `tests/cases/` holds the generated suites |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Technology script and layout scripts by stage |
