@@ -17,9 +17,13 @@ builds the testbench without assertions) and in the four-state simulator with
 the design's assertions checked (``make assertions``). The offsets run covers
 ``COPY_BYTES`` at 8 only, because the testbench cannot change the package
 constant; 4 and 16 were run in the executor's own unit testbench, which is
-not kept in the repository. The netlist runs from random starts (finding 7),
-the power grid analysis (finding 8) and the hold-buffer count (finding 10)
-need the clock tree and routing, and have not been run yet.
+not kept in the repository. On the routed design of the frozen RTL, the
+sign-off command's gate-level runs from three random starts and from all
+ones pass on the synthesized and the final netlist (finding 7), the static
+drop with sources at the M7 strap ends is 2.01% on the worse rail (finding
+8), and the clock tree step added 2,332 hold buffers, 82,458 placed cells in
+all against the 48,000 of the size table (finding 10). These figures are in
+the run records.
 
 Findings
 --------
