@@ -79,7 +79,7 @@ and output stream synthesized alone. The run at 16 was not simulated at the
 top level, because it only adds cells.
 
 At 8 the slowest frames of the class end at 1,441 and 1,443 cycles and the
-reference frames at 1,381 and 1,405. The testbench's milestone lines show
+reference frames at 1,381 and 1,405. The testbench's intermediate cycle counts show
 where the time goes (slowest frame): Huffman tables full at cycle 640, the
 last literal of stream 0 at 1,013, the last sequence at 1,376. The reference
 frames end about 300 cycles later than the specification's estimate of 1,100,

@@ -850,7 +850,7 @@ module zstd_decoder_tb;
     end
   endtask
 
-  // clock and reset helpers
+  // clock and reset tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -898,7 +898,7 @@ module zstd_decoder_tb;
     end
   end
 
-  // traffic helpers
+  // traffic tasks
   task automatic queue_frame(input int f);
     send_queue.push_back(f);
   endtask
