@@ -306,19 +306,29 @@ FRAME_COUNT and sets IRQ_STATUS ``done``.
 Back-pressure on either stream only stalls the engine. ``m_axis_tvalid``,
 once high, stays high with stable data until the beat is taken.
 
-Resets. While ``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are
-low, at once and without a clock edge, and any frame in flight is dropped
-without an error beat. After ``rst_n`` rises, the first beat accepted starts a
-new frame. The register bank keeps its values, and the frame in flight is not
-counted. While ``lite_rst_n`` is low, every AXI4-Lite ready and valid is low
-at once, and the registers return to their reset values. A frame in flight
-is not disturbed: CONTROL ``enable`` returns to 1, and the counters miss
-nothing of a frame that ends after the reset is released. A transfer whose
-address or data was accepted before the reset gets no response. An access
-may start in the first ``lite_clk`` cycle after ``lite_rst_n`` rises, and a
-beat may be accepted in the first ``clk`` cycle after the core reset
-synchronizer releases (the second rising edge of ``clk`` after ``rst_n``
-rises).
+Resets. Each reset pin is asynchronous and passes through a two-stage
+synchronizer of its own clock in both directions, so a reset takes effect
+and ends only at rising edges of that clock. The engine enters reset at the
+second rising edge of ``clk`` after ``rst_n`` falls, or at the third when
+the fall comes within the synchronizer's setup window. From that edge until
+it leaves reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and they
+change only just after rising edges of ``clk``. A beat transferred at an
+edge before the engine enters reset is an ordinary transfer of the frame in
+flight. Any frame in flight is dropped without an error beat. The engine
+leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and
+a beat may be accepted in the first cycle after it. The first beat accepted
+then starts a new frame. The register bank keeps its values, and the frame
+in flight is not counted.
+
+``lite_rst_n`` acts in the same way on the register bank, at edges of
+``lite_clk``. From the second rising edge of ``lite_clk`` after
+``lite_rst_n`` falls until the second after it rises, every AXI4-Lite ready
+and valid is low, and the registers return to their reset values. A frame
+in flight is not disturbed: CONTROL ``enable`` returns to 1, and the
+counters miss nothing of a frame that ends after the register bank leaves
+reset. A transfer whose address or data was accepted before the register
+bank entered reset gets no response. An access may start in the first
+``lite_clk`` cycle after the register bank leaves reset.
 
 A reset must be held low for at least two rising edges of its own clock, and
 that clock must run while the reset is held, because the registers behind the

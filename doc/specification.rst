@@ -449,15 +449,22 @@ Resets
 
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``lite_rst_n`` for ``lite_clk``. Each enters through a reset synchronizer
-(``u_reset_sync_core``, ``u_reset_sync_lite``) that asserts asynchronously and
-releases on the second rising edge of its clock. Registers behind it use a
-synchronous reset, because the kit's scan flip-flops have no reset pin.
+(``u_reset_sync_core``, ``u_reset_sync_lite``) of two flip-flops with no
+asynchronous clear, so the domain enters reset on the second rising edge of
+its clock after the pin falls and leaves it on the second after the pin
+rises. Registers behind it use a synchronous reset, because the kit's scan
+flip-flops have no reset pin.
 
-A synchronous reset takes effect only at the next edge, so every ready and
-valid at the ports (``s_axis_tready``, ``m_axis_tvalid`` and the AXI4-Lite
-readies and valids) is also gated by its domain's synchronizer output, which
-falls as soon as the reset pin does. No port can complete a transfer while the
-logic behind it is in reset.
+Every ready and valid at the ports (``s_axis_tready``, ``m_axis_tvalid`` and
+the AXI4-Lite readies and valids) is gated by its domain's synchronizer
+output. The gate and the registers behind the port see the same registered
+reset, so no port can complete a transfer while the logic behind it is in
+reset, and a neighbour sees the handshakes change only at clock edges. The
+raw pin reaches only the first synchronizer stage, and every path from the
+synchronizer output, to the port gating, the synchronous resets and the
+clock gate enables, is timed as an ordinary path of its clock. Synchronizing
+the assertion costs up to three cycles of latency before the domain is in
+reset, which nothing relies on.
 
 A reset of the core domain alone drops any frame in flight and returns every
 unit to idle. The register bank keeps its values and does not count the

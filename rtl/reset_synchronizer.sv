@@ -5,22 +5,19 @@ module reset_synchronizer (
   output logic sync_rst_n
 );
 
+  // Assertion is synchronized as well as release, so the reset reaches the logic and the port handshakes
+  // only at a clock edge and every path from this output is timed like any other.
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
   end
 
   // scan bypass
-  // Kit cells keep the bypass apart from the synchronizer. Synthesis otherwise merges it with the asynchronous
-  // clear into an AND of the raw pin and stage2, and the raw reset then reaches the logic in functional mode.
+  // Kit cells keep the bypass apart from the synchronizer, so that synthesis cannot merge the raw pin into
+  // the functional path.
   logic test_mode_n;
 
   INVx1_ASAP7_75t_R u_select_inverter (
