@@ -14,7 +14,7 @@ foreach vt {L R SL} {
 read_liberty [list $libs/fakeram_256x64.lib $libs/fakeram_256x128.lib $libs/fakeram7_256x32.lib $libs/fakeregfile_128x64.lib]
 
 # Every register must have a scan twin, so the flops with a Q output, the latches and the scan flops
-# themselves are barred. DFFASRHQNx1 stays for the two reset synchronizers, which are not scanned.
+# themselves are barred.
 set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 set_thread_count $threads
