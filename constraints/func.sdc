@@ -67,9 +67,12 @@ set_output_delay {*}$core_clock -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# Both resets are asynchronous to their clocks and enter through synchronizers, so each is bounded by one
-# period of its own clock and has no hold check.
+# Both resets are asynchronous to their clocks and reach only the first stage of their synchronizer. Each
+# pin is given an arrival at its clock's edge so that the stage's D pin is timed, is bounded by one period
+# of its own clock and has no hold check.
+set_input_delay 0 -clock [get_clocks clk] [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+set_input_delay 0 -clock [get_clocks lite_clk] [get_ports lite_rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports lite_rst_n]
 set_false_path -hold -from [get_ports lite_rst_n]
