@@ -459,6 +459,7 @@ class Encoder:
             fields += [row["of_extra"], row["ml_extra"], row["ll_extra"]]
             if index != count - 1:
                 fields += [updates["ll"][index], updates["ml"][index], updates["of"][index]]
+        fields += options.get("leftover", [])
         self.section_marks["modes"] = len(header)
         self.section_marks["bitstream"] = len(header) + 1 + len(descriptions)
         return header + bytes([mode_byte]) + descriptions + backward_stream(fields)
@@ -1077,6 +1078,7 @@ def errors_suite():
     fse_cases(suite, rng)
     execution_cases(suite, rng)
     corrupt_cases(suite, rng)
+    late_fault_cases(suite)
     return suite
 
 
@@ -1268,6 +1270,48 @@ def corrupt_cases(suite, rng):
     encoder.custom_block(body)
     suite.add("raw_literals_past_block", encoder.frame(), model.ERR_CORRUPT)
 
+def late_fault_cases(suite):
+    """Faults that the engine can find only after the frame's 2,048th byte."""
+    rng = random.Random(410)
+    literals = skewed_literals(rng, 704, TEXT_ALPHABET)
+    sequences = plan_block(rng, literals[:700], 100, 2048 - 700, 0)
+    assert sum(length for length, _, _ in sequences) == 700
+
+    # the sequences reach byte 2,048 exactly, and one more of 12 bytes follows
+    encoder = Encoder("single2")
+    encoder.compressed_block(literals[:700], sequences + [(0, 12, 64)], last=True)
+    suite.add("output_2060_match_after_2048", encoder.frame(), model.ERR_OUTPUT_OVERFLOW)
+    encoder = Encoder("single2")
+    encoder.compressed_block(literals, sequences + [(4, 8, 64)], last=True)
+    suite.add("output_2060_literals_after_2048", encoder.frame(), model.ERR_OUTPUT_OVERFLOW)
+
+    # bits left at the start of the sequence bitstream after the last sequence
+    for width in (3, 11):
+        encoder = Encoder("single2")
+        encoder.compressed_block(literals[:700], sequences, last=True, leftover=[(0, width)])
+        suite.add(f"sequence_bitstream_{width}_bits_left", encoder.frame(), model.ERR_CORRUPT)
+
+    # a first block of 2,048 bytes without the last-block flag
+    compressed = Encoder("single2")
+    compressed.compressed_block(literals[:700], sequences)
+    rle = Encoder("single2")
+    rle.rle_block(0x5A, 2048)
+    for name, encoder in (("compressed", compressed), ("rle", rle)):
+        frame = encoder.frame()
+        suite.add(f"reserved_block_after_{name}_2048", frame + block_header(True, 3, 0), model.ERR_BLOCK_TYPE)
+        suite.add(f"truncated_after_{name}_2048", frame, model.ERR_TRUNCATED)
+
+    # input that ends one byte short of each Huffman stream's last byte
+    good = base_frame(401)
+    frame = good.frame()
+    marks = good.marks[0]
+    jump = marks["streams"]
+    ends = [int.from_bytes(frame[jump + 2 * k:jump + 2 * k + 2], "little") for k in range(3)]
+    ends = [jump + 6 + sum(ends[:k + 1]) for k in range(3)] + [marks["literals_end"]]
+    for stream, end in enumerate(ends):
+        suite.add(f"truncated_before_stream_{stream}_last_byte", frame[:end - 1], model.ERR_TRUNCATED)
+
+
 def offsets_suite():
     suite = Suite("offsets")
     rng = random.Random(500)
@@ -1275,7 +1319,13 @@ def offsets_suite():
     combinations = [(offset, alignment, lengths[(7 * (64 * alignment + offset)) % len(lengths)])
                     for alignment in range(16) for offset in range(1, 65)]
     rng.shuffle(combinations)
+    packed_match_frames(suite, rng, combinations, "offsets")
+    window_pair_cases(suite)
+    return suite
 
+
+def packed_match_frames(suite, rng, combinations, prefix):
+    """Frames of (offset, output alignment modulo 16, length) matches, literals in the gaps."""
     index = 0
     frame_number = 0
     while index < len(combinations):
@@ -1296,9 +1346,21 @@ def offsets_suite():
         encoder = Encoder("single2")
         literals_type = "raw" if frame_number % 3 == 2 else "huffman"
         encoder.compressed_block(literals, sequences, last=True, literals_type=literals_type)
-        suite.add(f"offsets_{frame_number}_{len(sequences)}_matches", encoder.frame())
+        suite.add(f"{prefix}_{frame_number}_{len(sequences)}_matches", encoder.frame())
         frame_number += 1
-    return suite
+
+
+def window_pair_cases(suite):
+    """Offsets of 32 to 47, the first ones that the executor reads from the window in 16-byte pairs."""
+    rng = random.Random(510)
+    literals = bytes(rng.getrandbits(8) for _ in range(64))
+    encoder = Encoder("single2")
+    encoder.compressed_block(literals, [(64, 24, 32), (0, 1960, 88)], last=True, literals_type="raw")
+    suite.add("window_offset_32_after_64", encoder.frame())
+
+    combinations = [(offset, alignment, 24) for alignment in range(16) for offset in range(32, 48)]
+    rng.shuffle(combinations)
+    packed_match_frames(suite, rng, combinations, "window_pairs")
 
 
 def residues_suite():
