@@ -138,11 +138,15 @@ module zstd_decoder_tb;
   bit scan_clock_on = 1'b0;
   localparam realtime SCAN_PERIOD_NS = 10.0;
   longint clock_edges = 0;
+  realtime clk_edge_time = 0.0;
+  realtime lite_edge_time = 0.0;
 
   initial begin
     wait (clocks_running);
     forever begin
       #(scan_clock_on ? SCAN_PERIOD_NS / 4.0 : period_ns / 2.0);
+      clk_edge_time = $realtime;
+      if (int'(clock_edges % 2) == lite_phase) lite_edge_time = $realtime;
       clk = 1'b1;
       lite_clk = (int'(clock_edges % 2) == lite_phase);
       scan_clk = scan_clock_on && lite_clk;
@@ -484,10 +488,19 @@ module zstd_decoder_tb;
     m_axis_tready = sink_ready;
   end
 
-  // handshakes while a reset pin is low
+  // handshakes in reset
+  // A domain enters reset at the second rising edge of its clock after the pin falls and leaves it at the second
+  // after the pin rises. Handshakes at the edges before entry belong to the frame in flight. In test mode the pin
+  // acts at once.
+  bit core_in_reset = 1'b0;
+  bit lite_in_reset = 1'b0;
+  int core_pin_edges = 0;
+  int lite_pin_edges = 0;
   int core_reset_stream_handshakes = 0;
+  int core_entry_handshakes = 0;
   int core_reset_lite_handshakes = 0;
   int lite_reset_lite_handshakes = 0;
+  int lite_entry_handshakes = 0;
   bit lite_held = 1'b1;
   longint lite_handshakes = 0;
   longint write_responses = 0;
@@ -496,9 +509,15 @@ module zstd_decoder_tb;
   longint reads_completed = 0;
 
   always @(posedge clk) begin
-    if (!rst_n || (core_held && clocks_running && cycle > 0)) begin
-      if (s_axis_tvalid && s_axis_tready) core_reset_stream_handshakes++;
-      if (m_axis_tvalid && m_axis_tready) core_reset_stream_handshakes++;
+    int count;
+    count = int'(s_axis_tvalid && s_axis_tready) + int'(m_axis_tvalid && m_axis_tready);
+    if (test_mode ? !rst_n : core_in_reset) core_reset_stream_handshakes += count;
+    else if (!rst_n) core_entry_handshakes += count;
+    if (rst_n == core_in_reset) core_pin_edges++;
+    else core_pin_edges = 0;
+    if (core_pin_edges == 2) begin
+      core_in_reset = !rst_n;
+      core_pin_edges = 0;
     end
   end
 
@@ -508,10 +527,55 @@ module zstd_decoder_tb;
             int'(s_axil_bvalid && s_axil_bready) + int'(s_axil_arvalid && s_axil_arready) +
             int'(s_axil_rvalid && s_axil_rready);
     if (!lite_held) lite_handshakes += count;
-    if (!lite_rst_n) lite_reset_lite_handshakes += count;
+    if (test_mode ? !lite_rst_n : lite_in_reset) lite_reset_lite_handshakes += count;
+    else if (!lite_rst_n) lite_entry_handshakes += count;
     if (!rst_n) core_reset_lite_handshakes += count;
     if (!lite_held && s_axil_bvalid && s_axil_bready) write_responses++;
     if (!lite_held && s_axil_rvalid && s_axil_rready) read_responses++;
+    if (lite_rst_n == lite_in_reset) lite_pin_edges++;
+    else lite_pin_edges = 0;
+    if (lite_pin_edges == 2) begin
+      lite_in_reset = !lite_rst_n;
+      lite_pin_edges = 0;
+    end
+  end
+
+  // readies and valids change only just after an edge of their own clock, and are low in reset
+  bit edge_check_on = 1'b0;
+  realtime edge_window = 0.078125;
+
+  function automatic logic [4:0] lite_port_state();
+    return {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid};
+  endfunction
+
+  initial begin
+    wait (clocks_running);
+    @(posedge clk);
+    edge_check_on = 1'b1;
+  end
+
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (edge_check_on && $realtime - clk_edge_time > edge_window)
+      fail($sformatf("s_axis_tready %b, m_axis_tvalid %b changed %0.3f ns after a clk edge", s_axis_tready, m_axis_tvalid,
+                     $realtime - clk_edge_time));
+  end
+
+  always @(s_axil_awready or s_axil_wready or s_axil_bvalid or s_axil_arready or s_axil_rvalid) begin
+    if (edge_check_on && $realtime - lite_edge_time > edge_window)
+      fail($sformatf("AXI4-Lite readies and valids became %b %0.3f ns after a lite_clk edge", lite_port_state(),
+                     $realtime - lite_edge_time));
+  end
+
+  always @(posedge clk) begin
+    #(edge_window);
+    if (edge_check_on && core_in_reset && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail($sformatf("core in reset: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+  end
+
+  always @(posedge lite_clk) begin
+    #(edge_window);
+    if (edge_check_on && lite_in_reset && lite_port_state() !== 5'b0)
+      fail($sformatf("register bank in reset: AXI4-Lite readies and valids %b", lite_port_state()));
   end
 
   // valid held until ready, payload stable meanwhile
@@ -1009,25 +1073,33 @@ module zstd_decoder_tb;
     end
   end
 
-  // The source keeps a beat offered and the sink stays ready while rst_n is low, so an ungated ready or valid shows as a handshake.
-  task automatic core_reset_pulse(input int low_cycles, input int next_frame);
+  // The pin falls and rises between two edges, at the given fraction of the clk period. From the edge before the fall
+  // the source keeps a beat offered and the sink stays ready, so a ready or valid left high in reset shows as a
+  // handshake. Beats taken at the two edges before the engine enters reset belong to the frame in flight.
+  task automatic core_reset_pulse(input int low_cycles, input int next_frame, input real fraction);
     longint release_cycle;
     int handshakes_before;
+    int entry_before;
+    logic [1:0] before_fall;
     @(posedge clk);
-    #(period_ns / 10.0);
+    #(drive_delay);
     handshakes_before = core_reset_stream_handshakes;
-    rst_n = 1'b0;
+    entry_before = core_entry_handshakes;
     core_held = 1'b1;
     source_stop = 1'b1;
     sink_force = 1'b1;
     m_axis_tready = 1'b1;
-    #(period_ns / 10.0);
-    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
-      fail($sformatf("while rst_n is low: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
     if (!s_axis_tvalid) begin
       s_axis_tvalid = 1'b1;
       s_axis_tkeep = '1;
     end
+    #(fraction * period_ns - drive_delay);
+    before_fall = {s_axis_tready, m_axis_tvalid};
+    rst_n = 1'b0;
+    #(period_ns / 20.0);
+    if ({s_axis_tready, m_axis_tvalid} !== before_fall)
+      fail($sformatf("s_axis_tready and m_axis_tvalid went from %b to %b as rst_n fell between two edges", before_fall,
+                     {s_axis_tready, m_axis_tvalid}));
 
     // drop whatever was in flight
     foreach (flight_queue[i]) frames[flight_queue[i]].dropped = 1'b1;
@@ -1035,37 +1107,68 @@ module zstd_decoder_tb;
     foreach (send_queue[i]) frames[send_queue[i]].dropped = 1'b1;
     send_queue.delete();
     repeat (low_cycles) @(posedge clk);
-    #(period_ns / 10.0);
+    #(fraction * period_ns);
     rst_n = 1'b1;
-    s_axis_tvalid = 1'b0;
-    sink_force = 1'b0;
     release_cycle = cycle;
     source_start_cycle = release_cycle + 1;
     if (next_frame >= 0) send_queue.push_back(next_frame);
+
+    // the engine leaves reset at the second edge, and the next frame's first beat goes at the third
     @(posedge clk);
+    #(drive_delay);
+    s_axis_tvalid = 1'b0;
+    sink_force = 1'b0;
     source_stop = 1'b0;
-    @(posedge clk);
-    if (core_reset_stream_handshakes != handshakes_before) fail($sformatf("%0d stream handshakes while rst_n was low", core_reset_stream_handshakes - handshakes_before));
-    if (next_frame >= 0) begin
-      @(posedge clk);
-      @(posedge clk);
-      if (!frames[next_frame].started || frames[next_frame].first_cycle != release_cycle + 2)
-        fail($sformatf("%s: first beat after the core reset not accepted in the first cycle after release", frames[next_frame].name));
-    end
+    repeat (2) @(posedge clk);
+    #(drive_delay);
+    if (core_reset_stream_handshakes != handshakes_before)
+      fail($sformatf("%0d stream handshakes while the engine was in reset", core_reset_stream_handshakes - handshakes_before));
+    $display("core reset at %0.2f of a cycle: %0d stream handshakes between the fall of rst_n and entry into reset", fraction,
+             core_entry_handshakes - entry_before);
+    if (next_frame >= 0 && (!frames[next_frame].started || frames[next_frame].first_cycle != release_cycle + 2))
+      fail($sformatf("%s: first beat after the core reset not accepted in the first cycle after release", frames[next_frame].name));
   endtask
 
-  task automatic lite_reset_pulse(input int low_cycles, input bit align);
-    if (align) @(posedge lite_clk);
-    #(period_ns / 10.0);
+  // Outside test mode the pin falls and rises between two edges, at the given fraction of the lite_clk period after
+  // one, and the register bank leaves reset at the second lite_clk edge after the rise. Without align the fall
+  // comes in the current lite_clk cycle if it is early enough. In test mode the synchronizer is bypassed.
+  longint lite_release_cycle = 0;
+
+  task automatic lite_reset_pulse(input int low_cycles, input real fraction, input bit align = 1'b1);
+    logic [4:0] before_fall;
+    int entry_before;
+    realtime lite_period;
+    if (test_mode) begin
+      @(posedge lite_clk);
+      #(period_ns / 10.0);
+      lite_rst_n = 1'b0;
+      lite_held = 1'b1;
+      #(period_ns / 10.0);
+      if (lite_port_state() !== 5'b0) fail("test mode: an AXI4-Lite ready or valid is high while lite_rst_n is low");
+      repeat (low_cycles) @(posedge lite_clk);
+      #(period_ns / 10.0);
+      lite_rst_n = 1'b1;
+      reset_register_model();
+      return;
+    end
+    lite_period = 2.0 * period_ns;
+    if (align || $realtime >= lite_edge_time + fraction * lite_period) @(posedge lite_clk);
+    #(lite_edge_time + fraction * lite_period - $realtime);
+    entry_before = lite_entry_handshakes;
+    before_fall = lite_port_state();
     lite_rst_n = 1'b0;
     lite_held = 1'b1;
-    #(period_ns / 10.0);
-    if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0 || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
-      fail("an AXI4-Lite ready or valid is high while lite_rst_n is low");
+    #(period_ns / 20.0);
+    if (lite_port_state() !== before_fall)
+      fail($sformatf("AXI4-Lite readies and valids went from %b to %b as lite_rst_n fell between two edges", before_fall,
+                     lite_port_state()));
     repeat (low_cycles) @(posedge lite_clk);
-    #(period_ns / 10.0);
+    #(fraction * lite_period);
     lite_rst_n = 1'b1;
+    lite_release_cycle = lite_cycle;
     reset_register_model();
+    $display("register reset at %0.2f of a lite_clk cycle: %0d AXI4-Lite handshakes between the fall of lite_rst_n and entry into reset",
+             fraction, lite_entry_handshakes - entry_before);
   endtask
 
   // runs
@@ -1209,7 +1312,7 @@ module zstd_decoder_tb;
     lite_before = core_reset_lite_handshakes;
     @(posedge lite_clk);
     ticket = start_write(REG_IRQ_ENABLE, 32'h3, 4'hF, 0, 0, 0);
-    core_reset_pulse(6, d);
+    core_reset_pulse(6, d, 0.3);
     finish_write(ticket, response);
     if (response !== OKAY) fail("register write across the core reset failed");
     sink_hold = 1'b0;
@@ -1228,7 +1331,7 @@ module zstd_decoder_tb;
     while (frames[e].bytes_accepted < 256) @(posedge clk);
     @(posedge lite_clk);
     ticket = start_write(REG_IRQ_ENABLE, 32'h1, 4'hF, 0, 3, 0);
-    core_reset_pulse(3, f);
+    core_reset_pulse(3, f, 0.7);
     finish_write(ticket, response);
     if (response !== OKAY) fail("register write across the core reset failed");
     irq_enable = 2'b01;
@@ -1236,8 +1339,10 @@ module zstd_decoder_tb;
     check_counters("after a core reset during input");
     expect_register("IRQ_ENABLE after the core reset", REG_IRQ_ENABLE, 32'h1, 32'h3);
 
-    // traffic goes on
-    for (int i = 5; i < suite_frames.size(); i++) queue_frame(suite_frames[i]);
+    // shortest reset with the engine idle, then traffic goes on
+    wait_cycles(40);
+    core_reset_pulse(2, suite_frames[5], 0.5);
+    for (int i = 6; i < suite_frames.size(); i++) queue_frame(suite_frames[i]);
     check_counters("random suite after the core resets");
   endtask
 
@@ -1278,20 +1383,25 @@ module zstd_decoder_tb;
     s_axil_araddr = REG_ID;
     s_axil_arvalid = 1'b1;
     lite_source_reset = 1'b1;
-    lite_reset_pulse(5, 1'b0);
+    lite_reset_pulse(5, 0.7, 1'b0);
+    @(posedge lite_clk);
+    #(drive_delay);
     s_axil_wvalid = 1'b0;
     s_axil_arvalid = 1'b0;
     lite_source_reset = 1'b0;
-    if (lite_reset_lite_handshakes != 0) fail($sformatf("%0d AXI4-Lite handshakes while lite_rst_n was low", lite_reset_lite_handshakes));
     if (frames[b].output_finished) fail("the frame ended during the register reset, so the test did not cover a frame in flight");
 
-    // first access after release, a read and a write of IRQ_ENABLE together
-    @(posedge lite_clk);
+    // first access after release, a read and a write of IRQ_ENABLE together, driven once the bank has left reset
     read_ticket = start_read(REG_IRQ_ENABLE, 0);
     write_ticket = start_write(REG_IRQ_ENABLE, 32'h1, 4'hF, 0, 0, 0);
     finish_read(read_ticket, data, response);
     finish_write(write_ticket, write_response);
     if (write_response !== OKAY) fail("first write after the register reset failed");
+    $display("after the register reset: read accepted %0d and write %0d lite_clk cycles after the rise of lite_rst_n",
+             read_accept_cycle - lite_release_cycle, write_accept_cycle - lite_release_cycle);
+    if (read_accept_cycle != lite_release_cycle + 2 && write_accept_cycle != lite_release_cycle + 2)
+      fail("no access accepted in the first lite_clk cycle after the register bank left reset");
+    if (lite_reset_lite_handshakes != 0) fail($sformatf("%0d AXI4-Lite handshakes while the register bank was in reset", lite_reset_lite_handshakes));
     irq_enable = 2'b01;
     if (response !== OKAY || (data & 32'h3) != ((read_accept_cycle > write_accept_cycle) ? 32'h1 : 32'h0))
       fail($sformatf("first read of IRQ_ENABLE after the register reset: %08x, response %0d", data, response));
@@ -1317,6 +1427,7 @@ module zstd_decoder_tb;
   // and every clock is low.
   task automatic enter_test_mode(input bit on);
     wait_quiet();
+    edge_check_on = 1'b0;
     @(posedge clk);
     #(period_ns / 10.0);
     rst_n = 1'b0;
@@ -1330,6 +1441,7 @@ module zstd_decoder_tb;
     test_mode = on;
     scan_clock_on = on;
     wait_lite_cycles(3);
+    edge_check_on = !on;
   endtask
 
   task automatic run_test_mode();
@@ -1360,7 +1472,7 @@ module zstd_decoder_tb;
     wait_lite_cycles(1);
     #(period_ns / 10.0);
     if (s_axis_tready !== 1'b1) fail("test mode: s_axis_tready is low after the first scan_clk edge with rst_n high");
-    lite_reset_pulse(2, 1'b1);
+    lite_reset_pulse(2, 0.2);
     expect_register("test mode: IRQ_ENABLE after lite_rst_n", REG_IRQ_ENABLE, 32'h0, 32'h3);
     if (s_axis_tready !== 1'b1) fail("test mode: s_axis_tready fell with the register reset");
 
@@ -1562,7 +1674,7 @@ module zstd_decoder_tb;
     queue_frame(f);
     while (!frames[f].started) @(posedge clk);
     wait_cycles(40);
-    lite_reset_pulse(3, 1'b1);
+    lite_reset_pulse(3, 0.2);
     wait_frame(f);
     check_counters("command, then register reset mid-frame");
 
@@ -1576,7 +1688,7 @@ module zstd_decoder_tb;
     f = suite_frames[8];
     queue_frame(f);
     while (frames[f].bytes_accepted < 128) @(posedge clk);
-    core_reset_pulse(4, suite_frames[9]);
+    core_reset_pulse(4, suite_frames[9], 0.5);
     wait_frame(suite_frames[9]);
     run_serial(suite_frames[10]);
     check_counters("command, then core reset mid-frame");
@@ -1592,7 +1704,7 @@ module zstd_decoder_tb;
     run_serial(suite_frames[2]);
     check_counters("after idle gaps");
 
-    // shortest reset of both domains with every unit idle
+    // shortest allowed reset of both domains, two edges, with every unit idle
     wait_cycles(1000);
     @(posedge clk);
     #(period_ns / 10.0);
@@ -1601,7 +1713,7 @@ module zstd_decoder_tb;
     core_held = 1'b1;
     lite_held = 1'b1;
     reset_register_model();
-    release_resets(1, 1);
+    release_resets(2, 2);
     run_serial(suite_frames[3]);
     wait_cycles(3000);
     run_serial(suite_frames[4]);
@@ -1721,13 +1833,14 @@ module zstd_decoder_tb;
     void'($value$plusargs("seed=%d", seed));
     lite_phase = lite_phase & 1;
     drive_delay = period_ns / 20.0;
+    edge_window = period_ns / 16.0;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 32'h1;
     $display("test %s, clk period %0.3f ns, lite_clk phase %0d, seed %0d", test_name, period_ns, lite_phase, seed);
     clocks_running = 1'b1;
 
-    // the gated run takes the shortest reset from power-up
-    if (test_name == "gated") release_resets(1, 1);
+    // the gated run takes the shortest allowed reset from power-up
+    if (test_name == "gated") release_resets(2, 2);
     else release_resets(8, 6);
 
     if (!(test_name inside {"workload", "formats", "errors", "offsets", "residues", "backpressure", "reset_core",
@@ -1739,8 +1852,8 @@ module zstd_decoder_tb;
     end
 
     wait_lite_cycles(2);
-    if (core_reset_stream_handshakes != 0) fail($sformatf("%0d stream handshakes while rst_n was low", core_reset_stream_handshakes));
-    if (lite_reset_lite_handshakes != 0) fail($sformatf("%0d AXI4-Lite handshakes while lite_rst_n was low", lite_reset_lite_handshakes));
+    if (core_reset_stream_handshakes != 0) fail($sformatf("%0d stream handshakes while the engine was in reset", core_reset_stream_handshakes));
+    if (lite_reset_lite_handshakes != 0) fail($sformatf("%0d AXI4-Lite handshakes while the register bank was in reset", lite_reset_lite_handshakes));
     if (write_responses != writes_completed) fail($sformatf("%0d write responses for %0d writes", write_responses, writes_completed));
     if (read_responses != reads_completed) fail($sformatf("%0d read responses for %0d reads", read_responses, reads_completed));
     $display("%0d frames ended, %0d cycles", frames_done, cycle);
