@@ -73,15 +73,15 @@
       "+test=workload +lite_phase=0",
       "+test=formats +lite_phase=1",
       "+test=errors +lite_phase=0",
-      "+test=offsets +lite_phase=1",
-      "+test=residues +lite_phase=0",
+      "+test=offsets,residues +lite_phase=1",
       "+test=backpressure +seed=1 +lite_phase=1",
       "+test=backpressure +seed=2 +lite_phase=0",
       "+test=reset_core +lite_phase=1",
       "+test=reset_lite +lite_phase=0",
       "+test=registers +lite_phase=1",
       "+test=command +lite_phase=0",
-      "+test=gated +lite_phase=1"
+      "+test=gated +lite_phase=1",
+      "+test=source_pause,frame_overlap +lite_phase=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -188,6 +188,7 @@ module zstd_decoder_tb;
     int bad_keep_beat;
     int stall_beat;
     int stall_cycles;
+    longint resume_cycle;
     longint first_cycle;
     longint last_cycle;
     int beats_out;
@@ -223,6 +224,7 @@ module zstd_decoder_tb;
     f.bad_keep_beat = -1;
     f.stall_beat = -1;
     f.stall_cycles = 0;
+    f.resume_cycle = 0;
     f.first_cycle = 0;
     f.last_cycle = 0;
     f.beats_out = 0;
@@ -244,7 +246,10 @@ module zstd_decoder_tb;
     return add_frame(name, f.input_base, f.file_length, f.output_base, f.output_length, f.error_code, f.slow);
   endfunction
 
-  task automatic load_suite(input string name);
+  int suite_end = 0;
+
+  // With append set, the suite is loaded behind the one before, whose frames stay valid.
+  task automatic load_suite(input string name, input bit append = 1'b0);
     string path;
     int handle;
     int position;
@@ -258,9 +263,12 @@ module zstd_decoder_tb;
       return;
     end
     $fclose(handle);
-    for (int i = 0; i < SUITE_LIMIT; i++) suite[i] = 8'h00;
-    $readmemh(path, suite);
-    position = 0;
+    if (!append) begin
+      for (int i = 0; i < SUITE_LIMIT; i++) suite[i] = 8'h00;
+      suite_end = 0;
+    end
+    $readmemh(path, suite, suite_end);
+    position = suite_end;
     forever begin
       if (position + 8 > SUITE_LIMIT) begin
         fail($sformatf("%s has no end record", path));
@@ -275,6 +283,7 @@ module zstd_decoder_tb;
                                        position + 8 + input_length, output_length, suite[position + 4], suite[position + 5] & 1));
       position += 8 + input_length + output_length;
     end
+    suite_end = position + 8;
     $display("suite %s: %0d frames", name, suite_frames.size());
     if (suite_frames.size() == 0) fail($sformatf("%s holds no frames", path));
   endtask
@@ -387,6 +396,7 @@ module zstd_decoder_tb;
         frames[f].started = 1'b1;
         flight_queue.push_back(f);
       end
+      if (beat == frames[f].stall_beat) frames[f].resume_cycle = cycle;
       count = frames[f].send_length - 32 * beat;
       if (count > 32) count = 32;
       frames[f].bytes_accepted += count;
@@ -452,6 +462,7 @@ module zstd_decoder_tb;
     if (m_axis_tuser[1]) begin
       if (!m_axis_tlast) fail($sformatf("%s: beat %0d has the error flag without tlast", frames[f].name, beat));
       if (frames[f].error_code == 0) fail($sformatf("%s: failed at output beat %0d, a good frame was expected", frames[f].name, beat));
+      $display("%s: error beat after %0d beats", frames[f].name, beat);
       end_frame(f, 1'b1);
       return;
     end
@@ -1483,6 +1494,275 @@ module zstd_decoder_tb;
     check_counters("frame after test mode");
   endtask
 
+  // layout of a frame's first block, for the backward readers: the last byte of streams 0 to 3 and of the
+  // sequence bitstream, the end of the jump table and of the table descriptions, and the table states to build
+  bit layout_usable = 1'b0;
+  int layout_last_byte [5];
+  int layout_jump_end = 0;
+  int layout_tables_end = 0;
+  int layout_table_states = 0;
+
+  function automatic longint frame_field(input int f, input int start, input int count);
+    longint value;
+    value = 0;
+    for (int i = 0; i < count; i++) value |= longint'(input_byte(f, start + i)) << (8 * i);
+    return value;
+  endfunction
+
+  function automatic int frame_bits(input int f, input int start, input int offset, input int count);
+    logic [7:0] data;
+    int value;
+    value = 0;
+    for (int i = 0; i < count; i++) begin
+      data = input_byte(f, start + (offset + i) / 8);
+      if (data[(offset + i) % 8]) value |= 1 << i;
+    end
+    return value;
+  endfunction
+
+  // bytes of an FSE table description, read as the Zstandard format defines it
+  function automatic int description_bytes(input int f, input int start, output int states);
+    int offset;
+    int accuracy_log;
+    int remaining;
+    int threshold;
+    int width;
+    int largest;
+    int value;
+    int count;
+    int zeros;
+    bit previous_zero;
+    accuracy_log = frame_bits(f, start, 0, 4) + 5;
+    states = 1 << accuracy_log;
+    offset = 4;
+    remaining = states + 1;
+    threshold = states;
+    width = accuracy_log + 1;
+    previous_zero = 1'b0;
+    while (remaining > 1 && offset < 2048) begin
+      if (previous_zero) begin
+        do begin
+          zeros = frame_bits(f, start, offset, 2);
+          offset += 2;
+        end while (zeros == 3 && offset < 2048);
+      end
+      largest = 2 * threshold - 1 - remaining;
+      value = frame_bits(f, start, offset, width - 1);
+      if (value < largest) begin
+        offset += width - 1;
+      end else begin
+        value = frame_bits(f, start, offset, width);
+        offset += width;
+        if (value >= threshold) value -= largest;
+      end
+      count = value - 1;
+      remaining -= (count < 0) ? -count : count;
+      previous_zero = count == 0;
+      while (remaining < threshold) begin
+        width--;
+        threshold >>= 1;
+      end
+    end
+    return (offset + 7) / 8;
+  endfunction
+
+  task automatic read_layout(input int f);
+    int descriptor;
+    int position;
+    int block_header;
+    int literals;
+    int first;
+    int size_format;
+    int header_size;
+    int compressed;
+    int literals_end;
+    int modes;
+    int mode;
+    int states;
+    layout_usable = 1'b0;
+    layout_table_states = 0;
+
+    // frame header and block header
+    descriptor = input_byte(f, 4);
+    position = 5 + ((descriptor & 32) ? 0 : 1) + ((descriptor & 3) == 3 ? 4 : (descriptor & 3));
+    case (descriptor >> 6)
+      0: position += (descriptor & 32) ? 1 : 0;
+      1: position += 2;
+      2: position += 4;
+      default: position += 8;
+    endcase
+    block_header = int'(frame_field(f, position, 3));
+    layout_last_byte[4] = position + 2 + (block_header >> 3);
+    literals = position + 3;
+    first = input_byte(f, literals);
+    size_format = (first >> 2) & 3;
+    if (((block_header >> 1) & 3) != 2 || (first & 3) != 2 || size_format == 0) return;
+
+    // literals section, tree description and jump table
+    header_size = size_format + 2;
+    compressed = int'(frame_field(f, literals, header_size) >> (4 + (size_format == 1 ? 10 : size_format == 2 ? 14 : 18)));
+    literals_end = literals + header_size + compressed;
+    position = literals + header_size;
+    first = input_byte(f, position);
+    position += (first < 128) ? 1 + first : 1 + (first - 126) / 2;
+    layout_jump_end = position + 6;
+    for (int k = 0; k < 3; k++) begin
+      layout_last_byte[k] = (k == 0 ? layout_jump_end : layout_last_byte[k - 1] + 1) + int'(frame_field(f, position + 2 * k, 2)) - 1;
+    end
+    layout_last_byte[3] = literals_end - 1;
+
+    // sequences section header and table descriptions
+    position = literals_end;
+    first = input_byte(f, position);
+    if (first == 0) return;
+    position += (first < 128) ? 1 : (first < 255) ? 2 : 3;
+    modes = input_byte(f, position);
+    position++;
+    for (int shift = 6; shift >= 2; shift -= 2) begin
+      mode = (modes >> shift) & 3;
+      if (mode == 0) layout_table_states += (shift == 4) ? 32 : 64;
+      if (mode == 1) begin
+        position++;
+        layout_table_states++;
+      end
+      if (mode == 2) begin
+        position += description_bytes(f, position, states);
+        layout_table_states += states;
+      end
+    end
+    layout_tables_end = position;
+    layout_usable = 1'b1;
+  endtask
+
+  // The reference frame is sent with a long pause of the source, placed so that the tables of each stream are
+  // ready before the stream's last byte has arrived. The backward readers then wait for input. Frames that end
+  // before a stream's last byte must fail with error 7.
+  int pause_cycles = 600;
+  localparam int PAUSE_BEATS = 10;
+  localparam int SEQUENCE_SETUP_CYCLES = 100;
+
+  task automatic run_source_pause();
+    int base;
+    int f;
+    int pauses[$];
+    int lengths[$];
+    int beat;
+    int arrival;
+    bit covered [5];
+    bit ready;
+    logic [31:0] huffman;
+    string target_names [5] = '{"stream 0", "stream 1", "stream 2", "stream 3", "sequence bitstream"};
+    load_suite("workload");
+    base = suite_frames[0];
+    read_layout(base);
+    if (!layout_usable) begin
+      fail("workload[0] does not start with a block of four Huffman streams and sequences");
+      return;
+    end
+    $display("%s: jump table ends at byte %0d, last bytes %0d, %0d, %0d, %0d, sequence tables end at byte %0d, bitstream ends at byte %0d",
+             frames[base].name, layout_jump_end, layout_last_byte[0], layout_last_byte[1], layout_last_byte[2],
+             layout_last_byte[3], layout_tables_end, layout_last_byte[4]);
+
+    // a pause after ten beats, and one before the beat that holds each stream's last byte
+    pauses.push_back(PAUSE_BEATS);
+    foreach (layout_last_byte[k]) begin
+      beat = layout_last_byte[k] / 32;
+      if (!(beat inside {pauses})) pauses.push_back(beat);
+    end
+    foreach (covered[k]) covered[k] = 1'b0;
+    foreach (pauses[i]) begin
+      f = copy_frame(base, $sformatf("%s, %0d cycles pause after %0d beats", frames[base].name, pause_cycles, pauses[i]));
+      frames[f].stall_beat = pauses[i];
+      frames[f].stall_cycles = pause_cycles;
+      run_serial(f);
+      read_register(REG_HUFFMAN_CYCLES, huffman);
+      arrival = int'(frames[f].resume_cycle - frames[f].first_cycle);
+      $display("%s: beat %0d taken at cycle %0d, Huffman tables full at cycle %0d", frames[f].name, pauses[i], arrival, huffman);
+      foreach (layout_last_byte[k]) begin
+        if (32 * pauses[i] > layout_last_byte[k]) continue;
+        if (k < 4) ready = 32 * pauses[i] >= layout_jump_end && huffman != 0 && huffman < arrival;
+        else ready = 32 * pauses[i] >= layout_tables_end && pause_cycles >= layout_table_states / 2 + SEQUENCE_SETUP_CYCLES;
+        if (ready && !covered[k])
+          $display("%s: tables ready before its last byte (byte %0d, beat %0d) arrived", target_names[k], layout_last_byte[k], pauses[i]);
+        covered[k] |= ready;
+      end
+    end
+
+    // Sequence tables are taken as ready once their descriptions are in and the pause covers two states a cycle
+    // with margin. No register shows when they are built.
+    foreach (covered[k]) if (!covered[k]) fail($sformatf("source_pause: no run had the tables of %s ready before its last byte", target_names[k]));
+
+    // input that ends before a stream's last byte, with the pause before the last beat sent
+    foreach (layout_last_byte[k]) begin
+      lengths.delete();
+      lengths.push_back(layout_last_byte[k]);
+      if (layout_last_byte[k] % 32 != 0) lengths.push_back(layout_last_byte[k] - layout_last_byte[k] % 32);
+      foreach (lengths[i]) begin
+        f = copy_frame(base, $sformatf("%s, input ends at byte %0d before the last byte of %s", frames[base].name, lengths[i], target_names[k]));
+        frames[f].send_length = lengths[i];
+        frames[f].stall_beat = (lengths[i] - 1) / 32;
+        frames[f].stall_cycles = pause_cycles;
+        frames[f].output_length = 0;
+        frames[f].error_code = 7;
+        run_serial(f);
+      end
+    end
+    check_counters("source pauses");
+  endtask
+
+  // The next frame is offered while the sink holds the current frame's last beats. Its first beat may be taken only
+  // after the current frame has left the output stream.
+  localparam int OVERLAP_HOLD = 700;
+
+  task automatic overlap_pair(input int first, input int second);
+    queue_frame(first);
+    queue_frame(second);
+    while (frames[first].beats_out < FRAME_BEATS - 4) @(posedge clk);
+    sink_hold = 1'b1;
+    wait_cycles(OVERLAP_HOLD);
+    if (!(frames[first].input_finished && source_busy && s_axis_tvalid && !frames[second].started))
+      fail($sformatf("%s was not offered while the sink held %s", frames[second].name, frames[first].name));
+    sink_hold = 1'b0;
+    wait_frame(second);
+    wait_cycles(16);
+    if (!frames[first].output_finished || frames[first].failed || frames[first].beats_out != FRAME_BEATS)
+      fail($sformatf("%s ended with %0d beats, failed %0d", frames[first].name, frames[first].beats_out, frames[first].failed));
+    if (frames[second].first_cycle <= frames[first].last_cycle)
+      fail($sformatf("%s: first beat taken at cycle %0d, before %s left the output stream at cycle %0d", frames[second].name,
+                     frames[second].first_cycle, frames[first].name, frames[first].last_cycle));
+    if (frames[second].error_code != 0) begin
+      if (!frames[second].failed || frames[second].beats_out != 1)
+        fail($sformatf("%s: %0d beats and failed %0d, expected one error beat", frames[second].name, frames[second].beats_out, frames[second].failed));
+      expect_register($sformatf("LAST_ERROR after %s", frames[second].name), REG_LAST_ERROR, frames[second].error_code, 32'hF);
+    end
+    $display("%s left the output stream at cycle %0d, %s started at cycle %0d", frames[first].name, frames[first].last_cycle,
+             frames[second].name, frames[second].first_cycle);
+  endtask
+
+  task automatic run_frame_overlap();
+    int good_first;
+    int good_second;
+    int bad_first;
+    int bad_second;
+    load_suite("workload");
+    good_first = copy_frame(suite_frames[0], "workload[0] as the current frame");
+    good_second = copy_frame(suite_frames[2], "workload[2] as the next frame");
+    bad_first = copy_frame(suite_frames[0], "workload[0] ahead of a bad frame");
+    load_suite("errors", 1'b1);
+    bad_second = -1;
+    foreach (suite_frames[i]) begin
+      if (bad_second < 0 && frames[suite_frames[i]].error_code == 1) bad_second = copy_frame(suite_frames[i], "wrong magic number as the next frame");
+    end
+    if (bad_second < 0) begin
+      fail("the errors suite has no frame with error 1");
+      return;
+    end
+    overlap_pair(good_first, good_second);
+    check_counters("good frame behind a held frame");
+    overlap_pair(bad_first, bad_second);
+    check_counters("bad frame behind a held frame");
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [1:0] response;
@@ -1726,129 +2006,192 @@ module zstd_decoder_tb;
   bit test_done = 1'b0;
 
   initial begin
-    @(test_start);
-    if (test_name == "workload") begin
-      run_workload();
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "workload") begin
+        run_workload();
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "formats") begin
-      run_plain_suite("formats");
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "formats") begin
+        run_plain_suite("formats");
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "errors") begin
-      run_errors();
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "errors") begin
+        run_errors();
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "offsets") begin
-      run_plain_suite("offsets");
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "offsets") begin
+        run_plain_suite("offsets");
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "residues") begin
-      run_plain_suite("residues");
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "residues") begin
+        run_plain_suite("residues");
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "backpressure") begin
-      run_backpressure();
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "backpressure") begin
+        run_backpressure();
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "reset_core") begin
-      run_reset_core();
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "reset_core") begin
+        run_reset_core();
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "reset_lite") begin
-      run_reset_lite();
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "reset_lite") begin
+        run_reset_lite();
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "registers") begin
-      run_registers();
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "registers") begin
+        run_registers();
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "command") begin
-      run_command();
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "command") begin
+        run_command();
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   initial begin
-    @(test_start);
-    if (test_name == "gated") begin
-      run_gated();
-      test_done = 1'b1;
-      ->test_end;
+    forever begin
+      @(test_start);
+      if (test_name == "gated") begin
+        run_gated();
+        test_done = 1'b1;
+        ->test_end;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "source_pause") begin
+        run_source_pause();
+        test_done = 1'b1;
+        ->test_end;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
+      if (test_name == "frame_overlap") begin
+        run_frame_overlap();
+        test_done = 1'b1;
+        ->test_end;
+      end
     end
   end
 
   // main sequence
+  // +test takes one test or several separated by commas, run in that order
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    string tests_text;
+    string tests[$];
+    int start;
+    if (!$value$plusargs("test=%s", tests_text)) tests_text = "workload";
     void'($value$plusargs("cases_dir=%s", cases_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("lite_phase=%d", lite_phase));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pause_cycles=%d", pause_cycles));
     lite_phase = lite_phase & 1;
     drive_delay = period_ns / 20.0;
     edge_window = period_ns / 16.0;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0) random_state = 32'h1;
-    $display("test %s, clk period %0.3f ns, lite_clk phase %0d, seed %0d", test_name, period_ns, lite_phase, seed);
+    $display("test %s, clk period %0.3f ns, lite_clk phase %0d, seed %0d", tests_text, period_ns, lite_phase, seed);
+    start = 0;
+    for (int i = 0; i <= tests_text.len(); i++) begin
+      if (i == tests_text.len() || tests_text[i] == ",") begin
+        tests.push_back(tests_text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     clocks_running = 1'b1;
 
     // the gated run takes the shortest allowed reset from power-up
-    if (test_name == "gated") release_resets(2, 2);
+    if (tests[0] == "gated") release_resets(2, 2);
     else release_resets(8, 6);
 
-    if (!(test_name inside {"workload", "formats", "errors", "offsets", "residues", "backpressure", "reset_core",
-                            "reset_lite", "registers", "command", "gated"}))
-      fail($sformatf("unknown test %s", test_name));
-    else begin
-      ->test_start;
-      while (!test_done) @(test_end);
+    foreach (tests[i]) begin
+      if (!(tests[i] inside {"workload", "formats", "errors", "offsets", "residues", "backpressure", "reset_core",
+                             "reset_lite", "registers", "command", "gated", "source_pause", "frame_overlap"}))
+        fail($sformatf("unknown test %s", tests[i]));
+    end
+    if (failures == 0) begin
+      foreach (tests[i]) begin
+        test_name = tests[i];
+        test_done = 1'b0;
+        ->test_start;
+        while (!test_done) @(test_end);
+        wait_cycles(1);
+      end
     end
 
     wait_lite_cycles(2);
