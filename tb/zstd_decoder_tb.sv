@@ -1378,7 +1378,9 @@ module zstd_decoder_tb;
     wait_cycles(8);
     if (irq !== 1'b1) fail("irq is low with both status bits set and enabled");
 
-    // enable cleared mid-frame, then a write whose address is taken before the reset
+    // Enable is cleared mid-frame. A write's address is taken before the fall of lite_rst_n and its data at the
+    // first edge after it, so its response comes at the entry edge. A read offered after that first edge is taken at
+    // the entry edge and must never be answered.
     b = suite_frames[2];
     queue_frame(b);
     while (!frames[b].started) @(posedge clk);
@@ -1391,9 +1393,15 @@ module zstd_decoder_tb;
     s_axil_wstrb = 4'hF;
     wait_lite_ready("write address before the register reset", WRITE_ADDRESS, accepted);
     s_axil_wvalid = 1'b1;
-    s_axil_araddr = REG_ID;
-    s_axil_arvalid = 1'b1;
     lite_source_reset = 1'b1;
+    fork
+      begin
+        @(posedge lite_clk);
+        #(drive_delay);
+        s_axil_araddr = REG_ID;
+        s_axil_arvalid = 1'b1;
+      end
+    join_none
     lite_reset_pulse(5, 0.7, 1'b0);
     @(posedge lite_clk);
     #(drive_delay);
