@@ -326,8 +326,8 @@ in flight is not counted.
 and valid is low, and the registers return to their reset values. A frame
 in flight is not disturbed: CONTROL ``enable`` returns to 1, and the
 counters miss nothing of a frame that ends after the register bank leaves
-reset. A transfer whose address or data was accepted before the register
-bank entered reset gets no response. An access may start in the first
+reset. An access whose response has not been transferred by the edge at
+which the register bank enters reset gets no response. An access may start in the first
 ``lite_clk`` cycle after the register bank leaves reset.
 
 A reset must be held low for at least two rising edges of its own clock, and

@@ -192,7 +192,7 @@ module output_stream
     end
   end
 
-  fill_pointers: assert property (@(posedge clk) disable iff (!rst_n)
+  fill_pointers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fill_start == BEAT_BYTES'(1) << fill && place_low == fill[INDEX_BITS-1:0]);
 
   assign m_axis_tlast = beat_last;

@@ -901,16 +901,16 @@ module sequence_executor
   assign window_write_mask1 = '1;
 
   // window reads only address pairs written in an earlier cycle
-  window_read_written: assert property (@(posedge clk) disable iff (!rst_n)
+  window_read_written: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !window_read_enable || {1'b0, window_read_address} < written_pairs && readable_pairs == written_pairs);
 
-  history_pointers: assert property (@(posedge clk) disable iff (!rst_n)
+  history_pointers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     history_start == HISTORY_BYTES'(1) << position[4:0] && place_low == position[INDEX_BITS-1:0]
     && (phase != PHASE_MATCH || source_shift == current_source)
     && (phase != PHASE_LITERAL || literal_shift == consume_low));
 
   // the bytes that a chunk overwrites in the history are in the window by the end of the cycle
-  history_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  history_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !go || 13'(position) + 13'(count) <= 13'({written_pairs + 8'(window_write_enable), 4'b0000}) + 13'(HISTORY_BYTES));
 
 endmodule
