@@ -6,6 +6,7 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 LAYOUT_LOG_CHECK = tclsh tools/check_layout_log.tcl
 ROUTABILITY = tools/routability.tcl
 ROUTE_CHECK = tools/route_check.tcl
+export ROUTE_RULES = tools/route_rules.tcl
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # equivalence
