@@ -111,7 +111,7 @@ $(PNR_DIR)/global_route.odb: $(STAMP_DIR)/global_route.sum
 global_route: $(PNR_DIR)/global_route.odb
 
 # detailed route and fill
-$(STAMP_DIR)/route.sum: $(PNR_DIR)/global_route.odb flow/route.tcl $(ROUTE_CHECK) $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/route.sum: $(PNR_DIR)/global_route.odb flow/route.tcl $(ROUTE_RULES) $(ROUTE_CHECK) $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sum
 	INPUT=$(PNR_DIR)/global_route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/route \

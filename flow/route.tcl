@@ -9,6 +9,9 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_propagated_clock [all_clocks]
 
+# rules that the technology LEF leaves out
+source $::env(ROUTE_RULES)
+
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $::env(STAGE)_drc.rpt -verbose 1
 

@@ -105,3 +105,25 @@ foreach layer {V7 M8 V8 M9 V9} {
     regsub -all "\\s*<symbols>$layer=\[^<\]*</symbols>" $lyt {} lyt
 }
 write_file $out_dir/asap7.lyt $lyt
+
+# rules for the router alone
+# The kit's deck keeps V1 cuts without a 5 nm M2 end cap 30 nm apart corner to corner (V1.S.3), which the
+# technology LEF leaves out. The router reads the rule from this file, so that tech.lef stays the kit's less
+# M8 and M9. It asks 30 nm of every pair of cuts that do not overlap in either direction, end cap or not.
+write_file $out_dir/router.lef {VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+PROPERTYDEFINITIONS
+  LAYER LEF58_CUTCLASS STRING ;
+  LAYER LEF58_SPACINGTABLE STRING ;
+END PROPERTYDEFINITIONS
+
+LAYER V1
+  TYPE CUT ;
+  PROPERTY LEF58_CUTCLASS "CUTCLASS V1 WIDTH 0.018 ;" ;
+  PROPERTY LEF58_SPACINGTABLE "SPACINGTABLE DEFAULT 0.018 PRL 0.0 CUTCLASS V1 V1 0.030 0.018 ;" ;
+END V1
+
+END LIBRARY
+}
