@@ -10,12 +10,14 @@ architecture is reviewed in the same way and added to this table.
 
 Each finding is covered by a run of the testbench, an assertion or a flow
 check of the project. The testbench runs are ``+test=workload``, ``formats``,
-``errors``, ``offsets``, ``residues``, ``backpressure`` (with seeds 1 and 2),
-``reset_core``, ``reset_lite``, ``registers``, ``command`` and ``gated``.
-All twelve runs pass on the RTL, both under the sign-off command (which
-builds the testbench without assertions) and in the four-state simulator with
-the design's assertions checked (``make assertions``). The offsets run covers
-``COPY_BYTES`` at 8 only, because the testbench cannot change the package
+``errors``, ``offsets,residues`` (two tests in one run), ``backpressure``
+(with seeds 1 and 2), ``reset_core``, ``reset_lite``, ``registers``,
+``command``, ``gated`` and ``source_pause,frame_overlap``. The sign-off
+command takes at most twelve runs, so two runs hold two tests each. The runs
+are judged under the sign-off command (which builds the testbench without
+assertions) and in the four-state simulator with the design's assertions
+checked (``make assertions``). The offsets run covers ``COPY_BYTES`` at 8
+only, because the testbench cannot change the package
 constant; 4 and 16 were run in the executor's own unit testbench, which is
 not kept in the repository. On the routed design of the frozen RTL, the
 sign-off command's gate-level runs from three random starts and from all
@@ -102,7 +104,8 @@ Findings
        its response.
      - serious
      - Every ready and valid at the ports is gated by its domain's reset
-       synchronizer output, which falls as soon as the reset pin does.
+       synchronizer output. The synchronizer first asserted at once with
+       the pin; finding 14 made the assertion synchronous too.
      - ``+test=reset_core`` and ``+test=reset_lite``: each reset alone, just
        after an edge, with both streams and an AXI4-Lite write in flight. No
        handshake may occur while the reset pin is low, and an access starts
@@ -164,3 +167,91 @@ Findings
        which it clears for die heights of 104 um and more.
      - The floorplan check script and ``check_placement`` at the outline
        frozen at RTL freeze
+
+Second review
+-------------
+
+The plan was reviewed a second time against the requirements, and five
+cases were worked through it. Each was then run on the design as built, with
+the test named in the last column. Where the design already handled the
+case, it was left alone and only the test was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Backward readers ahead of their input. The plan started the literal
+       decoders when the Huffman tables were full and the sequence decoder
+       when its tables were ready, with no condition on the bitstream. With
+       ten beats of the reference frame in and the source paused for 600
+       cycles, the readers would start near cycle 475 on words of the
+       previous frame.
+     - serious
+     - Already in the design. The input buffer grants a read only for a
+       word that has been written (the last, partial word once the input
+       has ended), so a reader waits for its bytes. A read of a word past
+       the end of an ended input is error 7.
+     - ``+test=source_pause`` (the reference frame with the source paused
+       after several beat counts), and the truncated frames of the errors
+       suite
+   * - 13
+     - The next frame against the current one. If the next frame were
+       accepted once the input buffer's readers had finished, its tables
+       and literals could overwrite those that the current frame's queued
+       sequences still need while the sink stalls, and its header errors
+       could end the current frame.
+     - serious
+     - Already in the design. The first beat of a frame is accepted only
+       after the previous frame's last beat has left the output stream, so
+       every table, buffer and error belongs to one frame.
+     - ``+test=frame_overlap`` (a 700-cycle sink stall at the end of a
+       frame, with a good and a bad next frame offered)
+   * - 14
+     - Reset assertion reaching running neighbours. The synchronizer
+       output fell at once with the pin and gated ``m_axis_tvalid`` and
+       ``s_axis_tready`` directly, so a fall inside the sink's setup window
+       could be seen by some of its registers and not others. The same
+       edge reached the synchronous resets and clock gate enables untimed.
+     - serious
+     - Both synchronizers now assert and release at clock edges. The pin
+       reaches only the first stage, and the port gating, synchronous
+       resets and clock gate enables are ordinary timed paths.
+     - ``+test=reset_core`` and ``+test=reset_lite`` (handshakes change only
+       at clock edges), sign-off's crossing check, and the setup and hold
+       of the paths from the second stage
+   * - 15
+     - Faults found after the 64th beat. If beat 64 left as soon as byte
+       2,048 was produced, an excess sequence, bits left in a bitstream or
+       a bad block header after it could no longer be reported, and a
+       damaged page would be delivered as good.
+     - serious
+     - Already in the design. The 64th beat is held until the frame's
+       checks have ended (last block done, every bitstream consumed,
+       exactly 2,048 bytes, input ended at the last block), and a fault
+       found meanwhile turns it into the error beat. Bits left in the last
+       sequence bitstream are found when the last sequence is decoded,
+       ahead of its execution, so that fault ends the frame before beat 64
+       is complete.
+     - Errors suite frames whose fault follows byte 2,048: an excess
+       sequence (12), a reserved block type (6) and input that ends (7)
+       after a block of 2,048 bytes, each ending with the error beat in
+       place of beat 64, and bits left in the last bitstream (14)
+   * - 16
+     - Recent bytes against pair reads. At ``COPY_BYTES`` = 8 offsets up to
+       32 come from the recent bytes, but the window is read in 16-byte
+       pairs, so a read of offsets 33 to 47 just behind the output could
+       fetch a pair whose upper half is not yet written.
+     - serious
+     - Already in the design. A pair is written to the window only when
+       it is whole, and a read waits until its pair has been written in an
+       earlier cycle, which the window assertion checks.
+     - Offsets suite frames with offsets 32 to 47 and length 24 at every
+       output position modulo 16, and the ``window_read_written``
+       assertion
+
