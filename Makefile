@@ -15,7 +15,7 @@ export TECH_DIR
 export QT_QPA_PLATFORM = offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan global_place place cts global_route route final gds views signoff image checks equivalence early flow-ci ci clean FORCE
+.PHONY: all tech synth floorplan global_place place cts global_route route eco final gds views signoff image checks equivalence early flow-ci ci clean FORCE
 .PHONY: cases cases-check function assertions x-check
 
 all: place image checks
@@ -121,11 +121,22 @@ $(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sum
 		|| { tail -3 $(PNR_DIR)/route_check.log; exit 1; }
 route: $(PNR_DIR)/route.odb
 
+# slew, capacitance and fanout mended on the extracted routes, and the touched nets routed again
+$(STAMP_DIR)/eco.sum: $(PNR_DIR)/route.odb flow/eco.tcl flow/reports.tcl $(ROUTE_CHECK) $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
+	INPUT=$(PNR_DIR)/route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/eco \
+		$(LAYOUT) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/eco.log
+	INPUT=$(PNR_DIR)/eco $(LAYOUT) $(ROUTE_CHECK) > $(PNR_DIR)/eco_check.log 2>&1 \
+		|| { tail -3 $(PNR_DIR)/eco_check.log; exit 1; }
+eco: $(PNR_DIR)/eco.odb
+
 # extraction, reports at both corners, final netlist and abstract
-$(STAMP_DIR)/final.sum: $(PNR_DIR)/route.odb flow/final.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/final.sum: $(PNR_DIR)/eco.odb flow/final.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/final.v: $(STAMP_DIR)/final.sum
-	INPUT=$(PNR_DIR)/route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/final \
+	INPUT=$(PNR_DIR)/eco SDC=constraints/func.sdc STAGE=$(PNR_DIR)/final \
 		$(LAYOUT) flow/final.tcl > $(PNR_DIR)/final.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/final.log
 final: $(PNR_DIR)/final.v
@@ -133,24 +144,24 @@ final: $(PNR_DIR)/final.v
 # GDS with the kit's cells; the memories have no layout in the kit and stay empty
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEF = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
-$(PNR_DIR)/route.gds: $(PNR_DIR)/route.odb flow/gds.py $(TECH_DIR)/tech.lef
-	klayout -zz -rd design=$(PNR_DIR)/route.def -rd gds=$@ -rd tech=$(TECH_DIR)/asap7.lyt \
+$(PNR_DIR)/eco.gds: $(PNR_DIR)/eco.odb flow/gds.py $(TECH_DIR)/tech.lef
+	klayout -zz -rd design=$(PNR_DIR)/eco.def -rd gds=$@ -rd tech=$(TECH_DIR)/asap7.lyt \
 		-rd cells="$(CELL_GDS)" -rd macro_lefs="$(MACRO_LEF)" -rd allow_empty='fake.*' \
 		-r flow/gds.py > $(PNR_DIR)/gds.log 2>&1 || { tail $(PNR_DIR)/gds.log; exit 1; }
 	$(PYTHON_EXE) scripts/check_gds_layers.py $@
-gds: $(PNR_DIR)/route.gds
+gds: $(PNR_DIR)/eco.gds
 
 # hand-off views, the timing model and parasitics of each corner in a session of its own
 VIEWS_DIR = $(BUILD)/views
 $(VIEWS_DIR)/model.sdc: constraints/func.sdc
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
-$(VIEWS_DIR)/zstd_decoder_%.lib: $(PNR_DIR)/route.odb $(VIEWS_DIR)/model.sdc flow/views.tcl
-	INPUT=$(PNR_DIR)/route SDC=$(VIEWS_DIR)/model.sdc CORNER=$* VIEW=$(VIEWS_DIR)/zstd_decoder_$* \
+$(VIEWS_DIR)/zstd_decoder_%.lib: $(PNR_DIR)/eco.odb $(VIEWS_DIR)/model.sdc flow/views.tcl
+	INPUT=$(PNR_DIR)/eco SDC=$(VIEWS_DIR)/model.sdc CORNER=$* VIEW=$(VIEWS_DIR)/zstd_decoder_$* \
 		$(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(VIEWS_DIR)/$*.log
-views: $(VIEWS_DIR)/zstd_decoder_slow.lib $(VIEWS_DIR)/zstd_decoder_fast.lib $(PNR_DIR)/final.v $(PNR_DIR)/route.gds
-	cp $(PNR_DIR)/route.gds $(VIEWS_DIR)/zstd_decoder.gds
+views: $(VIEWS_DIR)/zstd_decoder_slow.lib $(VIEWS_DIR)/zstd_decoder_fast.lib $(PNR_DIR)/final.v $(PNR_DIR)/eco.gds
+	cp $(PNR_DIR)/eco.gds $(VIEWS_DIR)/zstd_decoder.gds
 	cp $(PNR_DIR)/final.lef $(VIEWS_DIR)/zstd_decoder.lef
 	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/zstd_decoder.v
 	cp $(PNR_DIR)/final.sdc $(VIEWS_DIR)/zstd_decoder.sdc
@@ -170,11 +181,11 @@ signoff: views $(PNR_DIR)/route.png
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
-	DEF=$(PNR_DIR)/route.def openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	DEF=$(PNR_DIR)/eco.def openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/final.v || status=1; \
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/route.gds || status=1; \
-	INPUT=$(PNR_DIR)/route SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \
-	INPUT=$(PNR_DIR)/route SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/power_grid.tcl || status=1; \
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/eco.gds || status=1; \
+	INPUT=$(PNR_DIR)/eco SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \
+	INPUT=$(PNR_DIR)/eco SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/power_grid.tcl || status=1; \
 	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/scan_shift.sh $(PNR_DIR)/final.v $(PNR_DIR)/global_place_chains.tsv \
 		|| status=1; \
 	scripts/x_check.sh || status=1; \

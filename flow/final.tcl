@@ -8,7 +8,9 @@ source $tech_dir/set_rc.tcl
 define_process_corner -ext_model_index 0 $tech_dir/rcx.rules
 extract_parasitics -ext_model_file $tech_dir/rcx.rules
 write_spef $::env(STAGE).spef
-read_spef $::env(STAGE).spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $::env(STAGE).spef
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -4,8 +4,8 @@ related_clocks = [["clk", "lite_clk"]]
 
 [files]
 synth = "build/synth/zstd_decoder.v"
-def = "build/pnr/route.def"
-gds = "build/pnr/route.gds"
+def = "build/pnr/eco.def"
+gds = "build/pnr/eco.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,131 @@
+set timing_corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+
+read_db $::env(INPUT).odb
+source $tech_dir/set_rc.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# extracted parasitics of each corner
+define_process_corner -ext_model_index 0 $tech_dir/rcx.rules
+extract_parasitics -ext_model_file $tech_dir/rcx.rules
+write_spef $::env(STAGE)_routed.spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $::env(STAGE)_routed.spef
+}
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+
+# The timer gives a net that case analysis holds constant no slew at all, while sign-off times it as if it
+# switched (the scan_en tree in functional mode), so limits are judged with the case analysis lifted.
+set held {}
+foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+        lappend held $port $value
+        unset_case_analysis $port
+    }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# Sign-off extracts on its own and read slews up to 6.3% above these on the slowest pins.
+set slew_margin 7
+if {[sta::max_slew_check_slack_limit] >= $slew_margin / 100.0
+    && [sta::max_capacitance_check_slack_limit] >= 0
+    && [sta::max_fanout_check_slack_limit] >= 0} {
+    puts "eco: nothing to mend"
+    file copy -force $::env(INPUT)_drc.rpt $::env(STAGE)_drc.rpt
+    write_db $::env(STAGE).odb
+    write_def $::env(STAGE).def
+    exit
+}
+
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        lassign [$inst getLocation] x y
+        dict set places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    return $places
+}
+
+# repair on the routes
+remove_fillers
+set before [cell_places]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+
+# Cells that the repair left as they were are locked, so that only new and resized cells move.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        lappend locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+}
+
+# wires of every net whose pins changed or moved
+set after [cell_places]
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, $changed cells new, resized or moved, $destroyed nets to route again"
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $::env(STAGE)_drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database is written before the extraction that checks the result.
+write_db $::env(STAGE).odb
+write_def $::env(STAGE).def
+
+extract_parasitics -ext_model_file $tech_dir/rcx.rules
+write_spef $::env(STAGE).spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $::env(STAGE).spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+puts "eco: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and\
+    [sta::max_fanout_violation_count] fanout misses left"
+foreach {port value} $held {
+    set_case_analysis $value $port
+}
+source $flow_dir/reports.tcl
+
+# no new setup or hold miss
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+puts [format "eco: worst setup slack %.1f ps before, %.1f after; hold %.1f before, %.1f after" \
+    $setup_before $setup_after $hold_before $hold_after]
+if {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)} {
+    puts "eco: the repair cost setup or hold"
+    exit 1
+}
