@@ -36,7 +36,6 @@ if {[sta::max_slew_check_slack_limit] >= $slew_margin / 100.0
     && [sta::max_capacitance_check_slack_limit] >= 0
     && [sta::max_fanout_check_slack_limit] >= 0} {
     puts "eco: nothing to mend"
-    file copy -force $::env(INPUT)_drc.rpt $::env(STAGE)_drc.rpt
     write_db $::env(STAGE).odb
     write_def $::env(STAGE).def
     exit
