@@ -135,3 +135,39 @@ area without fill, taps or macros.
      - 46 (V1.S.3, deck only)
      - 82,458 placed cells, 11,902 um2
      - ``signoff_full.rst``
+   * - v1-rule (frozen design, router's V1 rule)
+     - routed again with the rule, ECO, GDS, sign-off drc, slack and electrical
+     - +46.6
+     - 0
+     - +3.2 at the fast corner
+     - 0
+     - 0 (V1.S.3 none in 76 windows; 266 flop pin cuts by the router's rule)
+     - 3 inverters resized by the ECO
+     - ``via_spacing.rst``, ``eco_slew.rst``
+   * - route-8 (current RTL, router's V1 rule)
+     - routed, ECO with nothing to mend, GDS and views, sign-off drc, slack and electrical
+     - +43.5
+     - 0
+     - +4.4 at the fast corner
+     - 0
+     - 4 (V1.S.3 at flop pin cuts)
+     - 73,607 cells after synthesis, 54%
+     - ``via_spacing.rst``
+   * - eco-1 (frozen design, flops moved off the grid's V1 cuts)
+     - routed again, ECO, GDS, sign-off drc, slack and electrical
+     - +49.5
+     - 0
+     - +4.5 at the fast corner
+     - 0
+     - 0
+     - 266 flops moved, 3 inverters resized by the ECO
+     - ``via_spacing.rst``, ``eco_slew.rst``
+   * - route-9 (current RTL, flops moved off the grid's V1 cuts)
+     - routed, ECO with nothing to mend, GDS and views, sign-off drc, slack and electrical
+     - +43.2
+     - 0
+     - +3.2 at the fast corner
+     - 0
+     - 0
+     - 265 flops moved
+     - ``via_spacing.rst``, ``eco_slew.rst``
