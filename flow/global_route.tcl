@@ -16,7 +16,11 @@ write_db $::env(STAGE)_first.odb
 
 # repair on the routes, then the touched nets are routed again
 global_route -start_incremental
+# The timer gives a net that case analysis holds constant no slew, so scan_en is free for the design repair,
+# as at placement, and its tree is repaired on the routes too.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
