@@ -2,10 +2,13 @@ include = "signoff/zstd_decoder.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/zstd_decoder.v"
-def = "build/pnr/eco.def"
-gds = "build/pnr/eco.gds"
+synth = "$build/synth/zstd_decoder.v"
+def = "$build/pnr/eco.def"
+gds = "$build/pnr/eco.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -32,7 +35,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [platform]
-lef = ["build/tech/tech.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+lef = ["$build/tech/tech.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 # scan ports carry no functional data; in func they get half a clk period each way
 [[timing.port]]
