@@ -171,3 +171,21 @@ area without fill, taps or macros.
      - 0
      - 265 flops moved
      - ``via_spacing.rst``, ``eco_slew.rst``
+   * - signoff-full-2 (reset synchronizers, router's V1 rule, ECO stage)
+     - routed, GDS, whole sign-off run
+     - +43.2
+     - 0
+     - +3.2 at the fast corner
+     - 0
+     - 0 (only the stale pending row failed)
+     - 73,607 cells after synthesis, 11,772 um2
+     - ``signoff_review.rst``
+   * - signoff-full-3 (design repair with ``scan_en`` free)
+     - routed, GDS, whole sign-off run
+     - +44.7
+     - 0
+     - +6.7 at the fast corner
+     - 0
+     - 0
+     - 73,607 cells after synthesis, 11,769 um2
+     - ``signoff_review.rst``
