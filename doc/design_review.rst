@@ -16,16 +16,17 @@ check of the project. The testbench runs are ``+test=workload``, ``formats``,
 command takes at most twelve runs, so two runs hold two tests each. The runs
 are judged under the sign-off command (which builds the testbench without
 assertions) and in the four-state simulator with the design's assertions
-checked (``make assertions``). The offsets run covers ``COPY_BYTES`` at 8
+checked (``make assertions``), and all twelve pass in both. The offsets run
+covers ``COPY_BYTES`` at 8
 only, because the testbench cannot change the package
 constant; 4 and 16 were run in the executor's own unit testbench, which is
-not kept in the repository. On the routed design of the frozen RTL, the
+not kept in the repository. On the routed design of commit 8ca908a, the
 sign-off command's gate-level runs from three random starts and from all
 ones pass on the synthesized and the final netlist (finding 7), the static
-drop with sources at the M7 strap ends is 2.01% on the worse rail (finding
-8), and the clock tree step added 2,332 hold buffers, 82,458 placed cells in
-all against the 48,000 of the size table (finding 10). These figures are in
-the run records.
+drop with sources at the M7 strap ends is 2.04% on the worse rail (finding
+8), and the final netlist holds 81,201 cells without fill and taps against
+the 48,000 of the size table (finding 10). These figures are in the run
+records.
 
 Findings
 --------

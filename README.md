@@ -18,46 +18,49 @@ ports.
 
 ## Targets and results
 
-The RTL and the outline (268 by 134 um) are frozen. The figures below come
-from the whole sign-off run on the routed design of commit 0be1583
-(`runs/signoff_full.rst`, figures in `runs/signoff.csv`), unless a row names
-another run. Figures that touch the macros rest on their typical-only views
-and are estimates. **The design is not signed off**: the run ended SIGNOFF
-FAIL (25 checks passed, `drc` and `electrical` failed, `mutants` open), and
-those three items now stand in `signoff/pending` with their figures.
+The outline (268 by 134 um) is frozen. The RTL was frozen with it and
+changed once since, for the reset synchronizers (Design review, finding 14),
+and the whole flow was rebuilt. The figures below come from the whole
+sign-off run on the routed design of commit 8ca908a
+(`runs/signoff_review.rst`, figures in `runs/signoff.csv`), unless a row
+names another run. Figures that touch the macros rest on their typical-only
+views and are estimates. **The design is not signed off**: the run ended
+SIGNOFF OPEN (27 checks passed, `mutants` open at 24 of 30 against a bar of
+85%), and that item stands in `signoff/pending` with its figure and the
+reasons of its survivors.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock `clk` | 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps | setup WNS +46.8 ps at SS | met |
+| Core clock `clk` | 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps | setup WNS +44.7 ps at SS | met |
 | Register clock `lite_clk` | 400 MHz, setup uncertainty 75 ps | met at every corner | met |
-| Hold | 8 ps uncertainty, at SS and FF | worst +3.3 ps (FF, both modes) | met |
-| Power | workload at the typical corner | 63.0 mW, 50.4 mW of it macros | estimate |
-| Scan shift | 100 MHz, 8 chains | setup +4.3 ns; all 8 chains flush (`scan_shift.sh`) | met |
+| Hold | 8 ps uncertainty, at SS and FF | worst +6.7 ps (FF) | met |
+| Power | workload at the typical corner | 62.8 mW, 50.4 mW of it macros | estimate |
+| Scan shift | 100 MHz, 8 chains | setup +4.6 ns; all 8 chains flush (`scan_shift.sh`) | met |
 | Port budgets | 560 ps in, 500 ps out, 1.25 ns AXI4-Lite | inside `slack` and `sdc`, both pass | met |
 | Frame latency | 1,500 cycles | 1,443 (`bench_frame_cycles`) | met |
-| SLVT share | at most 32% of cells | 3.0% of the final netlist (`slvt_share.tcl`) | met |
-| Static IR drop | 3% per rail | 2.01% (14.1 mV) worst rail | met (estimate) |
-| Utilization | 53% | 53.1% at placement, 54.4% routed without fill | met |
-| Placed instances | about 48,000 | 82,458 cells in the final netlist, fill aside | over: see `runs/first_synthesis.rst` |
-| Slew | Liberty limits | 11 pins at 323 ps against 320 ps | open |
-| DRC | no class of error beyond a stock block's | V1.S.3 corner spacing (see pending) | open |
+| SLVT share | at most 32% of cells | 3.3% of the final netlist (`slvt_share.tcl`) | met |
+| Static IR drop | 3% per rail | 2.04% (14.3 mV) worst rail | met (estimate) |
+| Utilization | 53% | 54.0% routed without fill | met |
+| Placed instances | about 48,000 | 81,201 cells in the final netlist, fill aside | over: see `runs/first_synthesis.rst` |
+| Slew | Liberty limits | worst 245.7 ps against 320 ps | met |
+| DRC | no class of error beyond a stock block's | no marker outside the stock classes | met |
 | Mutants | 85% of 30, 70% of 20 | 24 of 30, 17 of 20 | open |
 
 ## Closed and open
 
 Closed: the specification, interface and integration documents and the
-design review table; the reference model and frame generator with their
-suites; the full RTL; the testbench (twelve runs, all pass, coverage 97.5% of
-lines and 95.5% of branches); constraints for `func` and `shift`; synthesis,
-scan insertion, floorplan, power grid, clock tree, routing, GDS and hand-off
-views; equivalence, crossings, structure, gate-level runs, timing in both
-modes at every corner, power and IR drop under the sign-off command.
+design review table, with the five cases of the second review; the
+reference model and frame generator with their suites; the full RTL; the
+testbench (twelve runs holding fourteen tests, all pass, coverage 97.6% of
+lines and 95.8% of branches); constraints for `func` and `shift`; synthesis, scan insertion, floorplan,
+power grid, clock tree, routing with the kit's V1 corner rule, the slew ECO
+stage, GDS and hand-off views; equivalence, crossings, structure, gate-level
+runs, timing in both modes at every corner, slew, DRC, LVS, power and IR
+drop under the sign-off command.
 
-Open, each in `signoff/pending` with its figure: the slew limit on 11 nets
-(3 ps over), the DRC rule V1.S.3 (a via corner spacing that the router does
-not see), and the mutant bar. The cell count is 1.7 times the planned one,
-the Huffman table builder above all. A change of the design after this point
-goes through an ECO.
+Open, in `signoff/pending` with its figure: the mutant bar, whose six
+survivors change nothing at the ports or registers. The cell count is 1.7
+times the planned one, the Huffman table builder above all.
 
 ## Use
 
