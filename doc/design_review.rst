@@ -17,9 +17,8 @@ command takes at most twelve runs, so two runs hold two tests each. The runs
 are judged under the sign-off command (which builds the testbench without
 assertions) and in the four-state simulator with the design's assertions
 checked (``make assertions``), and all twelve pass in both. The offsets run
-covers ``COPY_BYTES`` at 8
-only, because the testbench cannot change the package
-constant; 4 and 16 were run in the executor's own unit testbench, which is
+covers ``COPY_BYTES`` at 8 only, because the testbench cannot change the
+package constant; 4 and 16 were run in the executor's own unit testbench, which is
 not kept in the repository. On the routed design of commit 8ca908a, the
 sign-off command's gate-level runs from three random starts and from all
 ones pass on the synthesized and the final netlist (finding 7), the static
