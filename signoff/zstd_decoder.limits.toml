@@ -74,3 +74,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1500
+
+[[goal]]
+figure = "die_area_um2"
+max = 35912

@@ -41,6 +41,7 @@ reasons of its survivors.
 | SLVT share | at most 32% of cells | 3.3% of the final netlist (`slvt_share.tcl`) | met |
 | Static IR drop | 3% per rail | 2.04% (14.3 mV) worst rail | met (estimate) |
 | Utilization | 53% | 54.0% routed without fill | met |
+| Die area | at most 35,912 um2 (268 by 134 um, frozen with the RTL) | 35,912 um2 | met |
 | Placed instances | about 48,000 | 81,201 cells in the final netlist, fill aside | over: see `runs/first_synthesis.rst` |
 | Slew | Liberty limits | worst 245.7 ps against 320 ps | met |
 | DRC | no class of error beyond a stock block's | no marker outside the stock classes | met |
