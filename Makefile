@@ -170,6 +170,10 @@ views: $(VIEWS_DIR)/zstd_decoder_slow.lib $(VIEWS_DIR)/zstd_decoder_fast.lib $(P
 	cp $(TECH_DIR)/tech.lef $(TECH_DIR)/set_rc.tcl $(TECH_DIR)/rcx.rules $(TECH_DIR)/layers.map $(TECH_DIR)/asap7.lyt $(VIEWS_DIR)/tech/
 	ls -l $(VIEWS_DIR)
 
+# floorplan, keep-out, corridor, pins, macros, chains, layers and feed points of a DEF
+floorplan_check = DEF=$(1) FEED_POINTS=$(PNR_DIR)/floorplan_feed_points.toml SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
 # picture of the routed design, small enough for the run records
 $(PNR_DIR)/route.png: $(PNR_DIR)/route.odb scripts/picture.tcl
 	DEF=$(PNR_DIR)/route.def IMAGE=$@ RESOLUTION=0.4 openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/route_picture.log 2>&1
@@ -181,7 +185,7 @@ signoff: views $(PNR_DIR)/route.png
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
-	DEF=$(PNR_DIR)/eco.def openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	$(call floorplan_check,$(PNR_DIR)/eco.def) || status=1; \
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/final.v || status=1; \
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/eco.gds || status=1; \
 	INPUT=$(PNR_DIR)/eco SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \
@@ -198,7 +202,7 @@ image: $(PNR_DIR)/place.png
 
 # floorplan and threshold checks on the placed design
 checks: $(PNR_DIR)/place.odb
-	DEF=$(PNR_DIR)/place.def openroad -no_init -exit scripts/check_floorplan.tcl
+	$(call floorplan_check,$(PNR_DIR)/place.def)
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/place.v
 
 # equivalence of the last netlist of the CI flow with the RTL
@@ -213,7 +217,7 @@ early: $(PNR_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/global_place.def -j 8 --out $(BUILD)/signoff/early
 
 flow-ci: global_place equivalence
-	DEF=$(PNR_DIR)/global_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+	$(call floorplan_check,$(PNR_DIR)/global_place.def)
 
 # test frames, generated and held to the model and the installed zstd decoder
 cases:

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by engineers who had no part
-in it and who had only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only faults that they
-could show with a failing case. The plan was then changed as stated below,
-and the Specification describes the changed design. A later change to the
-architecture is reviewed in the same way and added to this table.
+The plan was reviewed against the requirements alone, before design work
+began: concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that a failing case could show were kept. The
+plan was then changed as stated below, and the Specification describes the
+changed design. A later change to the architecture or the floorplan is
+reviewed in the same way and added to this table.
 
 Each finding is covered by a run of the testbench, an assertion or a flow
 check of the project. The testbench runs are ``+test=workload``, ``formats``,
@@ -18,9 +18,8 @@ are judged under the sign-off command (which builds the testbench without
 assertions) and in the four-state simulator with the design's assertions
 checked (``make assertions``), and all twelve pass in both. The offsets run
 covers ``COPY_BYTES`` at 8 only, because the testbench cannot change the
-package constant; 4 and 16 were run in the executor's own unit testbench, which is
-not kept in the repository. On the routed design of commit 8ca908a, the
-sign-off command's gate-level runs from three random starts and from all
+package constant, and no testbench of the repository runs 4 or 16. On the
+routed design of commit 8ca908a, the sign-off command's gate-level runs from three random starts and from all
 ones pass on the synthesized and the final netlist (finding 7), the static
 drop with sources at the M7 strap ends is 2.04% on the worse rail (finding
 8), and the final netlist holds 81,201 cells without fill and taps against
@@ -51,7 +50,7 @@ Findings
        bytes register. The window wrapper asserts that no read addresses a
        pair whose write is in flight.
      - ``+test=offsets`` (offsets 1 to 64, lengths 8 to 300, every output
-       alignment modulo 16, at ``COPY_BYTES`` 4, 8 and 16),
+       alignment modulo 16, at ``COPY_BYTES`` = 8),
        ``+test=backpressure`` with seeds 1 and 2, and the window wrapper
        assertion in every run
    * - 2
@@ -255,3 +254,68 @@ case, it was left alone and only the test was added.
        output position modulo 16, and the ``window_read_written``
        assertion
 
+
+Monitor corridor
+----------------
+
+The block obstructed M1 to M7 everywhere but M1 to M4 over the keep-out, and
+the stack has nothing above M7, so the chip could not reach the process and
+thermal monitor's pins at all. A corridor on M5 was added after the outline
+froze (Specification, Keep-out): 2.4 um wide, centred on the keep-out, from
+the keep-out's south edge to the die's north edge, with a routing blockage
+on M5 and the core M5 straps offset to clear it. The change was reviewed
+against the requirements alone, with the geometry, the kit's M5 rules, the
+grid and the abstract worked through; the floorplan and grid were rerun with
+the change for the review. Its findings, and the change's own case, follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - No way to the monitor. With M1 to M7 obstructed outside the keep-out
+       and nothing above M7, the chip's wires to the monitor's pins inside
+       the keep-out have no layer on which to enter.
+     - serious
+     - The M5 corridor above, 49 M5 tracks wholly inside it. The block
+       loses 51 M5 tracks over 77 um; in the layout before the change 24
+       nets had 65 um of M5 there, and the global route of the layout with
+       the corridor shows no square around it above 60% of its M5 tracks.
+     - The floorplan check (blockage, width, centring, no strap, via or
+       routed wire of the block on M5 in the corridor), in CI and on the
+       routed design; ``runs/corridor.rst``
+   * - 18
+     - The abstract closed the corridor. The abstract written by the
+       layout tool with occupied layers bloated had an M1 to M7 obstruction
+       over the whole die, which covered the keep-out on M1 to M4 and the
+       corridor on M5; without bloating, the block's own M5 blockage was
+       written out as an obstruction over the corridor.
+     - serious
+     - The project writes the abstract itself, with the obstructions cut
+       around the keep-out on M1 to M4 and around the corridor on M5.
+     - The abstract check, which compares the abstract's pins and open
+       areas with the routed design
+   * - 19
+     - The monitor's supply from the block's straps. Tapping the block's M5
+       straps over the keep-out would put the monitor's current in the
+       middle of every strap, where a load drops most (about 2.7 mV a
+       milliampere on each rail, against 6.7 mV of margin to the 21 mV
+       limit), in no analysis of the block's.
+     - major
+     - The monitor takes its supply from the chip's own grid down the
+       corridor on M5, and draws nothing from the block; the abstract
+       shows no supply port over the keep-out.
+     - Integration notes, Outline, keep-out and corridor
+   * - 20
+     - Documents against the change. The integration notes said that the
+       block leaves no channel between the keep-out and its edges, and the
+       specification's keep-out and power grid sections did not describe the
+       corridor or the strap offset.
+     - minor
+     - Specification (Keep-out, Power grid) and integration notes updated.
+     - Reading of the documents

@@ -601,6 +601,19 @@ edge. At 268 by 134 um it spans x = 79.3 to 99.3 um and y = 57 to 77 um. The
 keep-out carries a hard placement blockage, routing blockages on M1 to M4,
 and no power rails or straps below M5.
 
+The block obstructs M1 to M7 everywhere else, and the stack has nothing above
+M7, so the chip reaches the monitor through a corridor on M5 that the block
+leaves open: 2.4 um wide, centred on the keep-out (x = 88.133 to 90.533 um),
+from the keep-out's south edge to the die's north edge (y = 57 to 134 um),
+which carries no pins. A routing blockage on M5 keeps the block's signals
+out of it, and the core grid's M5 straps are offset so that the corridor lies
+midway between two strap pairs. The corridor holds 49 M5 tracks. The chip
+runs the monitor's signals and its supply down the corridor on M5 from its
+own grid north of the block, and drops to M4 inside the keep-out, where M1
+to M4 are the chip's; the monitor draws nothing from the block's straps, so
+the block's drop is not changed by it. The corridor was added after the
+outline froze and has its own row in the Design review.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -662,7 +675,9 @@ on M6. Macro grids connect the M5 straps to the macros' M4 supply pins. Supply
 enters at feed points at both ends of every M7 strap on the north and south
 edges, where the chip's M7 straps meet the block, and these points are the
 power sources in sign-off's IR drop analysis. Over the keep-out the M1 rails
-are cut, and only the straps on M5 to M7 cross it.
+are cut, and only the straps on M5 to M7 cross it. The M5 straps start 3.31
+um from the core's west edge, which puts the monitor corridor (Keep-out)
+midway between two pairs, about 1.3 um clear of each.
 
 The block is estimated to draw about 65 mA on each rail at the typical corner
 (0.7 V). The macros account for 25.5 mW of that (4 mW for each 256x128 and
@@ -750,3 +765,12 @@ removes the sort step from the schedule and costs about 9,000 cells. A fill
 in passes over the weights would save about 5,500 cells but add 100 to 130
 cycles to the slowest frame, which has 57 cycles in reserve. The design is
 therefore larger than planned, and the outline follows the cell count.
+
+The planned size is therefore corrected to the measured one: about 74,000
+synthesized cells (73,607 for the RTL as frozen) and about 81,000 placed
+cells, fill and taps aside (81,201 in the final netlist of the sign-off run
+of commit 8ca908a), against the first estimate of 48,000 placed instances.
+The Huffman table builder's 19,770 cells are 27% of the first synthesis, for
+the sorted symbol list above, and it is the largest part of the overrun
+(14,270 cells over its estimate of 5,500). The cell ceiling of the sign-off
+limits, 96,000 cells, stays as it is.

@@ -126,6 +126,14 @@ foreach layer {M1 M2 M3 M4} {
         [expr {round($keepout_left * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
         [expr {round($keepout_right * $dbu)}] [expr {round($keepout_top * $dbu)}]
 }
+# monitor corridor
+# No routing of the block's on M5 over the corridor, which stays open in the abstract for the chip's wires
+# to the monitor. The strap offset keeps the grid out of it.
+set corridor_left [expr {$keepout_center_x - $corridor_width / 2}]
+set corridor_right [expr {$keepout_center_x + $corridor_width / 2}]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $corridor_layer] \
+    [expr {round($corridor_left * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
+    [expr {round($corridor_right * $dbu)}] [expr {round($die_height * $dbu)}]
 # Rows within one row height below or above it are cut as well, because the vias of their rails would
 # otherwise stand closer to the blockage than the M3 and M4 spacing allows.
 set left_dbu [expr {round($keepout_left * $dbu)}]

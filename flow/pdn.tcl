@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails follow the rows, which stop at the keep-out, so the keep-out gets nothing below M5.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0 -snap_to_grid
 set m7_half [expr {$m7_pitch / 2 - $m7_width}]
 for {set strap 0} {$strap < $m7_straps} {incr strap} {

@@ -12,12 +12,18 @@ set sequence_decoder_gap 24.0
 set fse_channel 6.0
 set window_offset 24.0
 set window_channel 16.0
+# The chip reaches the process and thermal monitor through a corridor on M5, centred on the keep-out, from
+# the keep-out's south edge to the die's north edge: the block draws nothing on M5 there, and its core M5
+# straps are offset so that the corridor falls midway between two strap pairs.
+set corridor_layer M5
+set corridor_width 2.4
 
 # power grid
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.168
 set m5_pitch 5.4
+set m5_offset 3.31
 set m6_width 0.288
 set m6_spacing 0.384
 set m6_pitch 5.4

@@ -93,6 +93,160 @@ foreach net [$block getNets] {
     }
 }
 
+# monitor corridor
+# The corridor on M5 runs from the keep-out's south edge to the die's north edge, at least 2 um wide and
+# centred on the keep-out. A routing blockage on M5 must cover it, and no strap, via or routed wire of the
+# block may put M5 there.
+set corridor_left [expr {round(($keepout_center_x - $corridor_width / 2) * $dbu)}]
+set corridor_right [expr {round(($keepout_center_x + $corridor_width / 2) * $dbu)}]
+set corridor_bottom $bottom
+set corridor_top [[$block getDieArea] yMax]
+puts [format "corridor on %s: x %.3f to %.3f, y %.3f to %.3f um" $corridor_layer [microns $corridor_left] \
+    [microns $corridor_right] [microns $corridor_bottom] [microns $corridor_top]]
+if {$corridor_layer ne "M5"} {
+    fault "the corridor is on $corridor_layer, not M5"
+}
+if {$corridor_right - $corridor_left < 2 * $dbu} {
+    fault "the corridor is [microns [expr {$corridor_right - $corridor_left}]] um wide, less than 2 um"
+}
+if {abs(($corridor_left + $corridor_right) / 2.0 - ($left + $right) / 2.0) > 0.05 * $dbu} {
+    fault "the corridor is not centred on the keep-out"
+}
+set covered 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+    if {[$box xMin] <= $corridor_left && [$box xMax] >= $corridor_right && [$box yMin] <= $corridor_bottom
+            && [$box yMax] >= $corridor_top} {
+        set covered 1
+    }
+}
+if {!$covered} {
+    fault "no routing blockage on M5 covers the corridor"
+}
+# the layers of a via, or of a wire's layer
+proc shape_layers {box} {
+    if {![$box isVia]} {
+        return [[$box getTechLayer] getName]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    lsort -unique [lmap part [$via getBoxes] { [$part getTechLayer] getName }]
+}
+set grid_in_corridor 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {"M5" ni [shape_layers $box]} continue
+            if {[overlaps $box $corridor_left $corridor_bottom $corridor_right $corridor_top]} {
+                incr grid_in_corridor
+                if {$grid_in_corridor <= 10} {
+                    fault [format "%s has a shape on M5 in the corridor at x %.3f y %.3f" [$net getName] \
+                        [microns [$box xMin]] [microns [$box yMin]]]
+                }
+            }
+        }
+    }
+}
+if {$grid_in_corridor > 10} {
+    fault "[expr {$grid_in_corridor - 10}] more grid shapes on M5 in the corridor"
+}
+# Routed wires: a path's points on M5, the segments between them, and vias with an M5 part.
+set half_width [expr {[[$tech findLayer M5] getWidth] / 2}]
+set routed_in_corridor 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+        switch -- $opcode \
+            $::odb::dbWireDecoder_PATH - $::odb::dbWireDecoder_JUNCTION - $::odb::dbWireDecoder_SHORT {
+                set layer [[$decoder getLayer] getName]
+                set last {}
+            } \
+            $::odb::dbWireDecoder_POINT - $::odb::dbWireDecoder_POINT_EXT {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$layer eq "M5"} {
+                    if {[llength $last]} {
+                        set x0 [tcl::mathfunc::min [lindex $last 0] [lindex $point 0]]
+                        set x1 [tcl::mathfunc::max [lindex $last 0] [lindex $point 0]]
+                        set y0 [tcl::mathfunc::min [lindex $last 1] [lindex $point 1]]
+                        set y1 [tcl::mathfunc::max [lindex $last 1] [lindex $point 1]]
+                    } else {
+                        lassign $point x0 y0
+                        lassign $point x1 y1
+                    }
+                    if {$x0 - $half_width < $corridor_right && $x1 + $half_width > $corridor_left
+                            && $y0 - $half_width < $corridor_top && $y1 + $half_width > $corridor_bottom} {
+                        incr routed_in_corridor
+                        if {$routed_in_corridor <= 10} {
+                            fault [format "net %s is routed on M5 in the corridor at x %.3f y %.3f" [$net getName] \
+                                [microns [lindex $point 0]] [microns [lindex $point 1]]]
+                        }
+                    }
+                }
+                set last $point
+            } \
+            $::odb::dbWireDecoder_TECH_VIA {
+                set via [$decoder getTechVia]
+                set parts [lmap part [$via getBoxes] { [$part getTechLayer] getName }]
+                if {"M5" in $parts && [llength $last]} {
+                    lassign $last x y
+                    foreach part [$via getBoxes] {
+                        if {[[$part getTechLayer] getName] ne "M5"} continue
+                        if {$x + [$part xMin] < $corridor_right && $x + [$part xMax] > $corridor_left
+                                && $y + [$part yMin] < $corridor_top && $y + [$part yMax] > $corridor_bottom} {
+                            incr routed_in_corridor
+                            if {$routed_in_corridor <= 10} {
+                                fault [format "net %s has a via with M5 in the corridor at x %.3f y %.3f" \
+                                    [$net getName] [microns $x] [microns $y]]
+                            }
+                        }
+                    }
+                }
+                set top [[$via getTopLayer] getName]
+                set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
+            } \
+            $::odb::dbWireDecoder_VIA {
+                set via [$decoder getVia]
+                set parts [lmap part [$via getBoxes] { [$part getTechLayer] getName }]
+                if {"M5" in $parts && [llength $last]} {
+                    lassign $last x y
+                    if {$x < $corridor_right && $x > $corridor_left && $y < $corridor_top && $y > $corridor_bottom} {
+                        incr routed_in_corridor
+                        if {$routed_in_corridor <= 10} {
+                            fault [format "net %s has a via with M5 in the corridor at x %.3f y %.3f" \
+                                [$net getName] [microns $x] [microns $y]]
+                        }
+                    }
+                }
+                set top [[$via getTopLayer] getName]
+                set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
+            }
+    }
+    $decoder -delete
+}
+if {$routed_in_corridor > 10} {
+    fault "[expr {$routed_in_corridor - 10}] more routed shapes on M5 in the corridor"
+}
+set tracks 0
+foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] ne "M5"} continue
+    foreach x [$grid getGridX] {
+        if {$x - $half_width >= $corridor_left && $x + $half_width <= $corridor_right} { incr tracks }
+    }
+}
+puts "corridor: $tracks M5 tracks, $routed_in_corridor routed shapes of the block on M5 in it"
+
 # pin edges
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -224,6 +378,40 @@ if {$stitched} {
     }
 } else {
     puts "scan chains: not stitched yet"
+}
+
+# feed points
+# The sign-off configuration's lists of supply sources are copies of the lists that the power grid stage
+# writes; a grid change that leaves them behind would feed the drop analysis at the old points.
+proc source_lines {file} {
+    set channel [open $file]
+    set found {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*sources\.(VDD|VSS)\s*=\s*(.*)$} $line -> net points]} {
+            dict set found $net [regsub -all {\s+} $points {}]
+        }
+    }
+    close $channel
+    return $found
+}
+if {![info exists ::env(FEED_POINTS)] || ![info exists ::env(SIGNOFF_CONFIG)]} {
+    fault "FEED_POINTS and SIGNOFF_CONFIG must name the grid's feed points and the sign-off configuration"
+} elseif {![file exists $::env(FEED_POINTS)] || ![file exists $::env(SIGNOFF_CONFIG)]} {
+    fault "missing $::env(FEED_POINTS) or $::env(SIGNOFF_CONFIG)"
+} else {
+    set written [source_lines $::env(FEED_POINTS)]
+    set committed [source_lines $::env(SIGNOFF_CONFIG)]
+    foreach net {VDD VSS} {
+        if {![dict exists $written $net]} {
+            fault "$::env(FEED_POINTS) has no $net feed points"
+        } elseif {![dict exists $committed $net]} {
+            fault "$::env(SIGNOFF_CONFIG) has no $net sources"
+        } elseif {[dict get $written $net] ne [dict get $committed $net]} {
+            fault "the $net sources in $::env(SIGNOFF_CONFIG) differ from the feed points in $::env(FEED_POINTS)"
+        } else {
+            puts "feed points: $net sources equal the grid's ([regexp -all {"M7"} [dict get $written $net]] points)"
+        }
+    }
 }
 
 # routing layers
