@@ -151,24 +151,139 @@ $(PNR_DIR)/eco.gds: $(PNR_DIR)/eco.odb flow/gds.py $(TECH_DIR)/tech.lef
 	$(PYTHON_EXE) scripts/check_gds_layers.py $@
 gds: $(PNR_DIR)/eco.gds
 
-# hand-off views, the timing model and parasitics of each corner in a session of its own
+# hand-off views
+# Each timing model and each stand-alone SDC is written in a session of its own for one mode and one corner,
+# because with both corners loaded the fast view took the slow clock-to-output delays.
 VIEWS_DIR = $(BUILD)/views
-$(VIEWS_DIR)/model.sdc: constraints/func.sdc
-	@mkdir -p $(VIEWS_DIR)
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_SETS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+CELL_LEF = $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TECH_FILES = tech.lef router.lef set_rc.tcl rcx.rules layers.map asap7.lyt
+VIEW_FILES = zstd_decoder.gds zstd_decoder.lef zstd_decoder.v zstd_decoder_lvs.v zstd_decoder.spef \
+	$(foreach set,$(VIEW_SETS),zstd_decoder_$(set).lib zstd_decoder_$(set).sdc) \
+	tech/tech.tcl $(addprefix tech/,$(TECH_FILES))
+
+$(VIEWS_WORK):
+	mkdir -p $@
+
+$(VIEWS_DIR)/zstd_decoder.gds: $(PNR_DIR)/eco.gds | $(VIEWS_WORK)
+	cp $< $@
+
+$(VIEWS_DIR)/zstd_decoder.v: $(PNR_DIR)/final.v | $(VIEWS_WORK)
+	cp $< $@
+
+# The kit has one set of extraction rules, so the final stage's parasitics serve both corners.
+$(VIEWS_DIR)/zstd_decoder.spef: $(PNR_DIR)/final.v | $(VIEWS_WORK)
+	cp $(PNR_DIR)/final.spef $@
+
+# abstract, and the netlist with physical cells and supplies
+$(VIEWS_DIR)/zstd_decoder.lef $(VIEWS_DIR)/zstd_decoder_lvs.v &: $(PNR_DIR)/eco.odb flow/abstract.tcl flow/settings.tcl \
+		| $(VIEWS_WORK)
+	INPUT=$(PNR_DIR)/eco VIEW=$(VIEWS_DIR)/zstd_decoder $(LAYOUT) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+		|| { tail -3 $(VIEWS_WORK)/abstract.log; exit 1; }
+
+# constraints of a mode for its models, without the driving cells
+$(VIEWS_WORK)/model_%.sdc: constraints/%.sdc | $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
-$(VIEWS_DIR)/zstd_decoder_%.lib: $(PNR_DIR)/eco.odb $(VIEWS_DIR)/model.sdc flow/views.tcl
-	INPUT=$(PNR_DIR)/eco SDC=$(VIEWS_DIR)/model.sdc CORNER=$* VIEW=$(VIEWS_DIR)/zstd_decoder_$* \
-		$(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
-	$(LAYOUT_LOG_CHECK) $(VIEWS_DIR)/$*.log
-views: $(VIEWS_DIR)/zstd_decoder_slow.lib $(VIEWS_DIR)/zstd_decoder_fast.lib $(PNR_DIR)/final.v $(PNR_DIR)/eco.gds
-	cp $(PNR_DIR)/eco.gds $(VIEWS_DIR)/zstd_decoder.gds
-	cp $(PNR_DIR)/final.lef $(VIEWS_DIR)/zstd_decoder.lef
-	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/zstd_decoder.v
-	cp $(PNR_DIR)/final.sdc $(VIEWS_DIR)/zstd_decoder.sdc
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	mkdir -p $(VIEWS_DIR)/tech
-	cp $(TECH_DIR)/tech.lef $(TECH_DIR)/set_rc.tcl $(TECH_DIR)/rcx.rules $(TECH_DIR)/layers.map $(TECH_DIR)/asap7.lyt $(VIEWS_DIR)/tech/
-	ls -l $(VIEWS_DIR)
+
+# timing model and stand-alone constraints of a mode and a corner (zstd_decoder_MODE_CORNER)
+$(VIEWS_DIR)/zstd_decoder_%.lib: $(PNR_DIR)/eco.odb $(VIEWS_DIR)/zstd_decoder.spef \
+		$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/model_$(mode).sdc) flow/views.tcl flow/setup.tcl
+	INPUT=$(PNR_DIR)/eco SPEF=$(VIEWS_DIR)/zstd_decoder.spef SDC=$(VIEWS_WORK)/model_$(call view_mode,$*).sdc \
+		CORNER=$(call view_corner,$*) VIEW=$(basename $@) $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$*_model.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(VIEWS_WORK)/$*_model.log
+$(VIEWS_DIR)/zstd_decoder_%.sdc: $(PNR_DIR)/eco.odb $(VIEWS_DIR)/zstd_decoder.spef \
+		$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/handoff_sdc.tcl flow/setup.tcl
+	INPUT=$(PNR_DIR)/eco SPEF=$(VIEWS_DIR)/zstd_decoder.spef SDC=constraints/$(call view_mode,$*).sdc \
+		CORNER=$(call view_corner,$*) WORK=$(VIEWS_WORK)/$* VIEW=$(basename $@) \
+		$(LAYOUT) flow/handoff_sdc.tcl > $(VIEWS_WORK)/$*_sdc.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(VIEWS_WORK)/$*_sdc.log
+
+# technology script and what it derives
+$(addprefix $(VIEWS_DIR)/tech/,tech.tcl $(TECH_FILES)) &: flow/tech.tcl $(TECH_DIR)/tech.lef
+	@mkdir -p $(VIEWS_DIR)/tech
+	cp flow/tech.tcl $(addprefix $(TECH_DIR)/,$(TECH_FILES)) $(VIEWS_DIR)/tech/
+
+define VIEWS_README
+zstd_decoder hand-off views
+
+Every file is written by make views from the routed database of the block. The timing models and the
+constraints are in ps and fF. The slow corner is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C.
+
+zstd_decoder.gds
+    Routed layout with the kit's standard cells merged. It holds shapes on M1 to M7 only.
+zstd_decoder.lef
+    Abstract. VDD and VSS are the M7 straps, fed at both ends. M1 to M7 and V1 to V6 are obstructed except
+    over the monitor keep-out on M1 to M4 and V1 to V4, over the monitor corridor on M5 and V5, and around
+    each pin by its spacing. The monitor takes its supply from the chip's grid through the corridor.
+zstd_decoder.v
+    Netlist of the routed block without taps, fill and decaps.
+zstd_decoder_lvs.v
+    Netlist of the routed block with taps, fill, decaps and the VDD and VSS connections, for LVS.
+zstd_decoder.spef
+    Parasitics of the routed block. The kit has one set of extraction rules, so the file serves both corners.
+zstd_decoder_MODE_CORNER.lib (func and shift, slow and fast)
+    Timing model of one mode at one corner.
+zstd_decoder_MODE_CORNER.sdc (func and shift, slow and fast)
+    Constraints of one mode that stand alone. Port delays count from the clock edge at the clock pin and
+    include the register clock latency of that corner, so the file differs by corner.
+tech/tech.tcl
+    Technology script that derives the reduced stack (M1 to M7) from the installed kit.
+tech/tech.lef
+    Technology LEF of the reduced stack.
+tech/router.lef
+    V1 cut spacing rule that the kit's deck holds and its technology LEF leaves out, for the router.
+tech/set_rc.tcl
+    Wire and via resistance and capacitance of the reduced stack, for placement and repair.
+tech/rcx.rules
+    Extraction rules of the reduced stack.
+tech/layers.map
+    GDS layer numbers of the reduced stack.
+tech/asap7.lyt
+    KLayout technology for streaming the DEF of the reduced stack to GDS.
+
+An output's delay is the number that gives the port's worst path the slack of the block's own timing,
+because that timing credits each launching register with the clock path that it shares with the reference
+register. The maximum delays of rst_n and lite_rst_n ignore clock latency, which the timing models hold in
+their checks, so those two inputs must be timed on the netlist and the parasitics. The memories have a
+typical view only, derated by 10%, so the models' memory arcs are estimates.
+endef
+
+$(VIEWS_DIR)/README.txt: export README_TEXT = $(VIEWS_README)
+$(VIEWS_DIR)/README.txt: Makefile | $(VIEWS_WORK)
+	printf '%s\n' "$$README_TEXT" > $@
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/README.txt
+	ls -l $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES) README.txt)
+
+# abstract against the routed design: pins, supply ports, open areas and the routing inside them
+.PHONY: check-lef check-model
+check-lef: $(VIEWS_DIR)/zstd_decoder.lef
+	$(PYTHON_EXE) scripts/check_lef_abstract.py --lef $< --def $(PNR_DIR)/eco.def --tech $(TECH_DIR)/tech.lef \
+		--cells $(CELL_LEF) $(MACRO_LEF) --settings flow/settings.tcl --feeds $(PNR_DIR)/floorplan_feed_points.toml
+
+# port slacks of each timing model with its stand-alone SDC against the flat timing of the same mode and corner
+check-model: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/zstd_decoder_$(set).lib $(VIEWS_DIR)/zstd_decoder_$(set).sdc) \
+		$(VIEWS_DIR)/zstd_decoder.v $(VIEWS_DIR)/zstd_decoder.spef scripts/check_timing_model.tcl
+	status=0; \
+	for set in $(VIEW_SETS); do \
+		mode=$${set%_*}; corner=$${set#*_}; \
+		STEP=flat MODE=$$mode CORNER=$$corner INPUT=$(PNR_DIR)/eco SPEF=$(VIEWS_DIR)/zstd_decoder.spef \
+			SDC=constraints/$$mode.sdc SLACKS=$(VIEWS_WORK)/$${set}_flat.tsv \
+			$(LAYOUT) scripts/check_timing_model.tcl > $(VIEWS_WORK)/$${set}_flat.log 2>&1 \
+			|| { tail -3 $(VIEWS_WORK)/$${set}_flat.log; status=1; continue; }; \
+		STEP=model MODE=$$mode CORNER=$$corner MODEL=$(VIEWS_DIR)/zstd_decoder_$$set.lib \
+			HANDOFF_SDC=$(VIEWS_DIR)/zstd_decoder_$$set.sdc NETLIST=$(VIEWS_DIR)/zstd_decoder.v \
+			SLACKS=$(VIEWS_WORK)/$${set}_flat.tsv WORK=$(VIEWS_WORK)/$${set}_check \
+			$(LAYOUT) scripts/check_timing_model.tcl > $(VIEWS_WORK)/$${set}_check.log 2>&1 || status=1; \
+		grep -E "^(fault|not compared|$$mode $$corner)" $(VIEWS_WORK)/$${set}_check.log \
+			|| tail -3 $(VIEWS_WORK)/$${set}_check.log; \
+	done; \
+	exit $$status
 
 # floorplan, keep-out, corridor, pins, macros, chains, layers and feed points of a DEF
 floorplan_check = DEF=$(1) FEED_POINTS=$(PNR_DIR)/floorplan_feed_points.toml SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
@@ -193,6 +308,8 @@ signoff: views $(PNR_DIR)/route.png
 	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/scan_shift.sh $(PNR_DIR)/final.v $(PNR_DIR)/global_place_chains.tsv \
 		|| status=1; \
 	scripts/x_check.sh || status=1; \
+	$(MAKE) --no-print-directory check-lef || status=1; \
+	$(MAKE) --no-print-directory check-model || status=1; \
 	exit $$status
 
 # picture of the placed design
@@ -244,3 +361,9 @@ clean:
 	rm -rf $(BUILD) $(TECH_DIR)
 
 FORCE:
+
+# pin table of the Integration chapter, from the routed layout
+.PHONY: pin-table
+pin-table: $(PNR_DIR)/eco.odb scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl $(PNR_DIR)/eco.def > $(BUILD)/pin_table.rst
+	cp $(BUILD)/pin_table.rst doc/pin_table.rst

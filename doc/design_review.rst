@@ -309,7 +309,9 @@ the change for the review. Its findings, and the change's own case, follow.
      - major
      - The monitor takes its supply from the chip's own grid down the
        corridor on M5, and draws nothing from the block; the abstract
-       shows no supply port over the keep-out.
+       shows no supply port over the keep-out. A rail of 16 M5 tracks down
+       the corridor has about 44 ohm, which limits the monitor to a few
+       tenths of a milliampere.
      - Integration notes, Outline, keep-out and corridor
    * - 20
      - Documents against the change. The integration notes said that the

@@ -1,46 +1,117 @@
 Integration
 ===========
 
-``zstd_decoder`` is delivered as a hard block for the reduced metal stack of
-ASAP7 (M1 to M7). It is placed 32 times in the expander, and every instance is
-the same block with the same views. The top level supplies two synchronous
-clocks, the scan clock, two resets, the test signals and power at the M7 feed
-points, and keeps to the placement and routing rules below.
+``zstd_decoder`` is delivered as a hard block of 268 by 134 um for the
+reduced metal stack of ASAP7 (M1 to M7). The expander places it 32 times,
+and every instance is the same block with the same views. The chip supplies
+the core clock, the register clock divided from it, the scan clock, two
+resets, the test signals and power at the M7 feed points. The chip keeps to
+the placement and routing rules below, and it reaches its process and thermal
+monitor, which sits in a keep-out inside the block, through a corridor on M5.
 
-Hand-off views
---------------
+Outline, keep-out and corridor
+------------------------------
 
-Every view below is built by the project's Makefile from the final routed
-database. The macro views (``fakeram_*``, ``fakeregfile_128x64``) and the
-standard cells are not part of the hand-off and are taken from the installed
-kit.
+The outline is a rectangle of 268 by 134 um (35,912 um\ :sup:`2`), frozen
+with the RTL (Specification, section Outline). The core keeps a margin of
+2.16 um on every side. The block was built and checked in its unrotated
+orientation, and every coordinate in this chapter is measured from its lower
+left corner in that orientation.
 
-.. list-table::
-   :header-rows: 1
+The chip's process and thermal monitor is placed in a 20 by 20 um keep-out,
+centred on the block's horizontal midline a third of the die width from the
+west edge (x = 79.333 to 99.333 um, y = 57 to 77 um). Inside the keep-out the
+block has no standard cells, macros or M1 rails, and no routing on M1 to M4,
+so M1 to M4 there are the chip's. The block's signal routing on M5 to M7 and
+its straps on M5, M6 and M7 cross the keep-out.
 
-   * - View
-     - Contents
-   * - Routed GDS
-     - The block with its standard cells and macros merged, on M1 to M7 only,
-       with no shape on M8, M9, V7 or V8
-   * - LEF abstract
-     - Outline, signal pins, the VDD and VSS feed points on M7, routing
-       obstructions and the keep-out
-   * - Netlist
-     - Verilog netlist of the routed block, scan chains included
-   * - Liberty timing model
-     - One for each sign-off corner, slow (SS, 0.63 V, 100 C) for setup and
-       fast for hold
-   * - SPEF
-     - Parasitics extracted from the routed block on the reduced stack
-   * - SDC
-     - The block's constraints for the ``func`` and ``shift`` modes
-   * - Technology script
-     - Derives the reduced stack (technology LEF, RC settings, GDS layer map)
-       from the installed kit, for the top level to use as well
+The monitor is reached through a corridor on M5, 2.4 um wide and centred on
+the keep-out (x = 88.133 to 90.533 um), which runs from the keep-out's south
+edge to the die's north edge (y = 57 to 134 um). The block draws nothing on
+M5 in the corridor. A routing obstruction on M5 keeps its signals out, and
+the core grid's M5 straps are offset so that the corridor lies midway between
+two strap pairs, about 1.3 um clear on each side. The LEF abstract leaves the
+corridor open on M5. 49 M5 tracks lie wholly inside it, and the floorplan
+check counts them on every layout. The chip runs the monitor's signals down
+the corridor on M5 from the north edge and drops to M4 inside the keep-out.
+The corridor was added after the outline froze and was reviewed as a change
+of its own (Design review, section Monitor corridor).
 
-The timing model is derived from SRAM views that are characterized at the
-typical corner only and derated by 10%, so its macro arcs are estimates.
+The monitor takes its supply from the chip's own grid through the corridor:
+the chip runs a VDD and a VSS wire down the corridor on M5 beside the
+monitor's signals, and the monitor draws nothing from the block. The block's
+M5 straps that cross the keep-out (four VSS and VDD pairs, listed with the
+pins below for the corridor's clearances) are obstructed in the abstract and
+are not supply ports. So the monitor's current is in no analysis of the
+block's, and the block's drop is not changed by it (Design review, finding
+19). M5 has about 0.46 ohm a square (19.3 ohm a micrometre at its 24 nm
+minimum width in the layout's RC settings), so a rail drawn 0.8 um wide (16
+tracks) over the 77 um from the north edge to the keep-out's south edge has
+about 44 ohm, and each 0.1 mA that the monitor draws drops about 4.4 mV on
+it. A monitor that draws more than a few tenths of a milliampere needs a
+wider share of the corridor than that.
+
+Metal stack and abstract
+------------------------
+
+The product has no M8 or M9. The block uses M1 to M7 for signals and supply,
+and its GDS holds no shape on M8, M9, V7 or V8. Because the block uses every
+remaining layer, the chip cannot route over it. The LEF abstract obstructs
+M1 to M7 and V1 to V6 over the whole die except M1 to M4 and V1 to V4 over
+the keep-out, M5 and V5 over the corridor, and a spacing around each pin. The
+chip uses the block's technology script and its derived files, so that its
+routing, extraction and grid see the same stack.
+
+Pins
+----
+
+Compressed data enters on the west edge on M4 and decompressed data leaves on
+the east edge on M4. The AXI4-Lite port, ``irq``, the clocks and resets (near
+the middle) and the scan pins are on the south edge on M5. The block has no
+signal pin on the north edge. The bits of the 256-bit buses are not in index
+order along their edges, because the pins were assigned by wire length, so
+the chip's wiring to them crosses over. Address bits 1 and 0 of
+``s_axil_awaddr`` and ``s_axil_araddr`` are not read (Interface, section
+Registers), and their pins sit apart from the rest of the port.
+
+.. include:: pin_table.rst
+
+Power
+-----
+
+The block's grid has M1 rails along the rows, vertical straps on M5 and M7
+and horizontal straps on M6 (Specification, section Power grid). Each rail
+is drawn on M7 as three parallel straps of 0.544 um, 0.16 um apart, which
+gives 1.63 um of metal for the planned 1.5 um, because the kit allows no M7
+wire wider than 0.64 um. A VDD group and a VSS group repeat every 9.984 um
+across the die, 26 groups for VDD and 27 for VSS, and each strap runs the
+full die height.
+
+Supply enters at feed points at both ends of every M7 strap, on the north and
+south edges, where the chip's M7 straps meet the block: 156 points for VDD
+and 162 for VSS. The chip must continue its M7 straps of the same net onto
+every strap end at the positions and widths of the M7 table above. The
+sign-off configuration (``signoff/zstd_decoder.toml``) lists the same points
+as the sources of the drop analysis (``sources.VDD`` and ``sources.VSS``
+under ``[power]``), and the floorplan check fails when they differ from the
+grid that the flow builds.
+
+The block's static IR drop is limited to 3% of the supply on each rail
+(21 mV at 0.7 V), measured from its feed points, with 4 mW assumed for each
+256x128 macro and 2.5 mW for every other macro. That 3% is this block's share
+only. The drop of the chip's grid up to the feed points adds to it in series,
+and the requirements share the chip's limit out between the levels, so the
+chip's budget must give this block 3% and hold its own drop to the rest.
+
+The power and drop figures are those of the whole sign-off run of commit
+8ca908a (record Sign-off after the second plan review, section Whole runs),
+which came before the corridor, and they are estimates, because the SRAM
+views are characterized at the typical corner only. In that run the block
+drew 62.8 mW in the workload run at the typical corner, 50.4 mW of it in the
+macros, which makes about 2.0 W for 32 copies running the workload at once.
+The worst rail dropped 14.3 mV (2.04%) in sign-off's analysis, 6.7 mV below
+the limit, and 17.0 mV (2.43%) in the project's own grid script. No whole
+sign-off run has been made on the layout with the corridor yet.
 
 Clocks
 ------
@@ -56,77 +127,153 @@ Clocks
      - Setup uncertainty 30 ps, hold uncertainty 8 ps
    * - ``lite_clk``
      - 400 MHz
-     - Divided from ``clk`` outside the block. Its rising edges arrive with
-       every other rising edge of ``clk``, and either of the two phases is
-       allowed. Setup uncertainty 75 ps, hold uncertainty 8 ps
+     - ``clk`` divided by two outside the block, rising edges aligned with
+       every other rising edge of ``clk``, either phase. Setup uncertainty
+       75 ps, hold uncertainty 8 ps
    * - ``scan_clk``
      - 100 MHz
-     - Used only in scan shift, on its own pin
+     - Used only in test mode. Setup uncertainty 30 ps, hold uncertainty 8 ps
 
 ``lite_clk`` enters on its own pin, and the block does not divide ``clk``
-itself. The block is timed with the rising edges of ``clk`` and ``lite_clk``
-coincident at its pins, and the paths between the two domains lie inside the
-block, so they are not in its timing model. The top level must therefore
-deliver the two clocks balanced at the pins. The block needs no fixed phase
-between them, because every signal that crosses follows the two-cycle rule
-of the Specification, section Clock crossing.
+itself. The two clocks are timed as one family with no clock groups, and
+every path between them lies inside the block and is timed within one
+``clk`` period. The block needs no fixed phase between them, because every
+signal that crosses follows the two-cycle rule of the Specification, section
+Clock crossing.
+
+The block is timed with the rising edges of ``clk`` and ``lite_clk``
+coincident at its pins. Inside the block, buffers at the root of the
+``lite_clk`` tree bring the mean arrival at its registers to within 8 ps of
+that of ``clk``, and every register on a port path is clocked within 30 ps of
+its clock's mean arrival, which is what the port budgets assume. On the
+layout with the corridor, with its extraction, the mean arrival at the
+registers is about 247 ps for ``clk`` and 250 ps for ``lite_clk`` at the slow
+corner, and 148 ps and 146 ps at the fast corner.
+
+Any skew between the two clock pins adds to the crossing paths inside the
+block, and hold sets the bound. Static timing of the same layout in
+``func``, with its extraction, gives the crossings 9.4 ps of hold slack at the
+fast corner if ``lite_clk`` arrives late and 39.5 ps if it arrives early,
+while their setup slack is above 250 ps at either corner. The chip must
+therefore deliver the two rising edges to the pins with less skew than that,
+and should aim at none. The two slacks belong to this layout and change with
+every new one.
+
+Each unit that can idle has a clock gate of the kit's ``ICGx1`` cell, whose
+test enable is ``scan_en``, so every gate is open during a scan shift. Its
+functional enable is ORed with its domain's reset, so gated registers take
+their reset values. A clock mux in each domain, an AO22 gate because the kit
+has no mux cell, selects ``scan_clk`` when ``test_mode`` is 1. The muxes have
+no glitch protection, so ``test_mode`` must change only while ``clk``,
+``lite_clk`` and ``scan_clk`` are low.
 
 Resets
 ------
-
-``rst_n`` resets the ``clk`` domain and ``lite_rst_n`` the ``lite_clk``
-domain. Both are active low. Each may be asserted at any time, without regard
-to its clock, and takes effect at once. Its release is synchronized inside the
-block and takes effect on the second rising edge of its clock. The clock of a
-domain must run while its reset is held, because the registers behind the
-synchronizer have a synchronous reset. The minimum length of a reset is given
-in the Interface chapter, section Behaviour.
-
-The two resets are independent. Either may be asserted alone, while the other
-domain runs, and the outcome of each at the ports and registers is specified
-in the Interface chapter, section Behaviour. In ``func`` both reset pins are
-asynchronous inputs. Each is bounded by a maximum delay of one period of its
-own clock and checked as a reset crossing.
-
-Test mode and scan
-------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Function
-     - ``func``
-     - ``shift``
-   * - ``test_mode``
-     - Selects ``scan_clk`` in both domains and bypasses the reset
-       synchronizers
-     - 0
-     - 1, static
-   * - ``scan_en``
-     - Scan shift enable, also the test enable of every clock gate
-     - 0
-     - Timed against ``scan_clk``
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Inputs and outputs of the eight scan chains
-     - unused
-     - Timed against ``scan_clk``
+     - Domain
+     - Synchronizer
+     - Minimum length
+   * - ``rst_n``
+     - ``clk`` (every unit except the register bank)
+     - ``u_reset_sync_core``
+     - Two rising edges of ``clk``
+   * - ``lite_rst_n``
+     - ``lite_clk`` (the register bank and the AXI4-Lite port)
+     - ``u_reset_sync_lite``
+     - Two rising edges of ``lite_clk``
 
-In test mode both clock domains run on ``scan_clk`` through the block's clock
-muxes, and the reset pins drive the resets directly, so they are then timed
-against ``scan_clk`` like any other input. Every flip-flop outside the two
-reset synchronizers is on one of the eight chains. ``test_mode`` is held by
-case analysis and not timed, so it must be static in each mode.
+Both resets are active low and may be asserted at any time without regard to
+their clocks. Each passes through a synchronizer of two flip-flops on its own
+clock, with no asynchronous clear, in both directions. The domain enters
+reset at the second rising edge of its clock after the pin falls (the third
+if the fall comes within the first stage's setup window) and leaves it at the
+second rising edge after the pin rises. The clock must run while the reset is
+held, because the registers behind the synchronizer have a synchronous reset.
+
+The two resets are independent, and either may be asserted alone while the
+other domain runs. The outcome at the ports and registers is specified in the
+Interface chapter, section Behaviour, and in short it is this:
+
+- ``rst_n`` alone holds ``s_axis_tready`` and ``m_axis_tvalid`` low while the
+  core is in reset, drops any frame in flight without an error beat, and
+  returns every unit to idle. The register bank keeps its values and does not
+  count the dropped frame. A beat may be accepted in the first ``clk`` cycle
+  after the core leaves reset, and it starts a new frame.
+- ``lite_rst_n`` alone holds every AXI4-Lite ready and valid low while the
+  register bank is in reset and returns the registers to their reset values.
+  A frame in flight is not disturbed, and an access whose response has not
+  been transferred when the bank enters reset gets none. An access may start
+  in the first ``lite_clk`` cycle after the bank leaves reset.
+
+In ``func`` each reset pin reaches only the first stage of its synchronizer.
+It is given an arrival at its clock's edge, a maximum delay of one period of
+its own clock (1.25 ns for ``rst_n``, 2.5 ns for ``lite_rst_n``) and no hold
+check, and sign-off's crossing check treats it as an asynchronous reset. In
+test mode the synchronizers are bypassed, and the pins drive the resets
+directly as inputs timed against ``scan_clk``.
+
+Test mode and scan
+------------------
+
+Every flip-flop except the four stages of the two reset synchronizers is on
+one of eight scan chains, 13,041 flip-flops in all. Chains 0 to 6 have 1,630
+stages and chain 7 has 1,631, as the floorplan check counts them on the
+layout with the corridor. Every stage shifts through the flip-flop's inverted
+output, so a chain with an odd number of stages inverts, and ``scan_out[7]``
+gives the complement of what entered ``scan_in[7]``. The memories are not on
+the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional operation
+     - Scan shift
+     - Scan capture
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``scan_clk``
+     - unused
+     - 1,631 pulses to load and unload every chain
+     - one pulse
+   * - ``rst_n``, ``lite_rst_n``
+     - as the chip's resets
+     - 1
+     - 1, unless the pattern tests a reset
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - unused
+     - chain data
+     - unused
+
+A test starts with the clocks stopped, sets ``test_mode`` to 1, and then
+alternates shift and capture on ``scan_clk``. ``scan_en`` changes between
+pulses of ``scan_clk``, within its 2.5 ns input budget after a rising edge.
+In capture the clock gates follow their functional enables. The shift
+mode's constraints leave ``scan_en`` free, so capture is timed at 100 MHz on
+the same clock, and there is no capture at the functional frequency. To
+return to functional operation, the clocks are stopped, ``test_mode`` is set
+to 0 and both resets are applied, because the registers hold the last scan
+data. In functional operation ``test_mode`` and ``scan_en`` must be held at 0,
+which the ``func`` constraints assume by case analysis.
 
 Port timing
 -----------
 
-The block's ports are timed with the external delays below, each counted from
-the rising edge of the port's clock at the block's pins. An input delay is the
-time that the top level takes before the pin, and an output delay the time
+The block's ports are timed with the external delays below. An input delay
+is the time that the chip takes before the pin, and an output delay the time
 that it needs after the pin. Hold is checked with external delays of zero.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
-10 fF, in both modes.
+10 fF in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -156,81 +303,101 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
      - ``func``
      - 625 ps
      - 625 ps
-   * - every port
+   * - every port but the clocks and ``test_mode``
      - ``scan_clk``
      - ``shift``
      - 2.5 ns
      - 2.5 ns
 
-The scan ports have no function in ``func``, and they are given half a core
-cycle each way so that every endpoint stays timed.
+The scan ports carry nothing in ``func``, and they are given half a core
+cycle each way so that every endpoint stays timed. ``test_mode`` is held by
+case analysis in both modes and is not timed.
 
-Pins
-----
+In the block's own constraints each budget counts from the rising edge of the
+port's clock as it arrives at the block's registers, through a reference
+register whose arrival is the mean of its clock. The hand-off constraints
+restate every port delay from the clock pin, with that reference register's
+clock latency at the view's corner included in the number, so there is one
+file for each mode and corner. The timing models carry the same latency in
+their arcs, so a chip timed with them needs no correction. The maximum delays of
+``rst_n`` and ``lite_rst_n`` ignore clock latency, which the models hold in
+their checks, so those two inputs must be timed on the netlist with the
+parasitics.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed database into
+``build/views``, together with a short ``README.txt``. The memories
+(``fakeram_*``, ``fakeregfile_128x64``) and the standard cells are not part
+of the hand-off and are taken from the installed kit. The slow corner is SS
+at 0.63 V and 100 C, and the fast corner FF at 0.77 V and 0 C.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Edge
-   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata``,
-       ``s_axis_tkeep``, ``s_axis_tlast``
-     - west
-   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``,
-       ``m_axis_tlast``, ``m_axis_tuser``
-     - east
-   * - ``s_axil_*``, ``irq``
-     - south
-   * - ``clk``, ``rst_n``, ``lite_clk``, ``lite_rst_n``
-     - south, near the middle
-   * - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - south
+   * - File
+     - Contents
+   * - ``zstd_decoder.gds``
+     - Routed layout with the kit's standard cells merged, shapes on M1 to M7
+       only. The kit has no layout for the memories, so their cells are empty
+   * - ``zstd_decoder.lef``
+     - Abstract with the outline, the signal pins, VDD and VSS on the M7
+       straps and on the M5 pieces over the keep-out, and the obstructions
+       given under Metal stack and abstract
+   * - ``zstd_decoder.v``
+     - Logical netlist of the routed block, scan chains included, without
+       taps, fill and decaps
+   * - ``zstd_decoder_lvs.v``
+     - Physical netlist with taps, fill, decaps and the supply connections,
+       for the chip's LVS
+   * - ``zstd_decoder_func_slow.lib``, ``zstd_decoder_func_fast.lib``,
+       ``zstd_decoder_shift_slow.lib``, ``zstd_decoder_shift_fast.lib``
+     - Timing model of one mode at one corner, each written in a session of
+       its own
+   * - ``zstd_decoder_func_slow.sdc``, ``zstd_decoder_func_fast.sdc``,
+       ``zstd_decoder_shift_slow.sdc``, ``zstd_decoder_shift_fast.sdc``
+     - Constraints of one mode that stand alone, with port delays from the
+       clock pins at that corner
+   * - ``zstd_decoder.spef``
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, so the file serves both corners
+   * - ``tech/tech.tcl``
+     - Technology script that derives the reduced stack from the installed
+       kit by removing M8, M9, V7 and V8 and nothing more
+   * - ``tech/tech.lef``, ``tech/router.lef``, ``tech/set_rc.tcl``,
+       ``tech/rcx.rules``, ``tech/layers.map``, ``tech/asap7.lyt``
+     - What the script derives: the technology LEF, the V1 cut spacing rule
+       that the kit's deck holds and its technology LEF leaves out, the RC
+       settings, the extraction rules, the GDS layer map and the KLayout
+       technology
 
-The exact pin positions and layers are those of the LEF abstract.
+``make check-lef`` compares the abstract with the routed design (pins,
+supply ports, open areas and the routing inside them). ``make check-model``
+times each model with its hand-off constraints and compares the port slacks
+with flat timing of the same mode and corner. ``make pin-table`` writes the
+pin tables of this chapter again from the routed design.
 
-Outline and keep-out
---------------------
+Known limits
+------------
 
-The outline is a rectangle of 268 by 134 um (35,912 um\ :sup:`2`), frozen
-at RTL freeze. The chip's process and thermal monitor is placed in a 20 by
-20 um keep-out, centred on the block's horizontal midline with its centre a
-third of the block's width from the west edge (x = 79.3 to 99.3 um, y = 57 to
-77 um).
-
-Inside the keep-out the block has:
-
-- no standard cells or macros,
-- no routing on M1 to M4,
-- no power rails or straps below M5.
-
-The block's own signal routing and power straps on M5 to M7 may cross the
-keep-out, so M1 to M4 inside it are left to the monitor. The block provides
-no routing channel between the keep-out and its edges.
-
-Metal stack
------------
-
-The product has no M8 or M9. The block uses M1 to M7 for signals and supply,
-and its GDS holds no shape on M8, M9, V7 or V8. Because the block uses every
-remaining layer, the top level cannot route over it. The LEF abstract
-obstructs M1 to M7 over the whole block, except M1 to M4 over the keep-out.
-The top level uses the
-same technology script, so that its routing, extraction and grid see the same
-stack.
-
-Power
------
-
-The block's grid has vertical M7 straps for VDD and VSS. Supply enters at feed
-points at both ends of every M7 strap, on the north and south edges, where the
-chip's M7 straps meet the block. The top level must connect its M7 straps of
-the same net to every feed point, at the positions and widths given in the
-LEF abstract. The straps start at 1.5 um for each rail at a 10 um pitch, and
-their final width is set from the block's drop map.
-
-The block's static IR drop is limited to 3% of the supply on each rail (21 mV
-at 0.7 V), measured from its feed points. The drop of the chip's grid up to
-the feed points adds to this, because the two are in series. The chip's
-IR drop budget must therefore give this block 3% and hold its own share to
-what is left. The block's analysis assumes 4 mW for each 256x128 macro and
-2.5 mW for every other macro, which are estimates.
+- The SRAM views are characterized at the typical corner only and derated
+  by 10% at both corners, so the memories' timing arcs, the models' arcs
+  through them, the power and the IR drop are estimates.
+- The memories have no layout in the kit and are empty cells in the GDS.
+- The block has 81,201 cells in the final netlist of the run of commit
+  8ca908a, fill and taps aside, against the first estimate of 48,000 placed
+  instances (Specification, section Size). The outline follows the measured
+  cell count.
+- The block is not signed off. The last whole sign-off run, on commit
+  8ca908a, ended open on the mutant bar alone (24 of 30 caught), and no whole
+  run has been made on the layout with the corridor.
+- The monitor's supply wires share the corridor's 49 M5 tracks with its
+  signals, and their drop, about 44 ohm a rail at 16 tracks, is the chip's
+  (Outline, keep-out and corridor).
+- The skew allowed between the ``clk`` and ``lite_clk`` pins is small (Clocks).
+- The bus bits are not in index order along the edges (Pins).
+- ``rst_n`` and ``lite_rst_n`` must be timed on the netlist, not with the
+  timing models (Port timing).
+- Scan capture runs at the scan clock's 100 MHz only, and the memories have
+  no test access of their own.
