@@ -4,6 +4,9 @@ BUILD ?= build
 TECH_DIR ?= build/tech
 THREADS ?= 4
 SIGNOFF_CONFIG ?= signoff/zstd_decoder.toml
+# parallel checks of the sign-off command, and its flags (--record renews runs/signoff.csv, --release)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 SYNTH_DIR = $(BUILD)/synth
@@ -298,7 +301,7 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/route.odb scripts/picture.tcl
 # takes the folder as a variable.
 signoff: views $(PNR_DIR)/route.png
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
 	$(call floorplan_check,$(PNR_DIR)/eco.def) || status=1; \
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/final.v || status=1; \

@@ -189,3 +189,12 @@ area without fill, taps or macros.
      - 0
      - 73,607 cells after synthesis, 11,769 um2
      - ``signoff_review.rst``
+   * - route-10 (monitor corridor on M5, M5 straps offset)
+     - routed, ECO with nothing to mend, GDS and views; sign-off slack and electrical
+     - +53.2 (sign-off; +39.4 in the flow)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0
+     - 73,616 cells after synthesis
+     - ``corridor.rst``, ``views.rst``
