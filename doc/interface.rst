@@ -306,6 +306,15 @@ FRAME_COUNT and sets IRQ_STATUS ``done``.
 Back-pressure on either stream only stalls the engine. ``m_axis_tvalid``,
 once high, stays high with stable data until the beat is taken.
 
+The rules on readies and valids hold for their levels in every cycle, whether
+or not the other side offers a transfer. ``s_axis_tready`` is low from the
+cycle after the beat with ``s_axis_tlast`` is transferred until the frame has
+left the output stream, and between frames while CONTROL ``enable`` is 0.
+``m_axis_tvalid`` is low from the cycle after a frame's last output beat is
+transferred until the next frame's first beat is transferred, and a good
+frame's 64th beat is held with ``m_axis_tvalid`` low until the frame's input
+has ended.
+
 Resets. Each reset pin is asynchronous and passes through a two-stage
 synchronizer of its own clock in both directions, so a reset takes effect
 and ends only at rising edges of that clock. The engine enters reset at the
@@ -337,6 +346,12 @@ reset synchronizer are reset synchronously.
 AXI4-Lite. A write needs both its address and its data. The two may come in
 either order or together, and the response follows one cycle after both have
 been accepted. One write and one read are served at a time.
+``s_axil_awready`` is low from the cycle after a write address is accepted,
+and ``s_axil_wready`` from the cycle after write data is accepted, until the
+write response has been transferred. ``s_axil_bvalid`` is high exactly from
+the cycle after both are accepted until the response is transferred.
+``s_axil_arready`` is low and ``s_axil_rvalid`` high from the cycle after a
+read address is accepted until the read data is transferred.
 
 Abort. A write to COMMAND ``abort`` while no frame is in flight has no effect.
 An abort during a frame ends that frame with error 13 within 32 ``clk``

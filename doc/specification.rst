@@ -478,10 +478,64 @@ Clock gates and clock muxes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each unit that can idle has a clock gate (``u_clock_gate_<unit>``), built from
-the kit's ``ICGx*`` cells inside ``clock_gate``. The functional enable of every
-gate is ORed with its domain's reset, so that every gated register is clocked
-while the reset is held and takes its reset value. The test enable is driven
-by ``scan_en``.
+the kit's ``ICGx*`` cells inside ``clock_gate``. The gate latches its enable
+while the clock is low, so the gated clock has a rising edge at a ``clk`` edge
+exactly when the enable was high in the cycle before that edge. The functional
+enable of every gate is ORed with its domain's reset, so that every gated
+register is clocked while the reset is held and takes its reset value. The
+test enable is driven by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Unit
+     - Functional enable
+   * - ``u_clock_gate_huffman``
+     - Huffman table builder
+     - Busy, started, frame abort, core reset
+   * - ``g_decoder[k].u_clock_gate_decoder``
+     - Literal decoder k
+     - Busy, started, frame abort, core reset
+   * - ``g_fse_gate[t].u_clock_gate_fse``
+     - FSE table builder t (literal length, offset, match length)
+     - Busy, started, frame start, frame abort, core reset
+   * - ``u_clock_gate_sequence``
+     - Sequence decoder
+     - Busy, started (by the match length builder's done), frame start,
+       frame abort, core reset
+
+A unit is busy from its start until it has finished its part of the block.
+It stays busy while it waits for input, a read grant or room in the next
+unit. Frame start is the cycle in which a frame's first beat is transferred,
+and frame abort is the cycle after the header parser has found an error or
+an abort command, in which every unit drops the frame. In functional mode
+(``scan_en`` low) the gated clocks therefore follow these rules:
+
+- While the core domain is in reset, every gated clock runs in every cycle.
+- While no frame is in flight, every gated clock is stopped. This holds from
+  the ``clk`` edge at which a frame's last output beat (the 64th, or the error
+  beat) is transferred, or from the edge after the one at which the core
+  domain leaves reset, up to the edge at which the next frame's first beat is
+  transferred. It covers a pause of the source between frames and the input
+  of a failed frame that is dropped after its error beat.
+- The clocks of the FSE table builders and the sequence decoder have an edge
+  at the edge that takes a frame's first beat, at which these units clear
+  their state of the frame.
+- In a block, each unit's clock runs in one unbroken span, from the edge
+  after its start to the edge at which it finishes. The Huffman table
+  builder's span ends at the edge at which both tables are full, and literal
+  decoder 0's at the edge at which its last literal is written. Outside its
+  span, the frame start and a frame abort, a unit's clock has no edge, so
+  during a pause of the source only the units that wait for the missing input
+  are clocked.
+- The literal decoders start after the Huffman tables are full, the literal
+  length builder after the sequences section header has arrived, and the
+  offset builder, the match length builder and the sequence decoder no
+  earlier than the unit before them in that order.
+
+With ``scan_en`` high every gate is open, so in scan shift every gated clock
+follows ``scan_clk``.
 
 A clock mux in each domain (``u_clock_mux_core``, ``u_clock_mux_lite``)
 selects ``scan_clk`` when ``test_mode`` is 1.

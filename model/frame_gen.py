@@ -1368,7 +1368,63 @@ def residues_suite():
     for literal_count in range(697, 705):
         frame, _ = reference_frame(600 + literal_count, literal_count=literal_count)
         suite.add(f"literals_{literal_count}", frame)
+    fourth_stream_cases(suite)
     return suite
+
+
+def stream_extents(encoder):
+    """First and last frame byte of each of the four Huffman streams of the last block."""
+    frame = encoder.frame()
+    marks = encoder.marks[-1]
+    jump = marks["streams"]
+    sizes = [int.from_bytes(frame[jump + 2 * k:jump + 2 * k + 2], "little") for k in range(3)]
+    sizes.append(marks["literals_end"] - jump - 6 - sum(sizes))
+    first = jump + 6
+    extents = []
+    for size in sizes:
+        extents.append((first, first + size - 1))
+        first += size
+    return extents
+
+
+def fourth_stream_frame(rng, common, rare, literal_count, sequence_count):
+    """Four streams, the last quarter of the literals drawn from rare symbols, which get the longest codes."""
+    share = (literal_count + 3) // 4
+    last = literal_count - 3 * share
+    literals = bytes(rng.choice(common) for _ in range(3 * share))
+    literals += skewed_literals(rng, last, rare, 0.2, required=rare[:min(last, len(rare))])
+    sequences = plan_block(rng, literals, sequence_count, model.FRAME_BYTES - literal_count, 0)
+    encoder = Encoder("single2")
+    encoder.compressed_block(literals, sequences, last=True, streams=4)
+    return encoder
+
+
+def fourth_stream_cases(suite):
+    """The jump table sizes the first three streams, and the fourth takes the rest of the section."""
+    rng = random.Random(650)
+
+    # the fourth stream is the longest in bytes
+    encoder = fourth_stream_frame(rng, list(b"etaoinsh"), list(range(0x80, 0xC0)), 700, 100)
+    sizes = [last - first + 1 for first, last in stream_extents(encoder)]
+    assert sizes[3] > 2 * max(sizes[:3]), sizes
+    suite.add("fourth_stream_longest", encoder.frame())
+
+    # only the fourth stream crosses a boundary of the 64-bit input words
+    for _ in range(200):
+        encoder = fourth_stream_frame(rng, list(b"ab"), list(range(0x80, 0x8C)), 48, 12)
+        words = [(first // 8, last // 8) for first, last in stream_extents(encoder)]
+        if all(start == end for start, end in words[:3]) and words[3][1] > words[3][0]:
+            break
+    else:
+        raise ValueError("no draw puts only the fourth stream across a word boundary")
+    suite.add("fourth_stream_crosses_word", encoder.frame())
+
+    # the fourth stream fills fewer literal buffer words than the others, or none
+    for literal_count in (705, 9):
+        encoder = fourth_stream_frame(rng, list(b"etaoinsh"), list(range(0x80, 0x90)), literal_count,
+                                      min(literal_count, 40))
+        suite.add(f"fourth_stream_{literal_count - 3 * ((literal_count + 3) // 4)}_literals",
+                  encoder.frame())
 
 
 def stalls_suite():

@@ -189,6 +189,7 @@ module zstd_decoder_tb;
     int stall_beat;
     int stall_cycles;
     longint resume_cycle;
+    int resume_beats_out;
     longint first_cycle;
     longint last_cycle;
     int beats_out;
@@ -225,6 +226,7 @@ module zstd_decoder_tb;
     f.stall_beat = -1;
     f.stall_cycles = 0;
     f.resume_cycle = 0;
+    f.resume_beats_out = 0;
     f.first_cycle = 0;
     f.last_cycle = 0;
     f.beats_out = 0;
@@ -306,7 +308,12 @@ module zstd_decoder_tb;
   int frames_done = 0;
   longint longest_latency = 0;
 
+  // CONTROL enable as last written, and the cycle from which the core has it
+  bit enable_zero = 1'b0;
+  longint enable_zero_from = 0;
+
   task automatic reset_register_model();
+    enable_zero = 1'b0;
     expect_frame_count = '0;
     expect_error_count = '0;
     expect_bytes_in = '0;
@@ -349,6 +356,7 @@ module zstd_decoder_tb;
   bit source_gaps = 1'b0;
   bit source_stop = 1'b0;
   bit source_busy = 1'b0;
+  int input_frame = -1;
   longint source_start_cycle = 0;
   longint stream_handshakes = 0;
 
@@ -371,6 +379,7 @@ module zstd_decoder_tb;
   task automatic send_frame(input int f);
     int beats;
     int count;
+    input_frame = f;
     beats = (frames[f].send_length + 31) / 32;
     for (int beat = 0; beat < beats; beat++) begin
       if (beat == frames[f].stall_beat) begin
@@ -396,7 +405,10 @@ module zstd_decoder_tb;
         frames[f].started = 1'b1;
         flight_queue.push_back(f);
       end
-      if (beat == frames[f].stall_beat) frames[f].resume_cycle = cycle;
+      if (beat == frames[f].stall_beat) begin
+        frames[f].resume_cycle = cycle;
+        frames[f].resume_beats_out = frames[f].beats_out;
+      end
       count = frames[f].send_length - 32 * beat;
       if (count > 32) count = 32;
       frames[f].bytes_accepted += count;
@@ -518,6 +530,10 @@ module zstd_decoder_tb;
   longint read_responses = 0;
   longint writes_completed = 0;
   longint reads_completed = 0;
+  bit address_held = 1'b0;
+  bit data_held = 1'b0;
+  bit response_due = 1'b0;
+  bit read_due = 1'b0;
 
   always @(posedge clk) begin
     int count;
@@ -548,6 +564,25 @@ module zstd_decoder_tb;
     if (lite_pin_edges == 2) begin
       lite_in_reset = !lite_rst_n;
       lite_pin_edges = 0;
+    end
+
+    // accesses in service; the edge at which the register bank enters reset drops them
+    if (test_mode ? !lite_rst_n : lite_in_reset) begin
+      address_held = 1'b0;
+      data_held = 1'b0;
+      response_due = 1'b0;
+      read_due = 1'b0;
+    end else begin
+      if (s_axil_bvalid && s_axil_bready) response_due = 1'b0;
+      if (s_axil_awvalid && s_axil_awready) address_held = 1'b1;
+      if (s_axil_wvalid && s_axil_wready) data_held = 1'b1;
+      if (address_held && data_held) begin
+        address_held = 1'b0;
+        data_held = 1'b0;
+        response_due = 1'b1;
+      end
+      if (s_axil_rvalid && s_axil_rready) read_due = 1'b0;
+      if (s_axil_arvalid && s_axil_arready) read_due = 1'b1;
     end
   end
 
@@ -651,6 +686,50 @@ module zstd_decoder_tb;
     b_payload <= s_axil_bresp;
     ar_payload <= s_axil_araddr;
     r_payload <= {s_axil_rdata, s_axil_rresp};
+  end
+
+  // Readies and valids in every cycle, whether or not the other side offers a transfer. The next frame's
+  // first beat waits until the frame in flight has left the output stream, and for CONTROL enable. The
+  // 64th beat is presented only after the frame's input has ended. One write and one read are served at a
+  // time, each with its response from the cycle after it is taken.
+  longint stream_cycles_checked = 0;
+  longint lite_cycles_checked = 0;
+
+  always @(posedge clk) begin
+    int head;
+    bit input_open;
+    #(edge_window);
+    if (protocol_on && !core_held && !core_in_reset && !test_mode) begin
+      head = (flight_queue.size() != 0) ? flight_queue[0] : -1;
+      input_open = input_frame >= 0 && frames[input_frame].started && !frames[input_frame].input_finished
+                   && !frames[input_frame].dropped;
+      if (s_axis_tready && head >= 0 && frames[head].input_finished)
+        fail($sformatf("s_axis_tready is high after the input of %s has ended, before the frame left the output stream", frames[head].name));
+      if (s_axis_tready && head < 0 && !input_open && enable_zero && cycle >= enable_zero_from)
+        fail("s_axis_tready is high for a new frame while CONTROL enable is 0");
+      if (m_axis_tvalid && head < 0)
+        fail("m_axis_tvalid is high with no frame in flight");
+      if (m_axis_tvalid && m_axis_tlast && !m_axis_tuser[1] && head >= 0 && !frames[head].input_finished)
+        fail($sformatf("%s: the 64th beat is presented before the input has ended", frames[head].name));
+      stream_cycles_checked++;
+    end
+  end
+
+  always @(posedge lite_clk) begin
+    #(edge_window);
+    if (protocol_on && !lite_held && !(test_mode ? !lite_rst_n : lite_in_reset)) begin
+      if (s_axil_awready && (address_held || response_due))
+        fail("s_axil_awready is high while a write is in service");
+      if (s_axil_wready && (data_held || response_due))
+        fail("s_axil_wready is high while a write is in service");
+      if (s_axil_bvalid != response_due)
+        fail($sformatf("s_axil_bvalid is %b, a write response is %sdue", s_axil_bvalid, response_due ? "" : "not "));
+      if (s_axil_arready && read_due)
+        fail("s_axil_arready is high while a read is in service");
+      if (s_axil_rvalid != read_due)
+        fail($sformatf("s_axil_rvalid is %b, read data is %sdue", s_axil_rvalid, read_due ? "" : "not "));
+      lite_cycles_checked++;
+    end
   end
 
   // watchdog
@@ -889,8 +968,13 @@ module zstd_decoder_tb;
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     logic [1:0] response;
+    if (address == REG_CONTROL && data[0]) enable_zero = 1'b0;
     lite_write_full(address, data, 4'hF, 0, 0, 0, response);
     if (response !== OKAY) fail($sformatf("write to %03x answered %0d", address, response));
+    if (address == REG_CONTROL && !data[0]) begin
+      enable_zero = 1'b1;
+      enable_zero_from = cycle + 2;
+    end
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
@@ -1163,6 +1247,7 @@ module zstd_decoder_tb;
       return;
     end
     lite_period = 2.0 * period_ns;
+    enable_zero = 1'b0;
     if (align || $realtime >= lite_edge_time + fraction * lite_period) @(posedge lite_clk);
     #(lite_edge_time + fraction * lite_period - $realtime);
     entry_before = lite_entry_handshakes;
@@ -1218,6 +1303,7 @@ module zstd_decoder_tb;
   task automatic run_errors();
     int base;
     int f;
+    int held;
     load_suite("errors");
     run_suite_frames(1'b1);
     check_counters("errors suite");
@@ -1268,6 +1354,24 @@ module zstd_decoder_tb;
     run_serial(f);
     run_serial(copy_frame(suite_frames[0], "stalls[0] after the bad tkeep"));
     check_counters("bad tkeep after a stall");
+
+    // Input past the end of the frame, held back by a source pause before the last beat. The 64th beat can
+    // be complete during the pause and must stay held, and the frame then fails with error 8.
+    load_suite("errors");
+    held = 0;
+    foreach (suite_frames[i]) begin
+      if (frames[suite_frames[i]].error_code != 8) continue;
+      f = copy_frame(suite_frames[i], $sformatf("%s, pause before its last beat", frames[suite_frames[i]].name));
+      frames[f].stall_beat = (frames[f].send_length - 1) / 32;
+      frames[f].stall_cycles = STALL_CYCLES;
+      run_serial(f);
+      if (frames[f].resume_beats_out == FRAME_BEATS - 1) begin
+        held++;
+        $display("%s: 63 beats sent and the 64th held during the pause", frames[f].name);
+      end
+    end
+    if (held == 0) fail("no frame had its 64th beat held during a source pause");
+    check_counters("64th beat held in a source pause");
   endtask
 
   task automatic run_backpressure();
@@ -2208,6 +2312,7 @@ module zstd_decoder_tb;
     if (write_responses != writes_completed) fail($sformatf("%0d write responses for %0d writes", write_responses, writes_completed));
     if (read_responses != reads_completed) fail($sformatf("%0d read responses for %0d reads", read_responses, reads_completed));
     $display("%0d frames ended, %0d cycles", frames_done, cycle);
+    $display("readies and valids checked in %0d clk and %0d lite_clk cycles", stream_cycles_checked, lite_cycles_checked);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;
