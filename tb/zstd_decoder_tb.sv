@@ -205,6 +205,9 @@ module zstd_decoder_tb;
 
   frame_t frames[$];
   int suite_frames[$];
+`ifdef CLOCK_GATE_PROBE
+  longint beat_taken [longint];
+`endif
 
   function automatic int byte_pair(input int position);
     return int'(suite[position]) | (int'(suite[position + 1]) << 8);
@@ -350,6 +353,91 @@ module zstd_decoder_tb;
     expect_bytes_slack += frames[f].bytes_slack;
   endtask
 
+`ifdef CLOCK_GATE_PROBE
+  // gated clocks
+  // A probe bound into every clock gate cell counts the rising edges of its gated clock in
+  // clock_gate_probe_pkg. The counts are read a sixteenth of a period after each clk edge, when the edge has
+  // been counted.
+  localparam int GATES = 9;
+  localparam int GATE_HUFFMAN = 0;
+  localparam int GATE_DECODER = 1;
+  localparam int GATE_FSE = 5;
+  localparam int GATE_SEQUENCE = 8;
+  localparam int TRACE_CYCLES = 4096;
+  localparam string GATE_NAMES [GATES] = '{"Huffman table builder", "literal decoder 0", "literal decoder 1",
+    "literal decoder 2", "literal decoder 3", "literal length table builder", "offset table builder",
+    "match length table builder", "sequence decoder"};
+
+  int gate_edges [GATES];
+  int gate_counted [GATES];
+  bit gate_found [GATES];
+  int gate_cells = 0;
+  bit [GATES-1:0] gate_ran = '0;
+  bit gate_check_on = 1'b0;
+  bit gate_reset_seen = 1'b0;
+  longint idle_cycles_checked = 0;
+  longint reset_cycles_checked = 0;
+  int spans_checked = 0;
+  longint gate_idle_from = 0;
+  bit [GATES-1:0] gate_trace [TRACE_CYCLES];
+  bit [GATES-1:0] ended_trace [TRACE_CYCLES];
+  int ended_frame = -1;
+  bit spans_valid = 1'b0;
+  int span_start [GATES];
+  int span_stop [GATES];
+  longint trace_first = -1;
+  int cell_unit [$];
+
+  function automatic bit has_text(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int gate_unit(input string path);
+    if (has_text(path, "u_clock_gate_huffman")) return GATE_HUFFMAN;
+    if (has_text(path, "u_clock_gate_sequence")) return GATE_SEQUENCE;
+    for (int k = 0; k < 4; k++) if (has_text(path, $sformatf("g_decoder[%0d].", k))) return GATE_DECODER + k;
+    for (int t = 0; t < 3; t++) if (has_text(path, $sformatf("g_fse_gate[%0d].", t))) return GATE_FSE + t;
+    return -1;
+  endfunction
+
+  function automatic int register_gate(input string path);
+    int unit;
+    unit = gate_unit(path);
+    gate_cells++;
+    if (unit < 0) begin
+      $display("BENCH FAIL: clock gate cell %s belongs to no unit", path);
+      failures++;
+    end else begin
+      if (gate_found[unit]) begin
+        $display("BENCH FAIL: a second clock gate cell for the %s at %s", GATE_NAMES[unit], path);
+        failures++;
+      end
+      gate_found[unit] = 1'b1;
+    end
+    return unit;
+  endfunction
+
+  // cells whose probes started since the last read, then the edges of each unit's cells
+  function automatic void read_gate_edges();
+    while (cell_unit.size() < clock_gate_probe_pkg::cell_paths.size())
+      cell_unit.push_back(register_gate(clock_gate_probe_pkg::cell_paths[cell_unit.size()]));
+    foreach (gate_edges[u]) gate_edges[u] = 0;
+    foreach (cell_unit[c]) if (cell_unit[c] >= 0) gate_edges[cell_unit[c]] += clock_gate_probe_pkg::cell_edges[c];
+  endfunction
+
+  function automatic string gate_list(input bit [GATES-1:0] units);
+    string text;
+    text = "";
+    for (int u = 0; u < GATES; u++) begin
+      if (units[u]) text = {text, (text == "") ? "" : ", ", GATE_NAMES[u]};
+    end
+    return text;
+  endfunction
+`endif
+
   // input stream source
   int send_queue[$];
   int flight_queue[$];
@@ -409,6 +497,9 @@ module zstd_decoder_tb;
         frames[f].resume_cycle = cycle;
         frames[f].resume_beats_out = frames[f].beats_out;
       end
+`ifdef CLOCK_GATE_PROBE
+      beat_taken[longint'(f) * 128 + beat] = cycle;
+`endif
       count = frames[f].send_length - 32 * beat;
       if (count > 32) count = 32;
       frames[f].bytes_accepted += count;
@@ -451,6 +542,12 @@ module zstd_decoder_tb;
     frames[f].failed = failed;
     frames[f].output_finished = 1'b1;
     void'(flight_queue.pop_front());
+`ifdef CLOCK_GATE_PROBE
+    ended_trace = gate_trace;
+    ended_frame = f;
+    gate_idle_from = cycle + 1;
+    if (!failed && frames[f].error_code == 0) check_gate_spans(f);
+`endif
     latency = cycle - frames[f].first_cycle;
     expect_last_latency = latency[31:0];
     if (latency > longest_latency) longest_latency = latency;
@@ -598,6 +695,9 @@ module zstd_decoder_tb;
     wait (clocks_running);
     @(posedge clk);
     edge_check_on = 1'b1;
+`ifdef CLOCK_GATE_PROBE
+    gate_check_on = 1'b1;
+`endif
   end
 
   always @(s_axis_tready or m_axis_tvalid) begin
@@ -731,6 +831,36 @@ module zstd_decoder_tb;
       lite_cycles_checked++;
     end
   end
+
+`ifdef CLOCK_GATE_PROBE
+  // gated clock samples
+  always @(posedge clk) begin
+    #(edge_window);
+    read_gate_edges();
+    for (int u = 0; u < GATES; u++) begin
+      gate_ran[u] = gate_edges[u] != gate_counted[u];
+      gate_counted[u] = gate_edges[u];
+    end
+    if (gate_check_on && gate_cells == GATES && !test_mode && !scan_en) begin
+      if (core_in_reset && gate_reset_seen) begin
+        reset_cycles_checked++;
+        if (gate_ran != '1) fail($sformatf("core in reset: no edge on the gated clock of the %s", gate_list(~gate_ran)));
+      end
+      if (!core_held && flight_queue.size() == 0 && cycle >= gate_idle_from) begin
+        idle_cycles_checked++;
+        if (gate_ran != '0) fail($sformatf("no frame in flight: an edge on the gated clock of the %s", gate_list(gate_ran)));
+      end
+    end
+    gate_reset_seen = core_in_reset;
+    if (flight_queue.size() != 0) begin
+      if (frames[flight_queue[0]].first_cycle != trace_first) begin
+        trace_first = frames[flight_queue[0]].first_cycle;
+        foreach (gate_trace[i]) gate_trace[i] = '0;
+      end
+      if (cycle - trace_first < TRACE_CYCLES) gate_trace[cycle - trace_first] = gate_ran;
+    end
+  end
+`endif
 
   // watchdog
   longint idle_cycles = 0;
@@ -1046,6 +1176,9 @@ module zstd_decoder_tb;
       @(posedge rst_n);
       repeat (2) @(posedge clk);
       core_held = 1'b0;
+`ifdef CLOCK_GATE_PROBE
+      gate_idle_from = cycle + 2;
+`endif
     end
   end
 
@@ -1283,6 +1416,9 @@ module zstd_decoder_tb;
       read_register(REG_HUFFMAN_CYCLES, huffman);
       read_register(REG_STREAM0_CYCLES, stream0);
       read_register(REG_SEQUENCE_CYCLES, sequence_cycles);
+`ifdef CLOCK_GATE_PROBE
+      check_gate_ends(list[i], int'(huffman), int'(stream0), int'(sequence_cycles));
+`endif
       if (latency != frames[list[i]].last_cycle - frames[list[i]].first_cycle)
         fail($sformatf("%s: LAST_LATENCY %0d, measured %0d", frames[list[i]].name, latency, frames[list[i]].last_cycle - frames[list[i]].first_cycle));
       kind = frames[list[i]].slow ? "slowest of class" : "reference";
@@ -1567,6 +1703,45 @@ module zstd_decoder_tb;
     edge_check_on = !on;
   endtask
 
+`ifdef CLOCK_GATE_PROBE
+  // With scan_en high every gated clock follows scan_clk. With it low and the engine idle they stay stopped.
+  // In a netlist whose gates are other cells the probes are absent, and scan_en is left low because the
+  // stitched chains would shift.
+  localparam int SHIFT_CYCLES = 4;
+
+  task automatic check_test_enable();
+    int start_edges [GATES];
+    read_gate_edges();
+    if (gate_cells != GATES) begin
+      $display("test mode: the test enable of the clock gates is not checked, %0d gate cells found", gate_cells);
+      return;
+    end
+    @(posedge scan_clk);
+    #(period_ns / 10.0);
+    read_gate_edges();
+    start_edges = gate_edges;
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) @(posedge scan_clk);
+    #(period_ns / 10.0);
+    scan_en = 1'b0;
+    read_gate_edges();
+    for (int u = 0; u < GATES; u++) begin
+      if (gate_edges[u] - start_edges[u] != SHIFT_CYCLES)
+        fail($sformatf("test mode, scan_en high: %0d edges of the gated clock of the %s in %0d scan_clk cycles",
+                       gate_edges[u] - start_edges[u], GATE_NAMES[u], SHIFT_CYCLES));
+    end
+    start_edges = gate_edges;
+    repeat (SHIFT_CYCLES) @(posedge scan_clk);
+    #(period_ns / 10.0);
+    read_gate_edges();
+    for (int u = 0; u < GATES; u++) begin
+      if (gate_edges[u] != start_edges[u])
+        fail($sformatf("test mode, scan_en low and the engine idle: %0d edges of the gated clock of the %s",
+                       gate_edges[u] - start_edges[u], GATE_NAMES[u]));
+    end
+  endtask
+`endif
+
   task automatic run_test_mode();
     logic [31:0] data;
     logic [1:0] response;
@@ -1595,6 +1770,9 @@ module zstd_decoder_tb;
     wait_lite_cycles(1);
     #(period_ns / 10.0);
     if (s_axis_tready !== 1'b1) fail("test mode: s_axis_tready is low after the first scan_clk edge with rst_n high");
+`ifdef CLOCK_GATE_PROBE
+    check_test_enable();
+`endif
     lite_reset_pulse(2, 0.2);
     expect_register("test mode: IRQ_ENABLE after lite_rst_n", REG_IRQ_ENABLE, 32'h0, 32'h3);
     if (s_axis_tready !== 1'b1) fail("test mode: s_axis_tready fell with the register reset");
@@ -1608,11 +1786,13 @@ module zstd_decoder_tb;
 
   // layout of a frame's first block, for the backward readers: the last byte of streams 0 to 3 and of the
   // sequence bitstream, the end of the jump table and of the table descriptions, and the table states to build
-  bit layout_usable = 1'b0;
-  int layout_last_byte [5];
-  int layout_jump_end = 0;
-  int layout_tables_end = 0;
-  int layout_table_states = 0;
+  typedef struct {
+    bit usable;
+    int last_byte [5];
+    int jump_end;
+    int tables_end;
+    int table_states;
+  } layout_t;
 
   function automatic longint frame_field(input int f, input int start, input int count);
     longint value;
@@ -1678,7 +1858,7 @@ module zstd_decoder_tb;
     return (offset + 7) / 8;
   endfunction
 
-  task automatic read_layout(input int f);
+  task automatic read_layout(input int f, output layout_t layout);
     int descriptor;
     int position;
     int block_header;
@@ -1691,8 +1871,8 @@ module zstd_decoder_tb;
     int modes;
     int mode;
     int states;
-    layout_usable = 1'b0;
-    layout_table_states = 0;
+    layout.usable = 1'b0;
+    layout.table_states = 0;
 
     // frame header and block header
     descriptor = input_byte(f, 4);
@@ -1704,7 +1884,7 @@ module zstd_decoder_tb;
       default: position += 8;
     endcase
     block_header = int'(frame_field(f, position, 3));
-    layout_last_byte[4] = position + 2 + (block_header >> 3);
+    layout.last_byte[4] = position + 2 + (block_header >> 3);
     literals = position + 3;
     first = input_byte(f, literals);
     size_format = (first >> 2) & 3;
@@ -1717,11 +1897,11 @@ module zstd_decoder_tb;
     position = literals + header_size;
     first = input_byte(f, position);
     position += (first < 128) ? 1 + first : 1 + (first - 126) / 2;
-    layout_jump_end = position + 6;
+    layout.jump_end = position + 6;
     for (int k = 0; k < 3; k++) begin
-      layout_last_byte[k] = (k == 0 ? layout_jump_end : layout_last_byte[k - 1] + 1) + int'(frame_field(f, position + 2 * k, 2)) - 1;
+      layout.last_byte[k] = (k == 0 ? layout.jump_end : layout.last_byte[k - 1] + 1) + int'(frame_field(f, position + 2 * k, 2)) - 1;
     end
-    layout_last_byte[3] = literals_end - 1;
+    layout.last_byte[3] = literals_end - 1;
 
     // sequences section header and table descriptions
     position = literals_end;
@@ -1732,19 +1912,99 @@ module zstd_decoder_tb;
     position++;
     for (int shift = 6; shift >= 2; shift -= 2) begin
       mode = (modes >> shift) & 3;
-      if (mode == 0) layout_table_states += (shift == 4) ? 32 : 64;
+      if (mode == 0) layout.table_states += (shift == 4) ? 32 : 64;
       if (mode == 1) begin
         position++;
-        layout_table_states++;
+        layout.table_states++;
       end
       if (mode == 2) begin
         position += description_bytes(f, position, states);
-        layout_table_states += states;
+        layout.table_states += states;
       end
     end
-    layout_tables_end = position;
-    layout_usable = 1'b1;
+    layout.tables_end = position;
+    layout.usable = 1'b1;
   endtask
+
+`ifdef CLOCK_GATE_PROBE
+  // Spans of the gated clocks in a good frame of one compressed block with four Huffman streams and
+  // sequences. Offsets count from the sample after the edge that took the first beat, which is offset 1.
+  function automatic int gate_spans(input int unit, input int from, input int to, output int first, output int last);
+    int spans;
+    bit previous;
+    spans = 0;
+    previous = 1'b0;
+    first = -1;
+    last = -1;
+    for (int i = from; i <= to; i++) begin
+      if (ended_trace[i][unit]) begin
+        if (!previous) spans++;
+        if (first < 0) first = i;
+        last = i;
+      end
+      previous = ended_trace[i][unit];
+    end
+    return spans;
+  endfunction
+
+  task automatic check_gate_spans(input int f);
+    layout_t layout;
+    int length;
+    int spans;
+    int header_beat;
+    longint key;
+    int header_offset;
+    spans_valid = 1'b0;
+    if (gate_cells != GATES) return;
+    read_layout(f, layout);
+    if (!layout.usable || layout.last_byte[4] != frames[f].file_length - 1) return;
+    length = int'(cycle - frames[f].first_cycle);
+    header_beat = (layout.last_byte[3] + 1) / 32;
+    key = longint'(f) * 128 + header_beat;
+    if (length >= TRACE_CYCLES || !beat_taken.exists(key)) return;
+    header_offset = int'(beat_taken[key] - frames[f].first_cycle) + 1;
+
+    // one span of a unit's clock for its one start in the block; the table builders and the sequence
+    // decoder also take the edge at which the first beat is taken
+    for (int u = 0; u < GATES; u++) begin
+      spans = gate_spans(u, (u >= GATE_FSE) ? 2 : 1, length, span_start[u], span_stop[u]);
+      if (spans != 1) fail($sformatf("%s: the gated clock of the %s ran in %0d spans, expected one", frames[f].name, GATE_NAMES[u], spans));
+      if (u >= GATE_FSE && !ended_trace[1][u])
+        fail($sformatf("%s: no edge on the gated clock of the %s at the frame start", frames[f].name, GATE_NAMES[u]));
+    end
+
+    // units start in the order of the block
+    for (int k = 0; k < 4; k++) begin
+      if (span_start[GATE_DECODER + k] <= span_stop[GATE_HUFFMAN])
+        fail($sformatf("%s: clock of the %s ran from cycle %0d, before the Huffman tables were full at %0d", frames[f].name,
+                       GATE_NAMES[GATE_DECODER + k], span_start[GATE_DECODER + k], span_stop[GATE_HUFFMAN]));
+    end
+    if (span_start[GATE_FSE] <= header_offset)
+      fail($sformatf("%s: clock of the %s ran from cycle %0d, before the sequences section header was taken at %0d", frames[f].name,
+                     GATE_NAMES[GATE_FSE], span_start[GATE_FSE], header_offset));
+    for (int u = GATE_FSE + 1; u <= GATE_SEQUENCE; u++) begin
+      if (span_start[u] < span_start[u - 1])
+        fail($sformatf("%s: clock of the %s ran from cycle %0d, before that of the %s from %0d", frames[f].name,
+                       GATE_NAMES[u], span_start[u], GATE_NAMES[u - 1], span_start[u - 1]));
+    end
+    spans_valid = 1'b1;
+    spans_checked++;
+  endtask
+
+  // the spans end with the events that the cycle registers record
+  task automatic check_gate_ends(input int f, input int huffman, input int stream0, input int sequence_cycles);
+    if (ended_frame != f || !spans_valid) return;
+    if (span_stop[GATE_HUFFMAN] != huffman + 1)
+      fail($sformatf("%s: the Huffman table builder's clock stopped at cycle %0d, its tables were full at %0d", frames[f].name,
+                     span_stop[GATE_HUFFMAN] - 1, huffman));
+    if (span_stop[GATE_DECODER] != stream0 + 1)
+      fail($sformatf("%s: literal decoder 0's clock stopped at cycle %0d, its last literal was written at %0d", frames[f].name,
+                     span_stop[GATE_DECODER] - 1, stream0));
+    if (span_start[GATE_SEQUENCE] > sequence_cycles + 1 || span_stop[GATE_SEQUENCE] < sequence_cycles + 1)
+      fail($sformatf("%s: the sequence decoder's clock ran from cycle %0d to %0d, its last sequence retired at %0d", frames[f].name,
+                     span_start[GATE_SEQUENCE] - 1, span_stop[GATE_SEQUENCE] - 1, sequence_cycles));
+  endtask
+`endif
 
   // The reference frame is sent with a long pause of the source, placed so that the tables of each stream are
   // ready before the stream's last byte has arrived. The backward readers then wait for input. Frames that end
@@ -1764,21 +2024,22 @@ module zstd_decoder_tb;
     bit ready;
     logic [31:0] huffman;
     string target_names [5] = '{"stream 0", "stream 1", "stream 2", "stream 3", "sequence bitstream"};
+    layout_t layout;
     load_suite("workload");
     base = suite_frames[0];
-    read_layout(base);
-    if (!layout_usable) begin
+    read_layout(base, layout);
+    if (!layout.usable) begin
       fail("workload[0] does not start with a block of four Huffman streams and sequences");
       return;
     end
     $display("%s: jump table ends at byte %0d, last bytes %0d, %0d, %0d, %0d, sequence tables end at byte %0d, bitstream ends at byte %0d",
-             frames[base].name, layout_jump_end, layout_last_byte[0], layout_last_byte[1], layout_last_byte[2],
-             layout_last_byte[3], layout_tables_end, layout_last_byte[4]);
+             frames[base].name, layout.jump_end, layout.last_byte[0], layout.last_byte[1], layout.last_byte[2],
+             layout.last_byte[3], layout.tables_end, layout.last_byte[4]);
 
     // a pause after ten beats, and one before the beat that holds each stream's last byte
     pauses.push_back(PAUSE_BEATS);
-    foreach (layout_last_byte[k]) begin
-      beat = layout_last_byte[k] / 32;
+    foreach (layout.last_byte[k]) begin
+      beat = layout.last_byte[k] / 32;
       if (!(beat inside {pauses})) pauses.push_back(beat);
     end
     foreach (covered[k]) covered[k] = 1'b0;
@@ -1790,12 +2051,12 @@ module zstd_decoder_tb;
       read_register(REG_HUFFMAN_CYCLES, huffman);
       arrival = int'(frames[f].resume_cycle - frames[f].first_cycle);
       $display("%s: beat %0d taken at cycle %0d, Huffman tables full at cycle %0d", frames[f].name, pauses[i], arrival, huffman);
-      foreach (layout_last_byte[k]) begin
-        if (32 * pauses[i] > layout_last_byte[k]) continue;
-        if (k < 4) ready = 32 * pauses[i] >= layout_jump_end && huffman != 0 && huffman < arrival;
-        else ready = 32 * pauses[i] >= layout_tables_end && pause_cycles >= layout_table_states / 2 + SEQUENCE_SETUP_CYCLES;
+      foreach (layout.last_byte[k]) begin
+        if (32 * pauses[i] > layout.last_byte[k]) continue;
+        if (k < 4) ready = 32 * pauses[i] >= layout.jump_end && huffman != 0 && huffman < arrival;
+        else ready = 32 * pauses[i] >= layout.tables_end && pause_cycles >= layout.table_states / 2 + SEQUENCE_SETUP_CYCLES;
         if (ready && !covered[k])
-          $display("%s: tables ready before its last byte (byte %0d, beat %0d) arrived", target_names[k], layout_last_byte[k], pauses[i]);
+          $display("%s: tables ready before its last byte (byte %0d, beat %0d) arrived", target_names[k], layout.last_byte[k], pauses[i]);
         covered[k] |= ready;
       end
     end
@@ -1805,10 +2066,10 @@ module zstd_decoder_tb;
     foreach (covered[k]) if (!covered[k]) fail($sformatf("source_pause: no run had the tables of %s ready before its last byte", target_names[k]));
 
     // input that ends before a stream's last byte, with the pause before the last beat sent
-    foreach (layout_last_byte[k]) begin
+    foreach (layout.last_byte[k]) begin
       lengths.delete();
-      lengths.push_back(layout_last_byte[k]);
-      if (layout_last_byte[k] % 32 != 0) lengths.push_back(layout_last_byte[k] - layout_last_byte[k] % 32);
+      lengths.push_back(layout.last_byte[k]);
+      if (layout.last_byte[k] % 32 != 0) lengths.push_back(layout.last_byte[k] - layout.last_byte[k] % 32);
       foreach (lengths[i]) begin
         f = copy_frame(base, $sformatf("%s, input ends at byte %0d before the last byte of %s", frames[base].name, lengths[i], target_names[k]));
         frames[f].send_length = lengths[i];
@@ -2313,6 +2574,13 @@ module zstd_decoder_tb;
     if (read_responses != reads_completed) fail($sformatf("%0d read responses for %0d reads", read_responses, reads_completed));
     $display("%0d frames ended, %0d cycles", frames_done, cycle);
     $display("readies and valids checked in %0d clk and %0d lite_clk cycles", stream_cycles_checked, lite_cycles_checked);
+`ifdef CLOCK_GATE_PROBE
+    read_gate_edges();
+    if (gate_cells == 0) $display("gated clocks not checked: no clock gate cell of the RTL's kind in this design");
+    else $display("gated clocks: %0d cells, %0d idle and %0d reset cycles checked, spans checked in %0d frames", gate_cells,
+                  idle_cycles_checked, reset_cycles_checked, spans_checked);
+    if (gate_cells != 0 && gate_cells != GATES) fail($sformatf("%0d clock gate cells found, expected %0d", gate_cells, GATES));
+`endif
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;
