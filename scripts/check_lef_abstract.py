@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -194,7 +195,12 @@ for statement in statements(pins_section.group(1)):
 # the routed design read with the cells' own abstracts
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
-lefdef.lef_files = [args.tech] + args.cells
+# KLayout finds a relative LEF path from the DEF's folder, so every path is made absolute
+lefdef.lef_files = [os.path.abspath(path) for path in [args.tech] + args.cells]
+# a LEF that is not found, and so a via that is not defined, is left out with a warning only
+for path in lefdef.lef_files:
+    if not os.path.isfile(path):
+        sys.exit(f"{path}: no such LEF")
 # the cells are drawn from their LEF pins and obstructions, not left empty for a GDS
 lefdef.macro_resolution_mode = 1
 lefdef.produce_net_names = True
