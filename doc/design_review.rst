@@ -19,12 +19,12 @@ assertions) and in the four-state simulator with the design's assertions
 checked (``make assertions``), and all twelve pass in both. The offsets run
 covers ``COPY_BYTES`` at 8 only, because the testbench cannot change the
 package constant, and no testbench of the repository runs 4 or 16. On the
-routed design of commit 8ca908a, the sign-off command's gate-level runs from three random starts and from all
-ones pass on the synthesized and the final netlist (finding 7), the static
-drop with sources at the M7 strap ends is 2.04% on the worse rail (finding
-8), and the final netlist holds 81,201 cells without fill and taps against
-the 48,000 of the size table (finding 10). These figures are in the run
-records.
+routed design of commit 8b7699f, with the monitor corridor, the sign-off
+command's gate-level runs from three random starts and from all ones pass on
+the synthesized and the final netlist (finding 7), the static drop with
+sources at the M7 strap ends is 2.12% on the worse rail (finding 8), and the
+final netlist holds 81,214 cells without fill and taps against the 48,000 of
+the size table (finding 10). These figures are in the record of that run.
 
 Findings
 --------

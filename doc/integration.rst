@@ -104,14 +104,13 @@ and the requirements share the chip's limit out between the levels, so the
 chip's budget must give this block 3% and hold its own drop to the rest.
 
 The power and drop figures are those of the whole sign-off run of commit
-8ca908a (record Sign-off after the second plan review, section Whole runs),
-which came before the corridor, and they are estimates, because the SRAM
-views are characterized at the typical corner only. In that run the block
-drew 62.8 mW in the workload run at the typical corner, 50.4 mW of it in the
-macros, which makes about 2.0 W for 32 copies running the workload at once.
-The worst rail dropped 14.3 mV (2.04%) in sign-off's analysis, 6.7 mV below
-the limit, and 17.0 mV (2.43%) in the project's own grid script. No whole
-sign-off run has been made on the layout with the corridor yet.
+8b7699f from a clean checkout (record Whole sign-off run of release 1.0), and
+they are estimates, because the SRAM views are characterized at the typical
+corner only. In that run the block drew 62.8 mW in the workload run at the
+typical corner, 50.4 mW of it in the macros, which makes about 2.0 W for 32
+copies running the workload at once. The worst rail dropped 14.9 mV (2.12%)
+in sign-off's analysis, 6.1 mV below the limit, and 17.0 mV (2.42%) in the
+project's own grid script, which sets every net to 0.1 transitions a cycle.
 
 Clocks
 ------
@@ -343,8 +342,7 @@ at 0.63 V and 100 C, and the fast corner FF at 0.77 V and 0 C.
        only. The kit has no layout for the memories, so their cells are empty
    * - ``zstd_decoder.lef``
      - Abstract with the outline, the signal pins, VDD and VSS on the M7
-       straps and on the M5 pieces over the keep-out, and the obstructions
-       given under Metal stack and abstract
+       straps, and the obstructions given under Metal stack and abstract
    * - ``zstd_decoder.v``
      - Logical netlist of the routed block, scan chains included, without
        taps, fill and decaps
@@ -385,13 +383,13 @@ Known limits
   by 10% at both corners, so the memories' timing arcs, the models' arcs
   through them, the power and the IR drop are estimates.
 - The memories have no layout in the kit and are empty cells in the GDS.
-- The block has 81,201 cells in the final netlist of the run of commit
-  8ca908a, fill and taps aside, against the first estimate of 48,000 placed
-  instances (Specification, section Size). The outline follows the measured
-  cell count.
-- The block is not signed off. The last whole sign-off run, on commit
-  8ca908a, ended open on the mutant bar alone (24 of 30 caught), and no whole
-  run has been made on the layout with the corridor.
+- The block has 81,214 placed cells in the whole run of commit 8b7699f, fill
+  and taps aside, against the first estimate of 48,000 placed instances
+  (Specification, section Size). The outline follows the measured cell
+  count.
+- The block is not signed off. The whole sign-off run of commit 8b7699f ended
+  open on the mutant bar alone (24 of 30 caught; record Whole sign-off run
+  of release 1.0), and a release run cannot pass while an item is open.
 - The monitor's supply wires share the corridor's 49 M5 tracks with its
   signals, and their drop, about 44 ohm a rail at 16 tracks, is the chip's
   (Outline, keep-out and corridor).

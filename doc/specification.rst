@@ -822,8 +822,9 @@ therefore larger than planned, and the outline follows the cell count.
 
 The planned size is therefore corrected to the measured one: about 74,000
 synthesized cells (73,607 for the RTL as frozen) and about 81,000 placed
-cells, fill and taps aside (81,201 in the final netlist of the sign-off run
-of commit 8ca908a), against the first estimate of 48,000 placed instances.
+cells, fill and taps aside (81,214 in the whole sign-off run of commit
+8b7699f, with the monitor corridor), against the first estimate of 48,000
+placed instances.
 The Huffman table builder's 19,770 cells are 27% of the first synthesis, for
 the sorted symbol list above, and it is the largest part of the overrun
 (14,270 cells over its estimate of 5,500). The cell ceiling of the sign-off

@@ -198,3 +198,12 @@ area without fill, taps or macros.
      - 0
      - 73,616 cells after synthesis
      - ``corridor.rst``, ``views.rst``
+   * - signoff-full-4 (release 1.0, clean checkout of 8b7699f)
+     - synthesis to GDS and views, whole sign-off run, own checks
+     - +53.2
+     - 0
+     - +8.6 at the fast corner
+     - 0
+     - 0
+     - 73,607 cells after synthesis, 81,214 placed, 11,780 um2
+     - ``signoff_release.rst``
