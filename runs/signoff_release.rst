@@ -121,3 +121,19 @@ fac15d5 gives the reader absolute paths and stops on a LEF it cannot find;
 the fixed check, run afterwards on this build, read every via without a
 warning and passed. The floorplan check, which reads the same DEF through
 the layout database, had found no via with M5 in the corridor.
+
+Release run
+-----------
+
+``signoff run signoff/zstd_decoder.toml --release -j 8`` on the same build
+and the same checkout, with the new ``runs/signoff.csv``, took 76 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zstd_decoder (not signed off): 29 passed; failed: mutants;
+   not applicable: frozen, antenna, rebuilt, levels
+
+Every check that passed in the whole run passed again, ``record`` passed 16
+of 16 against the recorded figures, and ``mutants`` failed at 24 of 30
+because a release allows no open item. The release goes ahead from this
+routed database, not signed off, with the mutant bar as its only open item.
