@@ -26,8 +26,9 @@ run again on the same build) and add that run's records and these figures.
 
 **The design is not signed off.** The whole run ended
 `SIGNOFF OPEN zstd_decoder (not signed off): 28 passed; open: mutants`:
-every check passed except the mutant bar, which stands open in `signoff/pending` at 24 of 30 (85% is 26)
-after three attempts (`runs/mutants.rst`). Two of the six survivors are
+every check passed except the mutant bar, which stands open in
+`signoff/pending` at 24 of 30 (85% is 26) after three attempts
+(`runs/mutants.rst`). Two of the six survivors are
 caught by the project's clock gating check in `make assertions`, which the
 sign-off bench may not hold because it reaches inside the design; the other
 four change nothing at the ports. `signoff run --release` on the same build
