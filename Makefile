@@ -57,9 +57,9 @@ $(SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth.sum
 	@cat $(SYNTH_DIR)/slvt_share.txt
 synth: $(SYNTH_DIR)/zstd_decoder.v
 
-# floorplan, scan flops and power grid
+# floorplan, pins in index order, scan flops, spare cells and power grid
 LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc $(STAMP_DIR)/tech.sum
-$(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/zstd_decoder.v flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+$(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/zstd_decoder.v flow/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/pdn.tcl \
 		$(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum $(TECH_DIR)/tech.lef
@@ -288,8 +288,9 @@ check-model: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/zstd_decoder_$(set).lib $(V
 	done; \
 	exit $$status
 
-# floorplan, keep-out, corridor, pins, macros, chains, layers and feed points of a DEF
-floorplan_check = DEF=$(1) FEED_POINTS=$(PNR_DIR)/floorplan_feed_points.toml SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+# floorplan, keep-out, corridor, pin order, spare cells, macros, chains, layers and feed points of a DEF
+floorplan_check = DEF=$(1) FEED_POINTS=$(PNR_DIR)/floorplan_feed_points.toml SPARE_CELLS=$(PNR_DIR)/floorplan_spare_cells.tsv \
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 # picture of the routed design, small enough for the run records
@@ -299,7 +300,7 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/route.odb scripts/picture.tcl
 # Sign-off from a clean tree: the layout to GDS and views, the sign-off command, then the project's own
 # checks. The sign-off command reads the layout of the default build folder unless its configuration
 # takes the folder as a variable.
-signoff: views $(PNR_DIR)/route.png
+signoff: views $(PNR_DIR)/route.png $(BUILD)/pin_table.rst
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
@@ -366,7 +367,9 @@ clean:
 FORCE:
 
 # pin table of the Integration chapter, from the routed layout
+# Sign-off compares the committed table with the one built from the routed layout.
 .PHONY: pin-table
-pin-table: $(PNR_DIR)/eco.odb scripts/pin_table.tcl
-	tclsh scripts/pin_table.tcl $(PNR_DIR)/eco.def > $(BUILD)/pin_table.rst
-	cp $(BUILD)/pin_table.rst doc/pin_table.rst
+$(BUILD)/pin_table.rst: $(PNR_DIR)/eco.odb scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl $(PNR_DIR)/eco.def > $@
+pin-table: $(BUILD)/pin_table.rst
+	cp $< doc/pin_table.rst

@@ -15,172 +15,172 @@ and mixed otherwise, in which case each bit's position is given by the LEF abstr
      - Position (um)
      - Pitch (um)
      - Bit order
-   * - ``s_axis_tkeep[31:0]``
-     - west
-     - M4
-     - y 0.732 to 2.076 (5 bits), 88.428 to 97.164 (27 bits)
-     - 0.336
-     - mixed
    * - ``s_axis_tdata[255:0]``
      - west
      - M4
-     - y 2.412 to 88.092
+     - y 4.044 to 100.140, groups of 8 bits every 3.024 um
      - 0.336
-     - mixed
+     - rising
+   * - ``s_axis_tkeep[31:0]``
+     - west
+     - M4
+     - y 6.732 to 100.476, one bit every 3.024 um
+     - 3.024
+     - rising
    * - ``s_axis_tlast``
      - west
      - M4
-     - y 97.500
-     -
-     -
-   * - ``s_axis_tready``
-     - west
-     - M4
-     - y 97.836
+     - y 100.812
      -
      -
    * - ``s_axis_tvalid``
      - west
      - M4
-     - y 98.172
+     - y 101.148
+     -
+     -
+   * - ``s_axis_tready``
+     - west
+     - M4
+     - y 101.484
      -
      -
    * - ``m_axis_tdata[255:0]``
      - east
      - M4
-     - y 0.732 to 86.412
+     - y 4.044 to 89.724
      - 0.336
-     - mixed
+     - rising
+   * - ``m_axis_tuser[1:0]``
+     - east
+     - M4
+     - y 90.060 to 90.396
+     - 0.336
+     - rising
    * - ``m_axis_tlast``
      - east
      - M4
-     - y 86.748
+     - y 90.732
+     -
+     -
+   * - ``m_axis_tvalid``
+     - east
+     - M4
+     - y 91.068
      -
      -
    * - ``m_axis_tready``
      - east
      - M4
-     - y 87.084
+     - y 91.404
      -
      -
-   * - ``m_axis_tuser[1:0]``
-     - east
-     - M4
-     - y 87.420 to 87.756
-     - 0.336
-     - rising
-   * - ``m_axis_tvalid``
-     - east
-     - M4
-     - y 88.092
-     -
-     -
-   * - ``s_axil_araddr[11:0]``
-     - south
-     - M5
-     - x 4.092 to 4.428 (2 bits), 56.508 to 59.532 (10 bits)
-     - 0.336
-     - mixed
-   * - ``s_axil_awaddr[11:0]``
-     - south
-     - M5
-     - x 4.764 to 5.100 (2 bits), 44.748 to 47.772 (10 bits)
-     - 0.336
-     - mixed
-   * - ``s_axil_wvalid``
-     - south
-     - M5
-     - x 25.596
-     -
-     -
-   * - ``s_axil_wstrb[3:0]``
-     - south
-     - M5
-     - x 25.932 to 26.940
-     - 0.336
-     - falling
-   * - ``s_axil_wready``
-     - south
-     - M5
-     - x 27.276
-     -
-     -
-   * - ``s_axil_wdata[31:0]``
-     - south
-     - M5
-     - x 27.612 to 38.028
-     - 0.336
-     - mixed
-   * - ``s_axil_rvalid``
-     - south
-     - M5
-     - x 38.364
-     -
-     -
-   * - ``s_axil_rresp[1:0]``
-     - south
-     - M5
-     - x 38.700 to 39.036
-     - 0.336
-     - falling
-   * - ``s_axil_rready``
-     - south
-     - M5
-     - x 39.372
-     -
-     -
-   * - ``s_axil_rdata[31:0]``
-     - south
-     - M5
-     - x 39.708 to 44.412 (15 bits), 48.780 to 49.452 (3 bits), 50.124 to 51.468 (5 bits), 52.140 (1 bit), 52.812 (1 bit), 53.484 to 55.500 (7 bits)
-     - 0.336
-     - mixed
    * - ``s_axil_awvalid``
      - south
      - M5
-     - x 48.108
+     - x 30.012
      -
      -
    * - ``s_axil_awready``
      - south
      - M5
-     - x 48.444
+     - x 30.348
      -
      -
-   * - ``s_axil_bresp[1:0]``
+   * - ``s_axil_awaddr[11:0]``
      - south
      - M5
-     - x 49.788 (1 bit), 53.148 (1 bit)
-     - 3.360
+     - x 30.684 to 34.380
+     - 0.336
+     - rising
+   * - ``s_axil_wvalid``
+     - south
+     - M5
+     - x 34.716
+     -
+     -
+   * - ``s_axil_wready``
+     - south
+     - M5
+     - x 35.052
+     -
+     -
+   * - ``s_axil_wdata[31:0]``
+     - south
+     - M5
+     - x 35.388 to 45.804
+     - 0.336
+     - rising
+   * - ``s_axil_wstrb[3:0]``
+     - south
+     - M5
+     - x 46.140 to 47.148
+     - 0.336
      - rising
    * - ``s_axil_bvalid``
      - south
      - M5
-     - x 51.804
+     - x 47.484
      -
      -
    * - ``s_axil_bready``
      - south
      - M5
-     - x 52.476
+     - x 47.820
      -
      -
+   * - ``s_axil_bresp[1:0]``
+     - south
+     - M5
+     - x 48.156 to 48.492
+     - 0.336
+     - rising
    * - ``s_axil_arvalid``
      - south
      - M5
-     - x 55.836
+     - x 48.828
      -
      -
    * - ``s_axil_arready``
      - south
      - M5
-     - x 56.172
+     - x 49.164
      -
      -
+   * - ``s_axil_araddr[11:0]``
+     - south
+     - M5
+     - x 49.500 to 53.196
+     - 0.336
+     - rising
+   * - ``s_axil_rvalid``
+     - south
+     - M5
+     - x 53.532
+     -
+     -
+   * - ``s_axil_rready``
+     - south
+     - M5
+     - x 53.868
+     -
+     -
+   * - ``s_axil_rdata[31:0]``
+     - south
+     - M5
+     - x 54.204 to 64.620
+     - 0.336
+     - rising
+   * - ``s_axil_rresp[1:0]``
+     - south
+     - M5
+     - x 64.956 to 65.292
+     - 0.336
+     - rising
    * - ``irq``
      - south
      - M5
-     - x 59.868
+     - x 65.628
      -
      -
    * - ``clk``
@@ -210,31 +210,31 @@ and mixed otherwise, in which case each bit's position is given by the LEF abstr
    * - ``scan_clk``
      - south
      - M5
-     - x 248.028
+     - x 250.044
+     -
+     -
+   * - ``test_mode``
+     - south
+     - M5
+     - x 250.380
      -
      -
    * - ``scan_en``
      - south
      - M5
-     - x 248.364
-     -
-     -
-   * - ``scan_out[7:0]``
-     - south
-     - M5
-     - x 248.700 to 251.052
-     - 0.336
-     - rising
-   * - ``test_mode``
-     - south
-     - M5
-     - x 251.388
+     - x 250.716
      -
      -
    * - ``scan_in[7:0]``
      - south
      - M5
-     - x 251.724 to 254.076
+     - x 251.052 to 253.404
+     - 0.336
+     - rising
+   * - ``scan_out[7:0]``
+     - south
+     - M5
+     - x 253.740 to 256.092
      - 0.336
      - rising
 

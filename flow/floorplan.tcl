@@ -160,30 +160,72 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
     -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
 # pins
-proc ports_like {patterns} {
-    set found {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend found [get_name $port] }
-    }
-    return $found
+# Clocks and resets sit in the middle of the south edge. Every bus is placed in index order, rising with
+# the position, at one pitch (settings), so that the chip can draw its buses to the block and keep them from
+# one layout to the next:
+# - west, M4, from the south: s_axis_tdata byte by byte, each byte followed by its tkeep bit, then tlast,
+#   tvalid and tready. The input register's bytes then sit beside their keep bits, the southern bytes near
+#   the input buffer and the spill register, and the handshake near the north end, the side of the header
+#   parser.
+# - east, M4, from the south: m_axis_tdata, then tuser, tlast, tvalid and tready, so that the output
+#   register's low bytes face the window banks and the handshake again ends the bus on the header parser's
+#   side.
+# - south, M5, from the west: the AXI4-Lite channels in the order AW, W, B, AR, R, each as valid, ready and
+#   its fields in index order, then irq, over the register bank; the scan ports at the east end.
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
+    return $bits
 }
-# clocks and resets in the middle of the south edge
+set west_pins {}
+for {set byte 0} {$byte < 32} {incr byte} {
+    for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} { lappend west_pins "s_axis_tdata\[$bit\]" }
+    lappend west_pins "s_axis_tkeep\[$byte\]"
+}
+lappend west_pins s_axis_tlast s_axis_tvalid s_axis_tready
+set east_pins [concat [bus m_axis_tdata 256] [bus m_axis_tuser 2] {m_axis_tlast m_axis_tvalid m_axis_tready}]
+set lite_pins [concat s_axil_awvalid s_axil_awready [bus s_axil_awaddr 12] \
+                      s_axil_wvalid s_axil_wready [bus s_axil_wdata 32] [bus s_axil_wstrb 4] \
+                      s_axil_bvalid s_axil_bready [bus s_axil_bresp 2] \
+                      s_axil_arvalid s_axil_arready [bus s_axil_araddr 12] \
+                      s_axil_rvalid s_axil_rready [bus s_axil_rdata 32] [bus s_axil_rresp 2] irq]
+set scan_pins [concat scan_clk test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
+
+proc place_row {names layer edge start pitch} {
+    global die_width
+    set position $start
+    foreach name $names {
+        if {[get_ports -quiet $name] eq ""} { error "floorplan: no port $name" }
+        set location [expr {$edge eq "west" ? [list 0 $position] :
+                            $edge eq "east" ? [list $die_width $position] : [list $position 0]}]
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $pitch}]
+    }
+    puts [format "pins: %d on the %s edge from %.3f to %.3f um" [llength $names] $edge $start \
+        [expr {$position - $pitch}]]
+}
 set middle [expr {$die_width / 2}]
-set pin_step 0.96
 set offset -1.5
 foreach name {clk rst_n lite_clk lite_rst_n} {
-    place_pin -pin_name $name -layer M5 -location [list [expr {$middle + $offset * $pin_step}] 0] -force_to_die_boundary
+    place_pin -pin_name $name -layer M5 -location [list [expr {$middle + $offset * 0.96}] 0] -force_to_die_boundary
     set offset [expr {$offset + 1}]
 }
-set_io_pin_constraint -pin_names [ports_like {s_axis_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_like {m_axis_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_like {s_axil_* irq}] -region bottom:4-60
-set_io_pin_constraint -pin_names [ports_like {scan_* test_mode}] -region bottom:[expr {$die_width - 20}]-[expr {$die_width - 4}]
-# pins spread over their edges, so that the 256-bit buses do not crowd one corner
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 7 -min_distance_in_tracks
+place_row $west_pins M4 west $west_pins_start $pin_pitch
+place_row $east_pins M4 east $east_pins_start $pin_pitch
+place_row $lite_pins M5 south $lite_pins_start $pin_pitch
+place_row $scan_pins M5 south $scan_pins_start $pin_pitch
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "floorplan: pins without a place: $unplaced" }
 
 # scan flops
 source $flow_dir/scan_swap.tcl
+
+# spare cells
+source $flow_dir/spare_cells.tcl
 
 # power grid
 source $flow_dir/pdn.tcl

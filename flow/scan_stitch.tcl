@@ -6,6 +6,8 @@ set band [expr {5.0 * $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    # spare flip-flops stay out of the chains
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match *u_reset_sync_* [$inst getName]]} { error "scan: a synchronizer stage is a scan flop" }
     lassign [$inst getLocation] x y
     set row [expr {int($y / $band)}]

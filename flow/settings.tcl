@@ -18,6 +18,29 @@ set window_channel 16.0
 set corridor_layer M5
 set corridor_width 2.4
 
+# pins
+# Every bus is placed in index order at one pitch of seven tracks (M4 on the west and east edges, M5 on the
+# south edge), from the start given here in um along the edge; flow/floorplan.tcl gives the order.
+set pin_pitch 0.336
+set west_pins_start 4.044
+set east_pins_start 4.044
+set lite_pins_start 30.012
+set scan_pins_start 250.044
+
+# spare cells
+# A group on each point of a grid of columns by rows over the core, two rows of cells of the kinds and
+# drive strengths that the design uses (the kit has no multiplexer cell: AO22 with an inverter serves),
+# each row with a tie-low cell. A grid point inside a macro or the keep-out takes a group within the reach
+# (um) or none.
+set spare_columns 12
+set spare_grid_rows 5
+set spare_reach 4.0
+set spare_group_rows {
+    {INVx1 INVx2 INVx4 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI21x1 OAI21x1 OAI22x1}
+    {AO21x1 AO22x1 AO221x1 XOR2x2 SDFHx1 SDFHx1}
+}
+set spare_tie_cell TIELOx1
+
 # power grid
 set rail_width 0.018
 set m5_width 0.12

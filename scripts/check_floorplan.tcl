@@ -265,6 +265,113 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# pin order
+# Each edge's buses run in index order at one pitch, in the order that the Integration chapter gives:
+# west s_axis_tdata byte by byte with each byte's tkeep bit after it, then tlast, tvalid and tready; east
+# m_axis_tdata, tuser, tlast, tvalid and tready; south the AXI4-Lite channels AW, W, B, AR and R (valid,
+# ready, fields), then irq, and the scan ports.
+proc bits {name width} {
+    set found {}
+    for {set bit 0} {$bit < $width} {incr bit} { lappend found "$name\[$bit\]" }
+    return $found
+}
+set west {}
+for {set byte 0} {$byte < 32} {incr byte} {
+    lappend west {*}[lrange [bits s_axis_tdata 256] [expr {8 * $byte}] [expr {8 * $byte + 7}]] "s_axis_tkeep\[$byte\]"
+}
+lappend west s_axis_tlast s_axis_tvalid s_axis_tready
+set east [concat [bits m_axis_tdata 256] [bits m_axis_tuser 2] m_axis_tlast m_axis_tvalid m_axis_tready]
+set lite [concat s_axil_awvalid s_axil_awready [bits s_axil_awaddr 12] s_axil_wvalid s_axil_wready \
+    [bits s_axil_wdata 32] [bits s_axil_wstrb 4] s_axil_bvalid s_axil_bready [bits s_axil_bresp 2] \
+    s_axil_arvalid s_axil_arready [bits s_axil_araddr 12] s_axil_rvalid s_axil_rready [bits s_axil_rdata 32] \
+    [bits s_axil_rresp 2] irq]
+set scan [concat scan_clk test_mode scan_en [bits scan_in 8] [bits scan_out 8]]
+set pitch [expr {round($pin_pitch * $dbu)}]
+set placed_in_order 0
+foreach {edge names start} [list west $west $west_pins_start east $east $east_pins_start \
+                                 south $lite $lite_pins_start south $scan $scan_pins_start] {
+    set expected [expr {round($start * $dbu)}]
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            fault "no pin $name"
+            continue
+        }
+        set box [$bterm getBBox]
+        set position [expr {$edge eq "south" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        if {abs($position - $expected) > 1} {
+            fault [format "pin %s is at %.3f um along the %s edge, not at %.3f um, its place in index order" \
+                $name [microns $position] $edge [microns $expected]]
+        } else {
+            incr placed_in_order
+        }
+        set expected [expr {$expected + $pitch}]
+    }
+}
+puts "pin order: $placed_in_order pins in index order at [format %.3f $pin_pitch] um"
+
+# spare cells
+# The list that the floorplan stage wrote names every spare cell, its cell and place. Each must be there,
+# fixed, with its inputs on its row's tie-low net and nothing on its outputs, and no other cell may sit on
+# a tie net of the spare cells.
+if {![info exists ::env(SPARE_CELLS)] || ![file exists $::env(SPARE_CELLS)]} {
+    fault "SPARE_CELLS must name the list of spare cells that the floorplan stage wrote"
+} else {
+    set channel [open $::env(SPARE_CELLS)]
+    set header [gets $channel]
+    if {$header ne "group\tinstance\tcell\tx_um\ty_um\torientation\ttie_net"} {
+        fault "$::env(SPARE_CELLS) has an unknown header: $header"
+    }
+    set listed 0
+    set groups {}
+    while {[gets $channel line] >= 0} {
+        if {[llength [split $line "\t"]] != 7} {
+            fault "unparsed line in $::env(SPARE_CELLS): $line"
+            continue
+        }
+        lassign [split $line "\t"] group name cell x y orientation tie
+        incr listed
+        dict set groups $group 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fault "spare cell $name is missing"
+            continue
+        }
+        lassign [$inst getLocation] ix iy
+        if {[[$inst getMaster] getName] ne $cell || abs($ix - round($x * $dbu)) > 0 || abs($iy - round($y * $dbu)) > 0} {
+            fault "spare cell $name is [[$inst getMaster] getName] at ([microns $ix], [microns $iy]), not $cell at ($x, $y)"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fault "spare cell $name is [$inst getPlacementStatus], not fixed"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match TIE* $cell]} {
+                if {$net eq "NULL" || [$net getName] ne $tie} { fault "spare tie $name drives [expr {$net eq "NULL" ? "nothing" : [$net getName]}], not $tie" }
+            } elseif {[$iterm isInputSignal]} {
+                if {$net eq "NULL" || [$net getName] ne $tie} { fault "spare cell $name/$pin is not on $tie" }
+            } elseif {$net ne "NULL"} {
+                fault "spare cell $name/$pin drives [$net getName]"
+            }
+        }
+    }
+    close $channel
+    foreach net [$block getNets] {
+        if {![string match spare_*_tie* [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {![string match spare_* [[$iterm getInst] getName]]} {
+                fault "[[$iterm getInst] getName] is on the spare tie net [$net getName]"
+            }
+        }
+    }
+    if {$listed == 0} {
+        fault "$::env(SPARE_CELLS) lists no spare cell"
+    }
+    puts "spare cells: $listed listed in [dict size $groups] groups"
+}
+
 # macros: edge and the side their pins face
 set plan {
     *u_input_buffer*   south west
@@ -335,7 +442,7 @@ proc reaches_port {net port} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set lengths {}
 set stitched 0

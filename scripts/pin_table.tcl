@@ -176,8 +176,16 @@ dict for {name members} $signals {
         lappend run $position
     }
     lappend runs $run
+    # runs of one length at one step, as where a bus is interleaved with another, are given as groups
+    set lengths [lsort -unique [lmap run $runs { llength $run }]]
+    set steps [lsort -unique [lmap this [lrange $runs 0 end-1] next [lrange $runs 1 end] {
+        expr {[lindex $next 0] - [lindex $this 0]}
+    }]]
     if {[llength $runs] == 1} {
         set span "$axis [microns [lindex $run 0]] to [microns [lindex $run end]]"
+    } elseif {[llength $lengths] == 1 && [llength $steps] == 1} {
+        set group [expr {[lindex $lengths 0] == 1 ? "one bit" : "groups of [lindex $lengths 0] bits"}]
+        set span "$axis [microns [lindex $runs 0 0]] to [microns [lindex $runs end end]], $group every [microns [lindex $steps 0]] um"
     } else {
         set span "$axis [join [lmap run $runs {
             if {[llength $run] == 1} {

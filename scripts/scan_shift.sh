@@ -40,10 +40,12 @@ plusargs=$(awk -F '\t' 'NR > 1 { length_of[$1]++ }
     }
   }' "$chain_list")
 
-# every scan flop of the netlist on a chain
+# every scan flop of the netlist on a chain, but the spare flops, which stay out of the chains
 listed=$(awk 'NR > 1' "$chain_list" | wc -l)
-flops=$(grep -c '^ *SDF[HL]x[0-9]_ASAP7_75t_' "$netlist" || true)
-echo "scan_shift: $netlist, $flops scan flops, $listed on the chains of $chain_list"
+flops=$(grep -c '^ *SDF[HL]x[0-9]_ASAP7_75t_[A-Z]* ' "$netlist" || true)
+spares=$(grep -c '^ *SDF[HL]x[0-9]_ASAP7_75t_[A-Z]* spare_' "$netlist" || true)
+flops=$((flops - spares))
+echo "scan_shift: $netlist, $flops scan flops and $spares spare flops, $listed on the chains of $chain_list"
 if [ "$listed" -ne "$flops" ]; then
   echo "scan_shift: FAIL, the chain list and the netlist disagree"
   exit 1
