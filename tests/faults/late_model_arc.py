@@ -2,12 +2,13 @@ import os
 import re
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: late_model_arc.py MODEL.lib PIN")
-path, pin = sys.argv[1:]
+if len(sys.argv) not in (3, 4):
+    sys.exit("usage: late_model_arc.py MODEL.lib PIN [SHIFT_PS]")
+path, pin = sys.argv[1:3]
 
-# every delay of the pin's arcs 20 ps later, four times the bound of the model check
-shift = 20.0
+# every delay of the pin's arcs 20 ps later by default, twice the model check's bound for a pessimistic
+# model; a negative shift makes the model optimistic, where the bound is 5 ps
+shift = float(sys.argv[3]) if len(sys.argv) == 4 else 20.0
 with open(path) as handle:
     lines = handle.readlines()
 depth = 0
