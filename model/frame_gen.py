@@ -320,12 +320,14 @@ class Encoder:
 
         streams = options.get("streams", 4)
         if mode == "huffman":
-            frequencies = {}
-            for symbol in literals:
-                frequencies[symbol] = frequencies.get(symbol, 0) + 1
-            for symbol in options.get("extra_symbols", ()):
-                frequencies.setdefault(symbol, 1)
-            code = HuffmanCode(huffman_lengths(frequencies))
+            code = options.get("code")
+            if code is None:
+                frequencies = {}
+                for symbol in literals:
+                    frequencies[symbol] = frequencies.get(symbol, 0) + 1
+                for symbol in options.get("extra_symbols", ()):
+                    frequencies.setdefault(symbol, 1)
+                code = HuffmanCode(huffman_lengths(frequencies))
             tree = code.description(options.get("weights", "auto"),
                                     options.get("weights_log", 6))
             self.huffman = code
@@ -1427,6 +1429,89 @@ def fourth_stream_cases(suite):
                   encoder.frame())
 
 
+def stream0_suite():
+    """Frames that share every byte but the symbols of streams 1 to 3, so they must give one STREAM0_CYCLES.
+
+    Stream 0 ends in byte 0 of an input word, so decoder 0 needs a second word before its first literal.
+    Stream 2 ends in byte 1 of a word. In the first frame it has one padding bit and a first literal of 2
+    bits, so decoder 2 starts from its first word, in step with decoder 0, and the two write their words in
+    the same cycles. In the second frame it has seven padding bits, so decoder 2 also waits for a second word
+    and writes two cycles after decoder 0. The third frame redraws streams 1 and 3 as well.
+    """
+    suite = Suite("stream0")
+    rng = random.Random(900)
+    pool = list(b" etaoinshrdlucmfwypvbgkjqxz.,")
+    code = HuffmanCode(huffman_lengths({symbol: 1000 // (rank + 1) + 1 for rank, symbol in enumerate(pool)}))
+    lengths = {symbol: code.codes[symbol][1] for symbol in pool}
+    literal_count = 700
+    share = (literal_count + 3) // 4
+
+    # stream sizes in bytes, with the last bytes of streams 0 and 2 placed in their words
+    tree = code.description("fse")
+    stream_start = len(frame_header("single2")) + 3 + 3 + len(tree) + 6
+    natural = share * sum(lengths.values()) // len(pool) // 8
+
+    def ending_in(start, position):
+        size = natural
+        while (start + size - 1) % 8 != position:
+            size += 1
+        return size
+
+    sizes = [ending_in(stream_start, 0)]
+    sizes.append(natural + 3)
+    sizes.append(ending_in(stream_start + sum(sizes), 1))
+    sizes.append(natural + 5)
+
+    def stream(seed, size, pad, first_length=None):
+        """share symbols whose codes fill size bytes less pad bits, the first with a code of first_length bits."""
+        draw = random.Random(seed)
+        bits = 8 * size - pad
+        symbols = [draw.choice(pool) for _ in range(share)]
+        total = sum(lengths[symbol] for symbol in symbols)
+        while total != bits:
+            index = draw.randrange(share)
+            closer = [symbol for symbol in pool
+                      if abs(total - lengths[symbols[index]] + lengths[symbol] - bits) < abs(total - bits)]
+            if closer:
+                symbol = draw.choice(closer)
+                total += lengths[symbol] - lengths[symbols[index]]
+                symbols[index] = symbol
+        if first_length is not None:
+            index = next(index for index, symbol in enumerate(symbols) if lengths[symbol] == first_length)
+            symbols[0], symbols[index] = symbols[index], symbols[0]
+        return bytes(symbols)
+
+    stream_0 = stream(910, sizes[0], 3)
+    common = [stream(911, sizes[1], 4), stream(913, sizes[3], 5)]
+    redrawn = [stream(921, sizes[1], 7), stream(923, sizes[3], 2)]
+    variants = [
+        ("stream2_with_stream0", common, stream(912, sizes[2], 1, first_length=2)),
+        ("stream2_behind_stream0", common, stream(922, sizes[2], 7)),
+        ("streams123_redrawn", redrawn, stream(932, sizes[2], 1, first_length=2)),
+    ]
+    sequences = None
+    frames = []
+    for name, (stream_1, stream_3), stream_2 in variants:
+        literals = stream_0 + stream_1 + stream_2 + stream_3
+        if sequences is None:
+            sequences = plan_block(rng, literals, 120, model.FRAME_BYTES - literal_count, 0)
+        encoder = Encoder("single2")
+        encoder.compressed_block(literals, sequences, last=True, code=code, weights="fse", streams=4,
+                                 ll_log=8, of_log=7, ml_log=8)
+        extents = stream_extents(encoder)
+        assert [last - start + 1 for start, last in extents] == sizes, (name, extents, sizes)
+        assert extents[0][1] % 8 == 0 and extents[2][1] % 8 == 1, extents
+        frames.append((encoder.frame(), extents))
+        suite.add(name, encoder.frame())
+
+    # the frames differ only inside streams 1 to 3
+    start, end = frames[0][1][1][0], frames[0][1][3][1]
+    for frame, _ in frames[1:]:
+        assert len(frame) == len(frames[0][0])
+        assert frame[:start] == frames[0][0][:start] and frame[end + 1:] == frames[0][0][end + 1:]
+    return suite
+
+
 def stalls_suite():
     suite = Suite("stalls")
     rng = random.Random(800)
@@ -1541,7 +1626,7 @@ def main():
 
 
 SUITES = [workload_suite, formats_suite, errors_suite, offsets_suite, residues_suite,
-          random_suite, stalls_suite]
+          random_suite, stalls_suite, stream0_suite]
 
 if __name__ == "__main__":
     sys.exit(main())
