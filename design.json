@@ -78,7 +78,7 @@
       "+test=backpressure +seed=2 +lite_phase=0",
       "+test=reset_core +lite_phase=1",
       "+test=reset_lite +lite_phase=0",
-      "+test=registers +lite_phase=1",
+      "+test=registers,stream0 +lite_phase=1",
       "+test=command +lite_phase=0",
       "+test=gated +lite_phase=1",
       "+test=source_pause,frame_overlap +lite_phase=0"

@@ -2285,6 +2285,44 @@ module zstd_decoder_tb;
     check_counters("registers");
   endtask
 
+  // The frames of the stream0 suite differ only in the symbols of streams 1 to 3, so they must read one
+  // STREAM0_CYCLES. Decoder 0 reads its Huffman table in alternate cycles, so the suite is sent twice, first beats
+  // in even cycles and then in odd ones, and the values are compared within each pass.
+  task automatic run_stream0();
+    int list[$];
+    int f;
+    int first;
+    logic [31:0] stream0;
+    logic [31:0] expected;
+    load_suite("stream0");
+    list = suite_frames;
+    for (int pass = 0; pass < 2; pass++) begin
+      first = -1;
+      foreach (list[i]) begin
+        f = copy_frame(list[i], $sformatf("%s, pass %0d", frames[list[i]].name, pass + 1));
+        while (!s_axis_tready || cycle % 2 != pass) @(posedge clk);
+        queue_frame(f);
+        wait_frame(f);
+        wait_cycles(8);
+        read_register(REG_STREAM0_CYCLES, stream0);
+        $display("%s: first beat at cycle %0d, STREAM0_CYCLES %0d", frames[f].name, frames[f].first_cycle, stream0);
+        if (stream0 == 0) fail($sformatf("%s: STREAM0_CYCLES reads 0", frames[f].name));
+        if (first < 0) begin
+          first = f;
+          expected = stream0;
+        end else begin
+          if (frames[f].first_cycle % 2 != frames[first].first_cycle % 2)
+            fail($sformatf("%s: first beat at cycle %0d, out of step with %s at cycle %0d", frames[f].name,
+                           frames[f].first_cycle, frames[first].name, frames[first].first_cycle));
+          if (stream0 != expected)
+            fail($sformatf("%s: STREAM0_CYCLES %0d, but %s, with the same stream 0, read %0d", frames[f].name,
+                           stream0, frames[first].name, expected));
+        end
+      end
+    end
+    check_counters("stream 0");
+  endtask
+
   task automatic run_command();
     int f;
     longint write_done;
@@ -2480,6 +2518,17 @@ module zstd_decoder_tb;
   initial begin
     forever begin
       @(test_start);
+      if (test_name == "stream0") begin
+        run_stream0();
+        test_done = 1'b1;
+        ->test_end;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(test_start);
       if (test_name == "command") begin
         run_command();
         test_done = 1'b1;
@@ -2554,7 +2603,7 @@ module zstd_decoder_tb;
 
     foreach (tests[i]) begin
       if (!(tests[i] inside {"workload", "formats", "errors", "offsets", "residues", "backpressure", "reset_core",
-                             "reset_lite", "registers", "command", "gated", "source_pause", "frame_overlap"}))
+                             "reset_lite", "registers", "stream0", "command", "gated", "source_pause", "frame_overlap"}))
         fail($sformatf("unknown test %s", tests[i]));
     end
     if (failures == 0) begin
