@@ -400,6 +400,71 @@ written and the last sequence retires, for comparison with the table above.
 The same three figures are readable in the HUFFMAN_CYCLES, STREAM0_CYCLES and
 SEQUENCE_CYCLES registers.
 
+Stream 0 timing
+~~~~~~~~~~~~~~~
+
+The header parser starts the four literal decoders in the same cycle. They
+meet at three shared resources, and wherever two of them ask for the same
+resource in the same cycle, the lower index goes first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Users
+     - Rule
+   * - Input buffer port
+     - Decoders 0 to 3, the sequence decoder, the literal length, offset
+       and match length table builders, the Huffman table builder, the
+       header parser, and last the input stream's writes
+     - One access a cycle, to the first user in this order whose word has
+       been written. A request for a word that has not been written waits
+       and holds back no other user
+   * - Huffman tables
+     - Decoders 0 and 1 read table 0, and decoders 2 and 3 read table 1.
+       The Huffman table builder writes both
+     - No arbitration. Decoders 0 and 2 may read in the first cycle after
+       core reset ends and in every second cycle after it, and decoders 1
+       and 3 in the cycles between. The builder writes only while all four
+       decoders are idle
+   * - Literal buffer port
+     - Decoders 0 to 3, then the executor's reads
+     - One access a cycle, the lowest decoder index first. A decoder that is
+       not granted holds its word, and the executor reads only in a cycle
+       with no decoder write
+
+Decoder 0 comes first at each of them, so once it has started no other unit
+holds it back. The decoders start only after the header parser has read the
+sequences section header, which follows the literals section, and every byte
+of stream 0 is in the input buffer by then. The cycles from the start of the
+decoders to the last word of stream 0 written therefore depend only on the
+bytes of stream 0, their place in the 64-bit input words, the regenerated
+size and the parity of the start cycle.
+
+STREAM0_CYCLES adds the cycles from the first beat to the start of the
+decoders. These depend on the bytes before stream 0, on the literals
+section's compressed size, which places the sequences section header, on the
+sequences section and on the cycles in which the source presents its beats.
+The sequences section counts because the FSE table builders and the sequence
+decoder read the input buffer ahead of the Huffman table builder and the
+header parser.
+
+Two frames whose first blocks differ only in the symbols of streams 1 to 3,
+with the same stream sizes, therefore read the same STREAM0_CYCLES when the
+source presents their beats in the same cycles counted from each first beat,
+and both first beats come an even number of cycles after the end of core
+reset, or both an odd number. Frames of opposite parity can read values that
+differ, because decoder 0 then meets its table slot one cycle earlier or
+later.
+
+The rule does not cover decoders 1 to 3. Each of them can wait at the input
+buffer port and at the literal buffer port for every decoder of a lower
+index, so the cycles in which streams 1 to 3 are written depend on each
+other's contents. The executor's literal reads wait for every decoder write,
+and back-pressure on the output stream stalls only the executor and never
+reaches the decoders. STREAM0_CYCLES records the first block alone. Raw and
+RLE literals and single-stream Huffman literals use decoder 0 alone.
+
 Clocks, resets and modes
 ------------------------
 

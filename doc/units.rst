@@ -280,7 +280,10 @@ reader port. Outputs:
      - Active
 
 ``literal_buffer_port`` grants the four decoders' writes and the executor's
-reads on the literal buffer's single port. Decoder writes have priority.
+reads on the literal buffer's single port. Decoder writes have priority, the
+lowest index first, and a decoder that is not granted holds ``literal_write``
+with its address and word until it is. The executor's read is granted only in
+a cycle with no decoder write.
 
 Sequence tables
 ---------------
