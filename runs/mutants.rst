@@ -1,5 +1,5 @@
-Mutants: three attempts at the bar
-==================================
+Mutants: four attempts at the bar
+=================================
 
 The sign-off command draws 30 mutants of the RTL and runs the testbench's
 twelve runs against each; the bar is 85% (26 caught). Before these attempts 24
@@ -48,12 +48,60 @@ in the record of the whole run).
        moved to ``tb/clock_gate_probe.sv``, outside the sign-off bench, and
        runs with the design's assertions in ``make assertions``, where it
        catches both mutants.
+   * - 4. The order at the literal decoders' shared resources, stated in
+       the specification (Specification, section Stream 0 timing), and a
+       suite of three frames that differ only in the symbols of streams 1
+       to 3, held to the model and the installed ``zstd``. The registers
+       run sends the suite twice, first beats in even and then in odd
+       cycles, reads STREAM0_CYCLES after each frame and requires one value
+       within each pass
+     - Survivor 14 (decoder 0's write request left out of the winner of the
+       literal buffer port)
+     - Caught (25 of 30). On the RTL every frame reads 880 in the first pass
+       and 879 in the second. On the mutant the first and third frames, in
+       which decoder 2 writes each word in the same cycle as decoder 0, read
+       881 and 880, and the second frame, in which decoder 2 writes two
+       cycles later, reads 880 and 879, so the run fails in both passes.
+       The same-cycle writes (all 22 words of stream 0 in the first and
+       third frames, none in the second) were seen with an instrumented
+       copy of the literal buffer port and the decoders, which is not
+       committed. The run also passes in ``make assertions``
 
-Survivors 7 and 14 were judged unreachable before any attempt: the
-initial-state bit of 7 enters the state only at accuracy logs of 13 and
-more, which the table builder rejects with error 10, and 14 changes only the
-order of simultaneous literal writes, which moves decoder 0's last write by
-one cycle (``STREAM0_CYCLES`` 884 to 885) and which no document fixes.
+Survivor 7 was judged unreachable before any attempt, because its
+initial-state bit enters the state only at accuracy logs of 13 and more,
+which the table builder rejects with error 10. Survivor 14 was at first
+judged the same way. It changes only the order of simultaneous literal
+writes, which moves decoder 0's last write by one cycle (``STREAM0_CYCLES``
+884 to 885 in the workload run), and no document fixed that order until
+attempt 4.
 
-The sign-off count stays at 24 of 30, and the row stays in
-``signoff/pending`` with these reasons.
+The run of attempt 4 ended with the following lines.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 159 s
+   OPEN  mutants      1 of 2 items passed, 1058 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before attempt 4
+     - After attempt 4
+     - Bar
+   * - All modules
+     - 24 of 30
+     - 25 of 30
+     - 26 of 30
+   * - Control logic
+     - 17 of 20
+     - 17 of 20
+     - 14 of 20
+
+The stream0 test checks only frames with the same stream sizes and the same
+source timing. The other parts of the rule (the effect of the sequences
+section and of the source on the start of the decoders, and values of
+opposite parity) are stated but not tested. The sign-off count is 25 of 30,
+one short of the bar, and the row stays in ``signoff/pending`` with the
+reasons of the five survivors (5, 7, 12, 13 and 32).
