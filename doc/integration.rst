@@ -68,13 +68,84 @@ Pins
 Compressed data enters on the west edge on M4 and decompressed data leaves on
 the east edge on M4. The AXI4-Lite port, ``irq``, the clocks and resets (near
 the middle) and the scan pins are on the south edge on M5. The block has no
-signal pin on the north edge. The bits of the 256-bit buses are not in index
-order along their edges, because the pins were assigned by wire length, so
-the chip's wiring to them crosses over. Address bits 1 and 0 of
-``s_axil_awaddr`` and ``s_axil_araddr`` are not read (Interface, section
-Registers), and their pins sit apart from the rest of the port.
+signal pin on the north edge.
+
+Every bus is placed in index order, rising with the position (northwards on
+the west and east edges, eastwards on the south edge), at one pitch of
+0.336 um (seven M4 or M5 tracks), so that the chip can draw its buses to the
+block once and keep them from one release to the next. The floorplan script
+places each pin by name, and the floorplan check fails on any pin that is not
+at its place in this order. The order along each edge is:
+
+- West edge, from y = 4.044 um northwards: ``s_axis_tdata`` byte by byte,
+  each byte's eight bits in index order followed by its ``s_axis_tkeep`` bit
+  (``tdata[7:0]``, ``tkeep[0]``, ``tdata[15:8]``, ``tkeep[1]`` and so on up to
+  ``tkeep[31]``), then ``s_axis_tlast``, ``s_axis_tvalid`` and
+  ``s_axis_tready``; 291 pins up to y = 101.484 um. A byte and its keep bit
+  take nine pins, 3.024 um.
+- East edge, from y = 4.044 um northwards: ``m_axis_tdata[0]`` to
+  ``m_axis_tdata[255]``, ``m_axis_tuser[0]``, ``m_axis_tuser[1]``,
+  ``m_axis_tlast``, ``m_axis_tvalid`` and ``m_axis_tready``; 261 pins up to
+  y = 91.404 um.
+- South edge, from x = 30.012 um eastwards: the AXI4-Lite channels in the
+  order AW, W, B, AR and R, each as its valid, its ready and then its fields
+  in index order (``awaddr``; ``wdata``, ``wstrb``; ``bresp``; ``araddr``;
+  ``rdata``, ``rresp``), then ``irq``; 107 pins up to x = 65.628 um.
+- South edge, from x = 250.044 um eastwards: ``scan_clk``, ``test_mode``,
+  ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to
+  ``scan_out[7]``; 19 pins up to x = 256.092 um.
+- South edge, near the middle: ``clk``, ``rst_n``, ``lite_clk`` and
+  ``lite_rst_n``, 0.96 um apart.
+
+The spans follow the data flow. The input register's bytes lie along the
+west edge beside their pins and feed the input buffer and the spill register
+in the south-west of the core, so the stream input starts near the south
+corner; its handshake pins end the bus at the north, on the side of the
+header parser, which they reach. The output register's bytes lie along the
+east edge and are filled from the window banks in the south-east, so the
+stream output starts at the south corner as well, and its handshake again
+ends the bus. The AXI4-Lite pins sit over the register bank, and the scan
+pins near the south-east corner. Address bits
+1 and 0 of ``s_axil_awaddr`` and ``s_axil_araddr`` are not read (Interface,
+section Registers). The worst port paths and the routing demand near both
+edges with the pins in this order are in the record Bus pins in index order.
+
+The table below is generated from the routed layout by ``make pin-table``,
+and sign-off compares it with the table built from each new layout, so it
+cannot fall behind the layout. Its order column gives each bus's direction.
 
 .. include:: pin_table.rst
+
+Spare cells
+-----------
+
+The block carries spare cells in its base layers for metal-only changes after
+tape-out. They stand in 42 groups on a grid of 12 columns and 5 rows over the
+core (a grid point that falls in a macro or the keep-out takes a group within
+4 um of it or none; 18 points had none). Each group fills two adjacent rows
+with cells of the kinds and drive strengths that the design uses, all of the
+regular threshold voltage:
+
+- ``INVx1``, ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``,
+  ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``OAI22x1`` and a ``TIELOx1`` in the
+  first row;
+- ``AO21x1``, ``AO22x1`` (with an inverter, the two-input multiplexer, since
+  the kit has no multiplexer cell), ``AO221x1``, ``XOR2x2``, two ``SDFHx1``
+  flip-flops and a ``TIELOx1`` in the second.
+
+That is 756 cells, about 1% of the design's. Every input of a row's cells,
+the flip-flops' clock, data, scan input and scan enable included, is held by
+the row's tie-low cell on a net named ``spare_GG_tie0`` or ``spare_GG_tie1``;
+outputs are left open. The spare flip-flops are in no scan chain and on no
+clock tree, and every spare cell is fixed in place and kept from repair. The
+floorplan stage writes the list of spare cells to
+``build/pnr/floorplan_spare_cells.tsv``: group, instance (``spare_GG_NN``),
+cell, lower left corner in um, orientation and tie net, in tab-separated
+columns with a header line, for an ECO script to read. A metal-only change
+takes a spare cell's inputs off its tie net, wires them and its output to the
+logic to be changed, and leaves the base layers as they are. The floorplan
+check holds every spare cell to that list (cell, place, fixed, inputs on its
+tie net, nothing on its outputs) on every layout.
 
 Power
 -----
@@ -394,7 +465,6 @@ Known limits
   signals, and their drop, about 44 ohm a rail at 16 tracks, is the chip's
   (Outline, keep-out and corridor).
 - The skew allowed between the ``clk`` and ``lite_clk`` pins is small (Clocks).
-- The bus bits are not in index order along the edges (Pins).
 - ``rst_n`` and ``lite_rst_n`` must be timed on the netlist, not with the
   timing models (Port timing).
 - Scan capture runs at the scan clock's 100 MHz only, and the memories have
