@@ -124,11 +124,18 @@ $(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sum
 		|| { tail -3 $(PNR_DIR)/route_check.log; exit 1; }
 route: $(PNR_DIR)/route.odb
 
-# slew, capacitance and fanout mended on the extracted routes, and the touched nets routed again
-$(STAMP_DIR)/eco.sum: $(PNR_DIR)/route.odb flow/eco.tcl flow/reports.tcl $(ROUTE_CHECK) $(LAYOUT_COMMON) FORCE
+# slew, capacitance, fanout and hold mended on the extracted routes, in functional and then in shift mode,
+# and the touched nets routed again
+$(STAMP_DIR)/eco.sum: $(PNR_DIR)/route.odb flow/eco.tcl flow/reports.tcl constraints/shift.sdc $(ROUTE_CHECK) \
+		$(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
-	INPUT=$(PNR_DIR)/route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/eco \
+	INPUT=$(PNR_DIR)/route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/eco_func \
+		$(LAYOUT) flow/eco.tcl > $(PNR_DIR)/eco_func.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/eco_func.log
+	INPUT=$(PNR_DIR)/eco_func $(LAYOUT) $(ROUTE_CHECK) > $(PNR_DIR)/eco_func_check.log 2>&1 \
+		|| { tail -3 $(PNR_DIR)/eco_func_check.log; exit 1; }
+	INPUT=$(PNR_DIR)/eco_func SDC=constraints/shift.sdc STAGE=$(PNR_DIR)/eco \
 		$(LAYOUT) flow/eco.tcl > $(PNR_DIR)/eco.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/eco.log
 	INPUT=$(PNR_DIR)/eco $(LAYOUT) $(ROUTE_CHECK) > $(PNR_DIR)/eco_check.log 2>&1 \

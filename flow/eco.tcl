@@ -18,6 +18,17 @@ foreach corner $timing_corners {
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 
+# Hold is repaired here on the extracted routes in each mode, because the repairs of the earlier stages
+# judged it on estimates, and those of shift mode only before the routes. The inputs whose setup paths
+# into the header parser are tight are left out in shift mode, as at the clock tree stage.
+set mode [expr {[llength [get_clocks -quiet scan_clk]] && ![llength [get_clocks -quiet clk]] ? "shift" : "func"}]
+if {$mode eq "shift"} {
+    set_false_path -hold -from [get_ports $shift_hold_excluded]
+    set hold_before [sta::worst_slack -min]
+}
+set hold_needed [expr {$hold_before < $hold_margin}]
+puts [format "eco: %s mode, worst hold %.1f ps on the extracted routes, margin %d ps" $mode $hold_before $hold_margin]
+
 # The timer gives a net that case analysis holds constant no slew at all, while sign-off times it as if it
 # switched (the scan_en tree in functional mode), so limits are judged with the case analysis lifted.
 set held {}
@@ -34,7 +45,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 set slew_margin 7
 if {[sta::max_slew_check_slack_limit] >= $slew_margin / 100.0
     && [sta::max_capacitance_check_slack_limit] >= 0
-    && [sta::max_fanout_check_slack_limit] >= 0} {
+    && [sta::max_fanout_check_slack_limit] >= 0 && !$hold_needed} {
     puts "eco: nothing to mend"
     write_db $::env(STAGE).odb
     write_def $::env(STAGE).def
@@ -55,6 +66,15 @@ remove_fillers
 set before [cell_places]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
+foreach {port value} $held {
+    set_case_analysis $value $port
+}
+if {$hold_needed} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
+foreach {port value} $held {
+    unset_case_analysis $port
+}
 
 # Cells that the repair left as they were are locked, so that only new and resized cells move.
 set block [ord::get_db_block]

@@ -77,9 +77,11 @@ set clock_balance_tolerance 8
 set lite_delay_buffers 16
 
 # timing repair, in ps
-set setup_margin 15
-set hold_margin 10
+set setup_margin 30
+set hold_margin 12
 set hold_buffer_percent 15
+# inputs left out of hold repair in shift mode, because their setup paths into the header parser are tight
+set shift_hold_excluded {s_axis_tvalid m_axis_tready}
 
 # fill, largest first, in each threshold flavour because rows take the implant of the cells beside them
 set fill_cells {}

@@ -13,9 +13,12 @@ estimate_parasitics -placement
 # hold in shift mode
 # The resets and scan_en are inputs timed against scan_clk here, with no hold budget, and reach the
 # register pins through little more than their port buffers. Functional mode never times them for hold.
-# The stream inputs were repaired in functional mode against the same trees, and buffers added at their
-# ports would lengthen the tight setup paths that start there, so this session leaves them out.
-set_false_path -hold -from [get_ports {s_axis_* m_axis_tready}]
+# The stream inputs were repaired in functional mode against the same trees, but shift mode times them
+# from another reference register, whose clock arrives up to 35 ps earlier than the input register's; with
+# the bus pins in index order that left s_axis_tdata 4 ps of hold at sign-off. So they are repaired here
+# too, but for s_axis_tvalid and m_axis_tready, whose setup paths into the header parser are the tight
+# ones that start at the ports.
+set_false_path -hold -from [get_ports $shift_hold_excluded]
 report_wns -min
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
