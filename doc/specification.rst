@@ -893,4 +893,6 @@ placed instances.
 The Huffman table builder's 19,770 cells are 27% of the first synthesis, for
 the sorted symbol list above, and it is the largest part of the overrun
 (14,270 cells over its estimate of 5,500). The cell ceiling of the sign-off
-limits, 96,000 cells, stays as it is.
+limits, 96,000 cells, stays as it is. From release 1.1 the layout also holds
+756 spare cells for metal-only changes (Integration, section Spare cells),
+which the placed count of its whole run includes.
