@@ -175,12 +175,12 @@ and the requirements share the chip's limit out between the levels, so the
 chip's budget must give this block 3% and hold its own drop to the rest.
 
 The power and drop figures are those of the whole sign-off run of commit
-8b7699f from a clean checkout (record Whole sign-off run of release 1.0), and
+fcba061 from a clean checkout (record Whole sign-off run of release 1.1), and
 they are estimates, because the SRAM views are characterized at the typical
-corner only. In that run the block drew 62.8 mW in the workload run at the
+corner only. In that run the block drew 63.0 mW in the workload run at the
 typical corner, 50.4 mW of it in the macros, which makes about 2.0 W for 32
-copies running the workload at once. The worst rail dropped 14.9 mV (2.12%)
-in sign-off's analysis, 6.1 mV below the limit, and 17.0 mV (2.42%) in the
+copies running the workload at once. The worst rail dropped 15.4 mV (2.20%)
+in sign-off's analysis, 5.6 mV below the limit, and 16.9 mV (2.42%) in the
 project's own grid script, which sets every net to 0.1 transitions a cycle.
 
 Clocks
@@ -454,13 +454,16 @@ Known limits
   by 10% at both corners, so the memories' timing arcs, the models' arcs
   through them, the power and the IR drop are estimates.
 - The memories have no layout in the kit and are empty cells in the GDS.
-- The block has 81,214 placed cells in the whole run of commit 8b7699f, fill
-  and taps aside, against the first estimate of 48,000 placed instances
-  (Specification, section Size). The outline follows the measured cell
-  count.
-- The block is not signed off. The whole sign-off run of commit 8b7699f ended
-  open on the mutant bar alone (24 of 30 caught; record Whole sign-off run
-  of release 1.0), and a release run cannot pass while an item is open.
+- The block has 83,819 placed cells in the whole run of commit fcba061, fill
+  and taps aside and the 756 spare cells included, against the first
+  estimate of 48,000 placed instances (Specification, section Size). The
+  outline follows the measured cell count.
+- The block is not signed off. The whole sign-off run of commit fcba061 ended
+  open on the mutant bar alone (25 of 30 caught; record Whole sign-off run
+  of release 1.1), and a release run cannot pass while an item is open.
+- The timing models are up to 6.6 ps pessimistic against flat timing at the
+  setup of ``s_axil_arvalid`` and ``s_axil_araddr``, which fan out to every
+  read data register (record Whole sign-off run of release 1.1).
 - The monitor's supply wires share the corridor's 49 M5 tracks with its
   signals, and their drop, about 44 ohm a rail at 16 tracks, is the chip's
   (Outline, keep-out and corridor).

@@ -207,3 +207,30 @@ area without fill, taps or macros.
      - 0
      - 73,607 cells after synthesis, 81,214 placed, 11,780 um2
      - ``signoff_release.rst``
+   * - route-11 (bus pins in index order, 756 spare cells; 958378c)
+     - routed, ECO with nothing to mend, GDS and views; sign-off partial run of the layout checks
+     - +47.7 (sign-off; +37.4 in the flow)
+     - 0
+     - +8.4 (sign-off, shift at FF)
+     - 0
+     - 0
+     - 82,163 placed cells
+     - ``pins.rst``, ``closure_1_1.rst``
+   * - route-12 (setup margin 30 ps, hold margin 12 ps)
+     - routed, GDS and views; sign-off slack and electrical
+     - +71.3 (sign-off; +56.0 in the flow)
+     - 0
+     - +4.4 (sign-off, shift at FF)
+     - 0
+     - 0
+     - n/a
+     - ``closure_1_1.rst``
+   * - route-13 (shift-mode hold at the stream inputs; hold ECO in both modes; bd4cee7)
+     - routed, two ECO sessions, GDS and views; sign-off slack and electrical
+     - +78.4 (sign-off; +68.6 in the flow)
+     - 0
+     - +10.7 (sign-off, shift at FF)
+     - 0
+     - 0
+     - 83,819 cells in the final netlist
+     - ``closure_1_1.rst``
