@@ -4,6 +4,8 @@ module register_bank
   input  logic lite_clk,
   input  logic lite_rst_n,
   input  logic port_enable,
+  // the value that port_enable takes at the next lite_clk edge in functional mode
+  input  logic port_enable_next,
 
   input  logic s_axil_awvalid,
   output logic s_axil_awready,
@@ -37,7 +39,7 @@ module register_bank
   output logic abort_command
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5A44_0100;
+  localparam logic [31:0] IDENTIFIER = 32'h5A44_0101;
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
@@ -180,16 +182,29 @@ module register_bank
     if (!lite_rst_n) begin
       control_enable <= 1'b1;
       abort_command <= 1'b0;
-      irq_enable <= 2'b00;
     end else begin
       if (write_control) begin
         control_enable <= write_data[0];
       end
       abort_command <= write_command && write_data[0];
-      if (write_irq_enable) begin
-        irq_enable <= write_data[1:0];
-      end
     end
+  end
+
+  // interrupt enables, with their next state named for the interrupt register
+  logic [1:0] irq_enable_next;
+
+  always_comb begin
+    if (!lite_rst_n) begin
+      irq_enable_next = 2'b00;
+    end else if (write_irq_enable) begin
+      irq_enable_next = write_data[1:0];
+    end else begin
+      irq_enable_next = irq_enable;
+    end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    irq_enable <= irq_enable_next;
   end
 
   // frame end events
@@ -200,17 +215,29 @@ module register_bank
   assign frame_failed = frame_end_event && frame_error_code != ERR_NONE;
 
   // a new event sets a status bit even when the same write clears it
+  logic [1:0] irq_status_next;
+
+  always_comb begin
+    if (!lite_rst_n) begin
+      irq_status_next = 2'b00;
+    end else begin
+      irq_status_next[0] = frame_good || (irq_status[0] && !(write_irq_status && write_data[0]));
+      irq_status_next[1] = frame_failed || (irq_status[1] && !(write_irq_status && write_data[1]));
+    end
+  end
+
+  always_ff @(posedge lite_clk) begin
+    irq_status <= irq_status_next;
+  end
+
   always_ff @(posedge lite_clk) begin
     if (!lite_rst_n) begin
-      irq_status <= 2'b00;
       last_error <= 4'd0;
       last_latency <= 16'd0;
       huffman_cycles <= 16'd0;
       stream0_cycles <= 16'd0;
       sequence_cycles <= 16'd0;
     end else begin
-      irq_status[0] <= frame_good || (irq_status[0] && !(write_irq_status && write_data[0]));
-      irq_status[1] <= frame_failed || (irq_status[1] && !(write_irq_status && write_data[1]));
       if (frame_failed) begin
         last_error <= frame_error_code;
       end
@@ -257,7 +284,17 @@ module register_bank
     end
   end
 
-  assign irq = port_enable && |(irq_status & irq_enable);
+  // The interrupt leaves the block from a register, so that it holds its level without a glitch when an
+  // enable or status bit changes while another keeps it set. The register takes the next state of
+  // port_enable && |(irq_status & irq_enable), so irq has in every cycle the value that this expression has.
+  // It holds the complement, so that the flop's inverting output drives the port through the output buffer.
+  logic irq_n;
+
+  always_ff @(posedge lite_clk) begin
+    irq_n <= !(port_enable_next && |(irq_status_next & irq_enable_next));
+  end
+
+  assign irq = !irq_n;
 
   // read channel
   logic read_pending;
