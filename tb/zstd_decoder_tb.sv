@@ -19,7 +19,7 @@ module zstd_decoder_tb;
   localparam logic [11:0] REG_HUFFMAN_CYCLES = 12'h034;
   localparam logic [11:0] REG_STREAM0_CYCLES = 12'h038;
   localparam logic [11:0] REG_SEQUENCE_CYCLES = 12'h03C;
-  localparam logic [31:0] ID_VALUE = 32'h5A44_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5A44_0101;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -2283,6 +2283,186 @@ module zstd_decoder_tb;
     if (write_responses != writes_completed || read_responses != reads_completed)
       fail($sformatf("%0d write and %0d read responses for %0d writes and %0d reads", write_responses, read_responses, writes_completed, reads_completed));
     check_counters("registers");
+    run_irq_level();
+  endtask
+
+  // irq level
+  // irq is recorded after every lite_clk edge and held, edge by edge, to the level that IRQ_STATUS and
+  // IRQ_ENABLE give from that edge on. Edges are numbered by lite_cycle as read at the edge, as the write
+  // agent numbers them. A zero-delay simulation cannot show the glitch of a gate output between edges, so
+  // release 1.1 passes these steps as well. That irq leaves the block from a register is checked on the
+  // netlist by scripts/check_irq_register.py.
+  bit irq_trace_on = 1'b0;
+  logic irq_trace [longint];
+  longint irq_checked_to = 0;
+  longint irq_edges_checked = 0;
+
+  always @(posedge lite_clk) begin
+    longint edge_number;
+    edge_number = lite_cycle;
+    #(edge_window);
+    if (irq_trace_on) irq_trace[edge_number] = irq;
+  end
+
+  // edges after the last one checked, up to last, with one level before edge change and another from it on
+  task automatic check_irq_until(input string what, input longint last, input logic level_before, input longint change,
+                                 input logic level_after);
+    logic expected;
+    while (lite_cycle <= last) @(posedge lite_clk);
+    #(2 * edge_window);
+    for (longint edge_number = irq_checked_to + 1; edge_number <= last; edge_number++) begin
+      expected = (edge_number < change) ? level_before : level_after;
+      if (!irq_trace.exists(edge_number))
+        fail($sformatf("%s: irq not sampled after lite_clk edge %0d", what, edge_number));
+      else if (irq_trace[edge_number] !== expected)
+        fail($sformatf("%s: irq is %b after lite_clk edge %0d, expected %b", what, irq_trace[edge_number],
+                       edge_number, expected));
+      irq_edges_checked++;
+    end
+    if (last > irq_checked_to) irq_checked_to = last;
+  endtask
+
+  // The error beat of a frame with a bad tkeep on its first beat is held at the sink until the input has
+  // ended and then released just after a lite_clk edge, so its frame end event reaches the register bank a
+  // fixed number of edges later. A write to IRQ_STATUS is taken write_offset edges after that edge.
+  task automatic held_error_frame(input string name, input logic [31:0] status_write, input int write_offset,
+                                  output longint release_edge, output longint write_edge);
+    int f;
+    int ticket;
+    logic [1:0] response;
+    f = copy_frame(suite_frames[3], name);
+    frames[f].bad_keep_beat = 0;
+    frames[f].output_length = 0;
+    frames[f].error_code = 15;
+    sink_hold = 1'b1;
+    queue_frame(f);
+    while (!(frames[f].input_finished && m_axis_tvalid)) @(posedge clk);
+    if (!(m_axis_tuser[1] && m_axis_tlast)) fail($sformatf("%s: the beat held at the sink is not the error beat", name));
+
+    @(posedge lite_clk);
+    release_edge = lite_cycle;
+    if (write_offset == 1) ticket = start_write(REG_IRQ_STATUS, status_write, 4'hF, 0, 0, 0);
+    #(drive_delay);
+    sink_hold = 1'b0;
+    if (write_offset > 1) begin
+      repeat (write_offset - 1) @(posedge lite_clk);
+      ticket = start_write(REG_IRQ_STATUS, status_write, 4'hF, 0, 0, 0);
+    end
+    finish_write(ticket, response);
+    write_edge = write_accept_cycle;
+    if (response !== OKAY) fail($sformatf("%s: write to IRQ_STATUS answered %0d", name, response));
+    if (write_edge != release_edge + write_offset)
+      fail($sformatf("%s: write taken at lite_clk edge %0d, %0d after the release, not %0d", name, write_edge,
+                     write_edge - release_edge, write_offset));
+    wait_frame(f);
+    wait_cycles(16);
+    if (!frames[f].failed || frames[f].beats_out != 1) fail($sformatf("%s: %0d beats, failed %0d", name, frames[f].beats_out, frames[f].failed));
+  endtask
+
+  localparam int EVENT_SEARCH = 6;
+  localparam logic [31:0] CLEAR_WRITES [2] = '{32'h1, 32'h3};
+
+  task automatic run_irq_level();
+    logic [31:0] data;
+    longint write_edge;
+    longint rise_edge;
+    longint release_edge;
+    longint event_edge;
+    longint release_edges [EVENT_SEARCH + 1];
+    longint write_edges [EVENT_SEARCH + 1];
+    longint clear_edges [EVENT_SEARCH + 1];
+    bit kept [EVENT_SEARCH + 1];
+    int event_offset;
+    int f;
+    @(posedge lite_clk);
+    irq_trace.delete();
+    irq_trace_on = 1'b1;
+    irq_checked_to = lite_cycle;
+
+    // both status bits set with irq masked
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    irq_enable = 2'b00;
+    run_serial(copy_frame(suite_frames[4], "random[4] for done"));
+    f = copy_frame(suite_frames[3], "bad tkeep for error");
+    frames[f].bad_keep_beat = 0;
+    frames[f].output_length = 0;
+    frames[f].error_code = 15;
+    run_serial(f);
+    expect_register("IRQ_STATUS with both bits set", REG_IRQ_STATUS, 32'h3, 32'h3);
+
+    // enable writes: irq rises at the edge that takes 01, holds through 01 to 10 and back, falls with 00
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    rise_edge = write_accept_cycle;
+    check_irq_until("IRQ_ENABLE 00 to 01", rise_edge + 2, 1'b0, rise_edge, 1'b1);
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    check_irq_until("IRQ_ENABLE 01 to 10 with both status bits set", write_accept_cycle + 2, 1'b1, 0, 1'b1);
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    check_irq_until("IRQ_ENABLE 10 to 01 with both status bits set", write_accept_cycle + 2, 1'b1, 0, 1'b1);
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    write_edge = write_accept_cycle;
+    check_irq_until("IRQ_ENABLE 01 to 00", write_edge + 2, 1'b1, write_edge, 1'b0);
+    write_register(REG_IRQ_STATUS, 32'h3);
+    expect_irq_status = '0;
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    irq_enable = 2'b10;
+    check_irq_until("IRQ_STATUS cleared", write_accept_cycle + 2, 1'b0, 0, 1'b0);
+
+    // Edge of the frame end event. A write of 1 to error is taken at successive edges after the release,
+    // and the bit stays set only when the write comes no later than the event.
+    for (int offset = 1; offset <= EVENT_SEARCH; offset++) begin
+      held_error_frame($sformatf("bad tkeep, error cleared %0d edges after the release", offset), 32'h2, offset,
+                       release_edges[offset], write_edges[offset]);
+      read_register(REG_IRQ_STATUS, data);
+      if (data[0]) fail($sformatf("IRQ_STATUS reads %08x after a failed frame alone", data));
+      kept[offset] = data[1];
+      write_register(REG_IRQ_STATUS, 32'h3);
+      clear_edges[offset] = write_accept_cycle;
+      expect_irq_status = '0;
+    end
+    event_offset = 0;
+    for (int offset = 1; offset <= EVENT_SEARCH; offset++) if (kept[offset]) event_offset = offset;
+    for (int offset = 1; offset <= EVENT_SEARCH; offset++) begin
+      if (kept[offset] != (offset <= event_offset))
+        fail($sformatf("error kept after a write at %0d edges from the release is %0d, but %0d after a write at %0d",
+                       offset, kept[offset], kept[event_offset], event_offset));
+    end
+    if (event_offset == 0 || event_offset == EVENT_SEARCH)
+      fail($sformatf("frame end event not found in the %0d edges after the release of the error beat", EVENT_SEARCH));
+    $display("irq level: the frame end event of a released error beat sets IRQ_STATUS %0d lite_clk edges after the release",
+             event_offset);
+
+    // with error alone enabled, irq rises at the event and falls at the edge that clears error
+    for (int offset = 1; offset <= EVENT_SEARCH; offset++) begin
+      event_edge = release_edges[offset] + event_offset;
+      check_irq_until($sformatf("error cleared %0d edges after the release", offset),
+                      ((write_edges[offset] <= event_edge) ? clear_edges[offset] : write_edges[offset]) - 1,
+                      1'b0, event_edge, 1'b1);
+    end
+
+    // The failing case of release 1.1. Done is cleared by a write taken at the edge at which a failing frame
+    // sets error, both enabled, and irq must stay high. A write that came before the event would show as irq
+    // falling, and a write of 11 after it as IRQ_STATUS 0.
+    foreach (CLEAR_WRITES[i]) begin
+      write_register(REG_IRQ_ENABLE, 32'h2);
+      run_serial(copy_frame(suite_frames[4], $sformatf("random[4] for done, then IRQ_STATUS written with %0d", CLEAR_WRITES[i])));
+      write_register(REG_IRQ_ENABLE, 32'h3);
+      irq_enable = 2'b11;
+      rise_edge = write_accept_cycle;
+      held_error_frame($sformatf("bad tkeep, IRQ_STATUS written with %0d at the event", CLEAR_WRITES[i]), CLEAR_WRITES[i],
+                       event_offset, release_edge, write_edge);
+      expect_register("IRQ_STATUS after done was cleared at the event", REG_IRQ_STATUS, 32'h2, 32'h3);
+      write_register(REG_IRQ_STATUS, 32'h2);
+      expect_irq_status = '0;
+      check_irq_until($sformatf("done cleared by a write of %0d at the edge at which error is set", CLEAR_WRITES[i]),
+                      write_accept_cycle - 1, 1'b0, rise_edge, 1'b1);
+    end
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    irq_enable = 2'b10;
+    check_irq_until("end of the irq level test", write_accept_cycle + 2, 1'b0, 0, 1'b0);
+    irq_trace_on = 1'b0;
+    irq_trace.delete();
+    $display("irq level: %0d lite_clk edges checked", irq_edges_checked);
+    check_counters("irq level");
   endtask
 
   // The frames of the stream0 suite differ only in the symbols of streams 1 to 3, so they must read one
