@@ -321,3 +321,41 @@ the change for the review. Its findings, and the change's own case, follow.
      - minor
      - Specification (Keep-out, Power grid) and integration notes updated.
      - Reading of the documents
+
+Interrupt output
+----------------
+
+Release 1.2 changes the register bank for the finding below. The block's
+version in the ID register goes from 1.0 to 1.1 (0x5A440101), so software
+can tell the two apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - ``irq`` from a gate. In release 1.1 ``irq`` was ``port_enable &&
+       |(irq_status & irq_enable)`` formed by gates from several registers.
+       With both IRQ_STATUS bits set, a write of IRQ_ENABLE from 01 to 10
+       keeps the level high in every cycle, but the gate output dips for the
+       skew between the two enable registers' clock-to-output and wire
+       delays. The same happens when a write of 1 clears ``done`` in the
+       ``lite_clk`` cycle in which a failing frame sets ``error``, both
+       enabled. A chip that synchronizes ``irq`` into another clock, or
+       takes it as an edge, can see a false interrupt.
+     - major
+     - ``irq`` is driven from a flip-flop of ``lite_clk`` that takes the
+       next state of the same expression, so its value in every cycle is
+       unchanged and it changes only by the flip-flop's clock-to-output
+       delay after an edge.
+     - The irq level test at the end of ``+test=registers``, which checks
+       ``irq`` after every ``lite_clk`` edge against the level that the
+       status and enables give from that edge, in both failing cases at the
+       exact edge. A zero-delay simulation cannot show the glitch, so the
+       fix itself is covered by the netlist check
+       ``scripts/check_irq_register.py``

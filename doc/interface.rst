@@ -109,7 +109,8 @@ Ports
      - 1
      - out
      - lite_clk
-     - Interrupt, high while any enabled interrupt status bit is set
+     - Interrupt, high while any enabled interrupt status bit is set. Driven
+       from a flip-flop of ``lite_clk``
    * - ``scan_clk``
      - 1
      - in
@@ -149,8 +150,9 @@ Writes honour ``s_axil_wstrb``.
    * - 0x000
      - ID
      - RO
-     - 0x5A440100
-     - Block identifier and version 1.0
+     - 0x5A440101
+     - Block identifier 0x5A44 in bits 31 to 16 and version 1.1 in bits 15
+       to 0. Releases 1.0 and 1.1 of the block read 0x5A440100 (version 1.0)
    * - 0x004
      - CONTROL
      - RW
@@ -354,6 +356,28 @@ write response has been transferred. ``s_axil_bvalid`` is high exactly from
 the cycle after both are accepted until the response is transferred.
 ``s_axil_arready`` is low and ``s_axil_rvalid`` high from the cycle after a
 read address is accepted until the read data is transferred.
+
+Interrupt. ``irq`` is the output of a flip-flop clocked by ``lite_clk``. At
+each rising edge the flip-flop takes the value that IRQ_STATUS and
+IRQ_ENABLE give from that edge on, so in every ``lite_clk`` cycle ``irq`` is
+high exactly when a status bit and its enable are both set, cycle for cycle
+as in release 1.1, where gates formed the same function from the registers.
+``irq`` changes only just after rising edges of ``lite_clk``, by the
+flip-flop's clock-to-output delay, and it holds its level without a glitch
+when one enabled bit clears at the edge at which another sets (an
+IRQ_ENABLE write from 01 to 10 with both status bits set, or a write of 1
+to ``done`` at the edge at which a failing frame sets ``error``, both
+enabled). The chip can therefore synchronize ``irq`` into another clock or
+take it as an edge. Its output delay is timed as a clock-to-output path of
+``lite_clk``, and no longer through logic from several registers.
+
+``irq`` is low from the edge at which the register bank enters reset, the
+edge at which its readies and valids fall, and it stays low after release
+until a status bit and its enable are set again. The flip-flop has no reset
+of its own, so from power-up ``irq`` is unknown until the register bank
+first enters reset. In test mode, where the synchronizer is bypassed,
+``irq`` falls at the first rising edge of ``lite_clk`` after ``lite_rst_n``
+falls, not at once with the pin.
 
 Abort. A write to COMMAND ``abort`` while no frame is in flight has no effect.
 An abort during a frame ends that frame with error 13 within 32 ``clk``
