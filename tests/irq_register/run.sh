@@ -1,0 +1,27 @@
+#!/bin/sh
+# each sample netlist with the exit status and verdict that the register check must give it
+set -u
+cd "$(dirname "$0")"
+
+status=0
+while read -r sample expected verdict; do
+    output=$(python3 ../../scripts/check_irq_register.py --clock lite_clk "$sample" 2>&1)
+    result=$?
+    printf '%s\n' "$output" | sed "s|^|$sample: |"
+    if [ "$result" -ne "$expected" ] || ! printf '%s\n' "$output" | grep -q "^irq register: $verdict"; then
+        echo "$sample: exit status $result, expected $expected with 'irq register: $verdict'"
+        status=1
+    fi
+done <<'LIST'
+buffer_from_flop.v 0 pass
+two_buffers.v 1 FAIL
+core_clock.v 1 FAIL
+positional_pins.v 2 can't check
+LIST
+
+if [ "$status" -eq 0 ]; then
+    echo "irq register samples: pass"
+else
+    echo "irq register samples: FAIL"
+fi
+exit "$status"
