@@ -72,6 +72,56 @@ def macro_boxes(def_path):
         fail(f"no macro in {def_path}")
     return boxes
 
+def run_windows(folder):
+    """The drc check of one out folder, the die's grid (columns, rows, width, height) and the windows it ran."""
+    report_path = os.path.join(folder, "report.json")
+    if not os.path.exists(report_path):
+        fail(f"no {report_path}")
+    report = json.load(open(report_path))
+    drc = report.get("checks", {}).get("drc")
+    if not drc:
+        fail(f"{report_path} has no drc check")
+    ran = None
+    for note in drc.get("notes", []):
+        found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if found:
+            ran = (int(found.group(1)), int(found.group(2)))
+    if ran is None:
+        fail(f"{report_path}: no note of the windows that the deck ran on")
+    gds = os.path.join(folder, "drc", "window0.gds")
+    if not os.path.exists(gds):
+        fail(f"no {gds}")
+    layout = db.Layout()
+    layout.read(gds)
+    die = layout.top_cell().dbbox()
+    columns, rows = math.ceil(die.width() / 10 - 1e-9), math.ceil(die.height() / 10 - 1e-9)
+    if columns * rows != ran[1]:
+        fail(f"{folder}: a grid of {columns} x {rows} does not give the {ran[1]} windows of the note")
+    width, height = die.width() / columns, die.height() / rows
+    samples = sorted(name for name in os.listdir(os.path.join(folder, "drc")) if re.fullmatch(r"window\d+\.gds", name))
+    if len(samples) != ran[0]:
+        fail(f"{folder}: {len(samples)} sample files, the note says {ran[0]}")
+    seen = set()
+    for name in samples:
+        boxes = sample_boxes(os.path.join(folder, "drc", name))
+        window = lambda c, r: db.DBox(c * width, r * height, (c + 1) * width, (r + 1) * height)
+        score = lambda c, r: sum((box & window(c, r)).area() for box in boxes)
+        ranked = sorted(((score(c, r), c, r) for c in range(columns) for r in range(rows)), reverse=True)
+        if ranked[0][0] <= ranked[1][0]:
+            fail(f"{folder}/drc/{name}: windows {ranked[0][1:]} and {ranked[1][1:]} hold its layers equally")
+        column, row = ranked[0][1:]
+        grown = window(column, row).enlarged(HALO, HALO)
+        inside = sum(1 for box in boxes if grown.contains(box.p1) and grown.contains(box.p2))
+        if inside < 3:
+            fail(f"{folder}/drc/{name}: only {inside} of its layers lie within {HALO} um of window ({column}, {row})")
+        if os.environ.get("DRC_WINDOWS_DEBUG"):
+            print(f"  {name}: ({column}, {row}), {inside} of {len(boxes)} layers within {HALO} um, "
+                  f"runner-up {ranked[1][1:]} at {ranked[1][0] / ranked[0][0]:.2f} of the share")
+        seen.add((column, row))
+    if len(seen) != ran[0]:
+        fail(f"{folder}: {ran[0]} samples fall on {len(seen)} windows")
+    return drc, (columns, rows, die.width(), die.height()), seen
+
 def main():
     args = sys.argv[1:]
     def_path = None
@@ -83,55 +133,10 @@ def main():
     covered = {}
     grid = None
     for folder in sys.argv[1:]:
-        report_path = os.path.join(folder, "report.json")
-        if not os.path.exists(report_path):
-            fail(f"no {report_path}")
-        report = json.load(open(report_path))
-        drc = report.get("checks", {}).get("drc")
-        if not drc:
-            fail(f"{report_path} has no drc check")
-        ran = None
-        for note in drc.get("notes", []):
-            found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
-            if found:
-                ran = (int(found.group(1)), int(found.group(2)))
-        if ran is None:
-            fail(f"{report_path}: no note of the windows that the deck ran on")
-        gds = os.path.join(folder, "drc", "window0.gds")
-        if not os.path.exists(gds):
-            fail(f"no {gds}")
-        layout = db.Layout()
-        layout.read(gds)
-        die = layout.top_cell().dbbox()
-        columns, rows = math.ceil(die.width() / 10 - 1e-9), math.ceil(die.height() / 10 - 1e-9)
-        if columns * rows != ran[1]:
-            fail(f"{folder}: a grid of {columns} x {rows} does not give the {ran[1]} windows of the note")
-        if grid is not None and grid != (columns, rows, die.width(), die.height()):
+        drc, folder_grid, seen = run_windows(folder)
+        if grid is not None and grid != folder_grid:
             fail(f"{folder}: another die than the first folder's")
-        grid = (columns, rows, die.width(), die.height())
-        width, height = die.width() / columns, die.height() / rows
-        samples = sorted(name for name in os.listdir(os.path.join(folder, "drc")) if re.fullmatch(r"window\d+\.gds", name))
-        if len(samples) != ran[0]:
-            fail(f"{folder}: {len(samples)} sample files, the note says {ran[0]}")
-        seen = set()
-        for name in samples:
-            boxes = sample_boxes(os.path.join(folder, "drc", name))
-            window = lambda c, r: db.DBox(c * width, r * height, (c + 1) * width, (r + 1) * height)
-            score = lambda c, r: sum((box & window(c, r)).area() for box in boxes)
-            ranked = sorted(((score(c, r), c, r) for c in range(columns) for r in range(rows)), reverse=True)
-            if ranked[0][0] <= ranked[1][0]:
-                fail(f"{folder}/drc/{name}: windows {ranked[0][1:]} and {ranked[1][1:]} hold its layers equally")
-            column, row = ranked[0][1:]
-            grown = window(column, row).enlarged(HALO, HALO)
-            inside = sum(1 for box in boxes if grown.contains(box.p1) and grown.contains(box.p2))
-            if inside < 3:
-                fail(f"{folder}/drc/{name}: only {inside} of its layers lie within {HALO} um of window ({column}, {row})")
-            if os.environ.get("DRC_WINDOWS_DEBUG"):
-                print(f"  {name}: ({column}, {row}), {inside} of {len(boxes)} layers within {HALO} um, "
-                      f"runner-up {ranked[1][1:]} at {ranked[1][0] / ranked[0][0]:.2f} of the share")
-            seen.add((column, row))
-        if len(seen) != ran[0]:
-            fail(f"{folder}: {ran[0]} samples fall on {len(seen)} windows")
+        grid = folder_grid
         for key in seen:
             covered.setdefault(key, []).append(folder)
         figures = drc.get("figures", {})
@@ -162,4 +167,5 @@ def main():
             print(f"windows {label}: {len(keys)}, of them {sum(1 for v in shares if v >= 0.5)} at least half "
                   f"covered by macros, {sum(1 for v in shares if v == 0)} with no macro (macros from {def_path})")
 
-main()
+if __name__ == "__main__":
+    main()
