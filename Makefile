@@ -11,14 +11,25 @@ PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 SYNTH_DIR = $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr
+# the stage that is signed off: the patch of release 1.2, or the routed and repaired base of release 1.1
+TOP = $(if $(filter 1.1,$(RELEASE)),$(PNR_DIR)/eco,$(PNR_DIR)/patch)
+CHAIN_LIST = $(if $(filter 1.1,$(RELEASE)),$(PNR_DIR)/global_place_chains.tsv,$(PNR_DIR)/patch_chains.tsv)
 STAMP_DIR = $(BUILD)/stamps
 RTL_LIST ?= $(BUILD)/rtl.f
+
+# Release 1.2 is a metal-only change of release 1.1: the base layers are built from the sources of 1.1, of
+# which these three keep a copy under rtl/release_1_1, and the patch stage maps the changes of the current
+# sources onto the spare cells. RELEASE=1.1 builds release 1.1 itself.
+RELEASE ?= 1.2
+BASE_RTL_LIST = $(BUILD)/rtl_base.f
+BASE_RTL_KEPT = register_bank reset_synchronizer zstd_decoder
+NEW_SYNTH_DIR = $(BUILD)/synth_1_2
 
 export TECH_DIR
 export QT_QPA_PLATFORM = offscreen
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan global_place place cts global_route route eco final gds views signoff image checks equivalence early flow-ci ci clean FORCE
+.PHONY: all tech synth synth-1.2 floorplan global_place place cts global_route route eco patch final gds views signoff image checks equivalence early flow-ci ci clean FORCE
 .PHONY: cases cases-check function assertions x-check
 
 all: place image checks
@@ -35,6 +46,8 @@ endef
 $(BUILD)/rtl.f: design.json
 	@mkdir -p $(dir $@)
 	tclsh scripts/design_files.tcl design.json > $@
+$(BASE_RTL_LIST): $(BUILD)/rtl.f
+	sed $(foreach unit,$(BASE_RTL_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_1/$(unit).sv#') $< > $@
 
 # technology
 $(STAMP_DIR)/tech.sum: flow/tech.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
@@ -45,17 +58,29 @@ $(TECH_DIR)/tech.lef: $(STAMP_DIR)/tech.sum
 tech: $(TECH_DIR)/tech.lef
 
 # synthesis
-$(STAMP_DIR)/synth.sum: tools/synth.tcl constraints/func.sdc $(RTL_LIST) FORCE
+$(STAMP_DIR)/synth.sum: tools/synth.tcl constraints/func.sdc $(BASE_RTL_LIST) FORCE
 	@mkdir -p $(dir $@)
-	@cat $(filter-out FORCE,$^) $$(cat $(RTL_LIST)) | sha256sum > $@.new
+	@cat $(filter-out FORCE,$^) $$(cat $(BASE_RTL_LIST)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_LIST) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1
+	$(SYNTHESIZE) $(SYNTH_DIR) $(BASE_RTL_LIST) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1
 	-tclsh scripts/slvt_share.tcl $@ > $(SYNTH_DIR)/slvt_share.txt
 	@cat $(SYNTH_DIR)/slvt_share.txt
 synth: $(SYNTH_DIR)/zstd_decoder.v
+
+# synthesis of the current sources, which the patch stage maps onto the spare cells and which the
+# sign-off command's equivalence check compares with the patched netlist
+$(STAMP_DIR)/synth_1_2.sum: tools/synth.tcl constraints/func.sdc $(RTL_LIST) FORCE
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) $$(cat $(RTL_LIST)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(NEW_SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth_1_2.sum
+	@mkdir -p $(NEW_SYNTH_DIR)
+	rm -rf $(NEW_SYNTH_DIR)/stages
+	$(SYNTHESIZE) $(NEW_SYNTH_DIR) $(RTL_LIST) $(THREADS) > $(NEW_SYNTH_DIR)/synth.log 2>&1
+synth-1.2: $(NEW_SYNTH_DIR)/zstd_decoder.v
 
 # floorplan, pins in index order, scan flops, spare cells and power grid
 LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc $(STAMP_DIR)/tech.sum
@@ -142,11 +167,32 @@ $(PNR_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 		|| { tail -3 $(PNR_DIR)/eco_check.log; exit 1; }
 eco: $(PNR_DIR)/eco.odb
 
+# Metal-only patch of release 1.2: the changes of the current sources against the base netlist, mapped onto
+# the nearest free spare cells, and the touched nets routed again
+$(STAMP_DIR)/patch.sum: $(PNR_DIR)/eco.odb $(NEW_SYNTH_DIR)/zstd_decoder.v flow/write_netlist.tcl flow/patch.tcl \
+		scripts/eco_plan.py scripts/netlist_logic.py flow/reports.tcl $(ROUTE_CHECK) $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(PNR_DIR)/patch.odb: $(STAMP_DIR)/patch.sum
+	INPUT=$(PNR_DIR)/eco NETLIST=$(PNR_DIR)/patch_base.v $(LAYOUT) flow/write_netlist.tcl > $(PNR_DIR)/patch_base.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/patch_base.log
+	python3 scripts/eco_plan.py $(PNR_DIR)/patch_base.v $(NEW_SYNTH_DIR)/zstd_decoder.v \
+		$(PNR_DIR)/floorplan_spare_cells.tsv $(PNR_DIR)/patch_plan.tsv > $(PNR_DIR)/patch_plan.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/patch_plan.log; exit 1; }
+	@grep '^eco_plan' $(PNR_DIR)/patch_plan.log
+	INPUT=$(PNR_DIR)/eco SDC=constraints/func.sdc STAGE=$(PNR_DIR)/patch PLAN=$(PNR_DIR)/patch_plan.tsv \
+		SPARES=$(PNR_DIR)/floorplan_spare_cells.tsv CHAINS=$(PNR_DIR)/global_place_chains.tsv \
+		$(LAYOUT) flow/patch.tcl > $(PNR_DIR)/patch.log 2>&1
+	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/patch.log
+	INPUT=$(PNR_DIR)/patch $(LAYOUT) $(ROUTE_CHECK) > $(PNR_DIR)/patch_check.log 2>&1 \
+		|| { tail -3 $(PNR_DIR)/patch_check.log; exit 1; }
+	@grep '^patch:' $(PNR_DIR)/patch.log
+patch: $(PNR_DIR)/patch.odb
+
 # extraction, reports at both corners, final netlist and abstract
-$(STAMP_DIR)/final.sum: $(PNR_DIR)/eco.odb flow/final.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
+$(STAMP_DIR)/final.sum: $(TOP).odb flow/final.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/final.v: $(STAMP_DIR)/final.sum
-	INPUT=$(PNR_DIR)/eco SDC=constraints/func.sdc STAGE=$(PNR_DIR)/final \
+	INPUT=$(TOP) SDC=constraints/func.sdc STAGE=$(PNR_DIR)/final \
 		$(LAYOUT) flow/final.tcl > $(PNR_DIR)/final.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/final.log
 final: $(PNR_DIR)/final.v
@@ -154,12 +200,12 @@ final: $(PNR_DIR)/final.v
 # GDS with the kit's cells; the memories have no layout in the kit and stay empty
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEF = $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
-$(PNR_DIR)/eco.gds: $(PNR_DIR)/eco.odb flow/gds.py $(TECH_DIR)/tech.lef
-	klayout -zz -rd design=$(PNR_DIR)/eco.def -rd gds=$@ -rd tech=$(TECH_DIR)/asap7.lyt \
+$(TOP).gds: $(TOP).odb flow/gds.py $(TECH_DIR)/tech.lef
+	klayout -zz -rd design=$(TOP).def -rd gds=$@ -rd tech=$(TECH_DIR)/asap7.lyt \
 		-rd cells="$(CELL_GDS)" -rd macro_lefs="$(MACRO_LEF)" -rd allow_empty='fake.*' \
 		-r flow/gds.py > $(PNR_DIR)/gds.log 2>&1 || { tail $(PNR_DIR)/gds.log; exit 1; }
 	$(PYTHON_EXE) scripts/check_gds_layers.py $@
-gds: $(PNR_DIR)/eco.gds
+gds: $(TOP).gds
 
 # hand-off views
 # Each timing model and each stand-alone SDC is written in a session of its own for one mode and one corner,
@@ -180,7 +226,7 @@ VIEW_FILES = zstd_decoder.gds zstd_decoder.lef zstd_decoder.v zstd_decoder_lvs.v
 $(VIEWS_WORK):
 	mkdir -p $@
 
-$(VIEWS_DIR)/zstd_decoder.gds: $(PNR_DIR)/eco.gds | $(VIEWS_WORK)
+$(VIEWS_DIR)/zstd_decoder.gds: $(TOP).gds | $(VIEWS_WORK)
 	cp $< $@
 
 $(VIEWS_DIR)/zstd_decoder.v: $(PNR_DIR)/final.v | $(VIEWS_WORK)
@@ -191,9 +237,9 @@ $(VIEWS_DIR)/zstd_decoder.spef: $(PNR_DIR)/final.v | $(VIEWS_WORK)
 	cp $(PNR_DIR)/final.spef $@
 
 # abstract, and the netlist with physical cells and supplies
-$(VIEWS_DIR)/zstd_decoder.lef $(VIEWS_DIR)/zstd_decoder_lvs.v &: $(PNR_DIR)/eco.odb flow/abstract.tcl flow/settings.tcl \
+$(VIEWS_DIR)/zstd_decoder.lef $(VIEWS_DIR)/zstd_decoder_lvs.v &: $(TOP).odb flow/abstract.tcl flow/settings.tcl \
 		| $(VIEWS_WORK)
-	INPUT=$(PNR_DIR)/eco VIEW=$(VIEWS_DIR)/zstd_decoder $(LAYOUT) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	INPUT=$(TOP) VIEW=$(VIEWS_DIR)/zstd_decoder $(LAYOUT) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
 		|| { tail -3 $(VIEWS_WORK)/abstract.log; exit 1; }
 
 # constraints of a mode for its models, without the driving cells
@@ -201,14 +247,14 @@ $(VIEWS_WORK)/model_%.sdc: constraints/%.sdc | $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
 # timing model and stand-alone constraints of a mode and a corner (zstd_decoder_MODE_CORNER)
-$(VIEWS_DIR)/zstd_decoder_%.lib: $(PNR_DIR)/eco.odb $(VIEWS_DIR)/zstd_decoder.spef \
+$(VIEWS_DIR)/zstd_decoder_%.lib: $(TOP).odb $(VIEWS_DIR)/zstd_decoder.spef \
 		$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/model_$(mode).sdc) flow/views.tcl flow/setup.tcl
-	INPUT=$(PNR_DIR)/eco SPEF=$(VIEWS_DIR)/zstd_decoder.spef SDC=$(VIEWS_WORK)/model_$(call view_mode,$*).sdc \
+	INPUT=$(TOP) SPEF=$(VIEWS_DIR)/zstd_decoder.spef SDC=$(VIEWS_WORK)/model_$(call view_mode,$*).sdc \
 		CORNER=$(call view_corner,$*) VIEW=$(basename $@) $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$*_model.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(VIEWS_WORK)/$*_model.log
-$(VIEWS_DIR)/zstd_decoder_%.sdc: $(PNR_DIR)/eco.odb $(VIEWS_DIR)/zstd_decoder.spef \
+$(VIEWS_DIR)/zstd_decoder_%.sdc: $(TOP).odb $(VIEWS_DIR)/zstd_decoder.spef \
 		$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/handoff_sdc.tcl flow/setup.tcl
-	INPUT=$(PNR_DIR)/eco SPEF=$(VIEWS_DIR)/zstd_decoder.spef SDC=constraints/$(call view_mode,$*).sdc \
+	INPUT=$(TOP) SPEF=$(VIEWS_DIR)/zstd_decoder.spef SDC=constraints/$(call view_mode,$*).sdc \
 		CORNER=$(call view_corner,$*) WORK=$(VIEWS_WORK)/$* VIEW=$(basename $@) \
 		$(LAYOUT) flow/handoff_sdc.tcl > $(VIEWS_WORK)/$*_sdc.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(VIEWS_WORK)/$*_sdc.log
@@ -273,7 +319,7 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/README.txt
 # abstract against the routed design: pins, supply ports, open areas and the routing inside them
 .PHONY: check-lef check-model
 check-lef: $(VIEWS_DIR)/zstd_decoder.lef
-	$(PYTHON_EXE) scripts/check_lef_abstract.py --lef $< --def $(PNR_DIR)/eco.def --tech $(TECH_DIR)/tech.lef \
+	$(PYTHON_EXE) scripts/check_lef_abstract.py --lef $< --def $(TOP).def --tech $(TECH_DIR)/tech.lef \
 		--cells $(CELL_LEF) $(MACRO_LEF) --settings flow/settings.tcl --feeds $(PNR_DIR)/floorplan_feed_points.toml
 
 # port slacks of each timing model with its stand-alone SDC against the flat timing of the same mode and corner
@@ -282,7 +328,7 @@ check-model: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/zstd_decoder_$(set).lib $(V
 	status=0; \
 	for set in $(VIEW_SETS); do \
 		mode=$${set%_*}; corner=$${set#*_}; \
-		STEP=flat MODE=$$mode CORNER=$$corner INPUT=$(PNR_DIR)/eco SPEF=$(VIEWS_DIR)/zstd_decoder.spef \
+		STEP=flat MODE=$$mode CORNER=$$corner INPUT=$(TOP) SPEF=$(VIEWS_DIR)/zstd_decoder.spef \
 			SDC=constraints/$$mode.sdc SLACKS=$(VIEWS_WORK)/$${set}_flat.tsv \
 			$(LAYOUT) scripts/check_timing_model.tcl > $(VIEWS_WORK)/$${set}_flat.log 2>&1 \
 			|| { tail -3 $(VIEWS_WORK)/$${set}_flat.log; status=1; continue; }; \
@@ -311,17 +357,24 @@ signoff: views $(PNR_DIR)/route.png $(BUILD)/pin_table.rst
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
-	$(call floorplan_check,$(PNR_DIR)/eco.def) || status=1; \
+	$(call floorplan_check,$(TOP).def) || status=1; \
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/final.v || status=1; \
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(PNR_DIR)/eco.gds || status=1; \
-	INPUT=$(PNR_DIR)/eco SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \
-	INPUT=$(PNR_DIR)/eco SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/power_grid.tcl || status=1; \
-	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/scan_shift.sh $(PNR_DIR)/final.v $(PNR_DIR)/global_place_chains.tsv \
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(TOP).gds || status=1; \
+	INPUT=$(TOP) SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \
+	INPUT=$(TOP) SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/power_grid.tcl || status=1; \
+	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/scan_shift.sh $(PNR_DIR)/final.v $(CHAIN_LIST) \
 		|| status=1; \
 	scripts/x_check.sh || status=1; \
+	$(if $(filter 1.1,$(RELEASE)),,python3 scripts/check_irq_register.py --clock lite_clk $(PNR_DIR)/final.v || status=1;) \
 	$(MAKE) --no-print-directory check-lef || status=1; \
 	$(MAKE) --no-print-directory check-model || status=1; \
 	exit $$status
+
+# Release 1.1 as it was signed off: the base layers with their routing, its GDS and hand-off views, in a
+# build folder of its own
+.PHONY: release-1.1
+release-1.1:
+	$(MAKE) RELEASE=1.1 BUILD=$(BUILD)/release_1_1 TECH_DIR=$(TECH_DIR) views
 
 # picture of the placed design
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb scripts/picture.tcl
@@ -335,7 +388,7 @@ checks: $(PNR_DIR)/place.odb
 
 # equivalence of the last netlist of the CI flow with the RTL
 equivalence: $(PNR_DIR)/global_place.odb
-	$(EQUIVALENCE_PREPARE) $(BUILD)/equivalence $(RTL_LIST) $(PNR_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS)
+	$(EQUIVALENCE_PREPARE) $(BUILD)/equivalence $(BASE_RTL_LIST) $(PNR_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS)
 	cd $$(readlink -f $(BUILD)/equivalence) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
 		|| { tail -20 equivalence.log; exit 1; }
 	tail -3 $(BUILD)/equivalence/equivalence.log
@@ -376,7 +429,7 @@ FORCE:
 # pin table of the Integration chapter, from the routed layout
 # Sign-off compares the committed table with the one built from the routed layout.
 .PHONY: pin-table
-$(BUILD)/pin_table.rst: $(PNR_DIR)/eco.odb scripts/pin_table.tcl
-	tclsh scripts/pin_table.tcl $(PNR_DIR)/eco.def > $@
+$(BUILD)/pin_table.rst: $(TOP).odb scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl $(TOP).def > $@
 pin-table: $(BUILD)/pin_table.rst
 	cp $< doc/pin_table.rst

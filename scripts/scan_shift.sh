@@ -40,10 +40,13 @@ plusargs=$(awk -F '\t' 'NR > 1 { length_of[$1]++ }
     }
   }' "$chain_list")
 
-# every scan flop of the netlist on a chain, but the spare flops, which stay out of the chains
+# every scan flop of the netlist on a chain, but the free spare flops, which stay out of the chains (a spare
+# flop that a metal-only patch takes is stitched in and listed)
 listed=$(awk 'NR > 1' "$chain_list" | wc -l)
 flops=$(grep -c '^ *SDF[HL]x[0-9]_ASAP7_75t_[A-Z]* ' "$netlist" || true)
 spares=$(grep -c '^ *SDF[HL]x[0-9]_ASAP7_75t_[A-Z]* spare_' "$netlist" || true)
+spares_listed=$(awk -F '\t' 'NR > 1 && $3 ~ /^spare_/' "$chain_list" | wc -l)
+spares=$((spares - spares_listed))
 flops=$((flops - spares))
 echo "scan_shift: $netlist, $flops scan flops and $spares spare flops, $listed on the chains of $chain_list"
 if [ "$listed" -ne "$flops" ]; then
