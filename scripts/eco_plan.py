@@ -215,7 +215,7 @@ def sibling_literals(base, register, index):
     return literals
 
 
-def search(target, literals, gates, counts, old=None):
+def search(target, literals, gates, counts, old=None, confirm=None):
     """Smallest circuit of one or two spare gates over the literals that gives the target signature.
 
     With the changed register's present D net (old): where the new function only adds ones to the old
@@ -229,16 +229,18 @@ def search(target, literals, gates, counts, old=None):
     if old is not None and counts.get("AO21", 0) and (old.sig & ~target & MASK) == 0:
         added = target & ~old.sig & MASK
         wide = [literal for literal in literals if (literal.sig & added) == added and (literal.sig & ~target & MASK) != MASK]
-        best = None
+        found = []
         for first, second in itertools.combinations_with_replacement(wide, 2):
             product = first.sig & second.sig
             if product & ~target & MASK:
                 continue
             cost = 1 + first.cost() + (second.cost() if second is not first else 0)
-            if best is None or cost < best["cells"]:
-                best = {"cells": cost, "root": ("gate", "AO21", [first, second, old])}
-        if best is not None:
-            return best
+            found.append((cost, first.text(), second.text(), first, second))
+        # Random patterns meet a rare case (one address and a read at once) only a few times: each
+        # circuit found is held to more pattern sets before it is taken, the cheapest first.
+        for cost, _, _, first, second in sorted(found, key=lambda item: item[:3]):
+            if confirm is None or confirm(["AO21", first, second, old]):
+                return {"cells": cost, "root": ("gate", "AO21", [first, second, old])}
     best = None
     constants = [Literal(0, "0", False)]
     pool = literals + constants
@@ -364,7 +366,8 @@ def main():
             literals = support
         present = [literal for literal in literals if extra and literal.sig == base.value(extra[0])]
         print(f"eco_plan: {kind} {name}: {len(literals)} candidate nets", flush=True)
-        found = search(target, literals, gates, counts, present[0] if present else None)
+        found = search(target, literals, gates, counts, present[0] if present else None,
+                       lambda circuit: confirm(base, new, instance, circuit, gates))
         print(f"eco_plan: {kind} {name}: {found['cells']} cells over {len(literals)} candidate nets")
         if kind == "register":
             sink = f"{base.registers[name]}/D"
@@ -402,6 +405,25 @@ def main():
     for line in plan:
         print("eco_plan: " + " ".join(item for item in line if item))
     print(f"eco_plan: {sum(1 for line in plan if line[0] in ('gate', 'flop'))} spare cells, plan in {plan_path}")
+
+
+EXTRA_SEEDS = range(2, 26)
+
+
+def confirm(base, new, instance, circuit, gates):
+    """Whether an AO21 over base literals gives the new D function of a register on more pattern sets."""
+    kind, first, second, old = circuit
+    for seed in EXTRA_SEEDS:
+        b = nl.Logic(base.netlist, base.library, HELD, seed)
+        n = nl.Logic(new.netlist, new.library, HELD, seed)
+        values = []
+        for literal in (first, second, old):
+            value = b.value(literal.net)
+            values.append(~value & MASK if literal.inverted else value)
+        if gates[kind](values) != n.value(n.pin_net(instance, "D")):
+            print(f"eco_plan: AO21 of {first.text()} and {second.text()} fails on pattern set {seed}")
+            return False
+    return True
 
 
 def verify(base, new, plan, changed, library):

@@ -18,7 +18,8 @@ import os
 import random
 import re
 
-WIDTH = 8192
+COUNTED = 4096
+WIDTH = 8192 + COUNTED
 MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeregfile_128x64")
 MASK = (1 << WIDTH) - 1
 
@@ -233,19 +234,27 @@ def register_name(instance):
 
 
 def leaf_value(key, seed=1):
-    """A leaf's values: a quarter of the patterns with ones at a probability of 1/2, a quarter at 1/32,
-    a quarter at 31/32 and a quarter at 1/2 again, so that wide decodes (an address of all zeros, say)
-    and their neighbours are met too."""
+    """A leaf's values: of the first 8,192 patterns, a quarter with ones at a probability of 1/2, a quarter
+    at 1/32, a quarter at 31/32 and a quarter at 1/2 again, so that wide decodes and their neighbours are
+    met too; then 4,096 patterns that count through the low twelve bits of every input bus."""
     digest = hashlib.sha256(f"{seed}:{key}".encode()).digest()
     generator = random.Random(digest)
-    quarter = WIDTH // 4
+    quarter = (WIDTH - COUNTED) // 4
     words = [generator.getrandbits(quarter) for _ in range(11)]
     sparse = words[1] & words[2] & words[3] & words[4] & words[5]
     dense = words[6] | words[7] | words[8] | words[9] | words[10]
     value = 0
     for index, part in enumerate((words[0], sparse, dense, generator.getrandbits(quarter))):
         value |= part << (index * quarter)
-    return value
+    # a last block counts through every value of each input bus's low twelve bits at once, so that every
+    # address of a decode is met, with the other leaves at random
+    found = re.match(r"port:.*\[(\d+)\]$", key)
+    if found and int(found.group(1)) < 12:
+        bit = int(found.group(1))
+        part = sum(1 << k for k in range(COUNTED) if (k >> bit) & 1)
+    else:
+        part = generator.getrandbits(COUNTED)
+    return value | (part << WIDTH - COUNTED)
 
 
 class Logic:
