@@ -14,6 +14,7 @@ PNR_DIR = $(BUILD)/pnr
 # the stage that is signed off: the patch of release 1.2, or the routed and repaired base of release 1.1
 TOP = $(if $(filter 1.1,$(RELEASE)),$(PNR_DIR)/eco,$(PNR_DIR)/patch)
 CHAIN_LIST = $(if $(filter 1.1,$(RELEASE)),$(PNR_DIR)/global_place_chains.tsv,$(PNR_DIR)/patch_chains.tsv)
+PATCH_SPARES_ENV = $(if $(filter 1.1,$(RELEASE)),,PATCH_SPARES=$(PNR_DIR)/patch_spares.tsv)
 STAMP_DIR = $(BUILD)/stamps
 RTL_LIST ?= $(BUILD)/rtl.f
 
@@ -366,7 +367,7 @@ signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.1,$(RELEASE)),,$(
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
-	$(call floorplan_check,$(TOP).def) || status=1; \
+	$(PATCH_SPARES_ENV) $(call floorplan_check,$(TOP).def) || status=1; \
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/final.v || status=1; \
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(TOP).gds || status=1; \
 	INPUT=$(TOP) SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \

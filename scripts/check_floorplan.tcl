@@ -313,7 +313,35 @@ puts "pin order: $placed_in_order pins in index order at [format %.3f $pin_pitch
 # spare cells
 # The list that the floorplan stage wrote names every spare cell, its cell and place. Each must be there,
 # fixed, with its inputs on its row's tie-low net and nothing on its outputs, and no other cell may sit on
-# a tie net of the spare cells.
+# a tie net of the spare cells. After a metal-only patch, PATCH_SPARES names the patch's list: a spare
+# that it lists as used is held to its cell, place and fixed state only, and a cell that it lists as new
+# (logic that the patch left without loads) may sit on a tie net.
+set patch_state {}
+if {[info exists ::env(PATCH_SPARES)]} {
+    if {![file exists $::env(PATCH_SPARES)]} {
+        fault "PATCH_SPARES names $::env(PATCH_SPARES), which does not exist"
+    } else {
+        set channel [open $::env(PATCH_SPARES)]
+        set header [gets $channel]
+        if {$header ne "instance\tcell\tx_um\ty_um\tstate\tuse"} {
+            fault "$::env(PATCH_SPARES) has an unknown header: $header"
+        }
+        while {[gets $channel line] >= 0} {
+            set fields [split $line "\t"]
+            if {[llength $fields] != 6 || [lindex $fields 4] ni {used free new}} {
+                fault "unparsed line in $::env(PATCH_SPARES): $line"
+                continue
+            }
+            dict set patch_state [lindex $fields 0] [lindex $fields 4]
+        }
+        close $channel
+        puts "spare cells: the patch lists [llength [lsearch -all [dict values $patch_state] used]] used and\
+            [llength [lsearch -all [dict values $patch_state] new]] new"
+    }
+}
+proc patch_state {name} {
+    return [expr {[dict exists $::patch_state $name] ? [dict get $::patch_state $name] : ""}]
+}
 if {![info exists ::env(SPARE_CELLS)] || ![file exists $::env(SPARE_CELLS)]} {
     fault "SPARE_CELLS must name the list of spare cells that the floorplan stage wrote"
 } else {
@@ -345,7 +373,7 @@ if {![info exists ::env(SPARE_CELLS)] || ![file exists $::env(SPARE_CELLS)]} {
             fault "spare cell $name is [$inst getPlacementStatus], not fixed"
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {[$iterm getSigType] in {POWER GROUND} || [patch_state $name] eq "used"} continue
             set net [$iterm getNet]
             set pin [[$iterm getMTerm] getName]
             if {[string match TIE* $cell]} {
@@ -361,7 +389,7 @@ if {![info exists ::env(SPARE_CELLS)] || ![file exists $::env(SPARE_CELLS)]} {
     foreach net [$block getNets] {
         if {![string match spare_*_tie* [$net getName]]} continue
         foreach iterm [$net getITerms] {
-            if {![string match spare_* [[$iterm getInst] getName]]} {
+            if {![string match spare_* [[$iterm getInst] getName]] && [patch_state [[$iterm getInst] getName]] ne "new"} {
                 fault "[[$iterm getInst] getName] is on the spare tie net [$net getName]"
             }
         }
@@ -442,7 +470,8 @@ proc reaches_port {net port} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
+    if {[string match SDF* [[$inst getMaster] getName]]
+        && (![string match spare_* [$inst getName]] || [patch_state [$inst getName]] eq "used")} { incr scan_flops }
 }
 set lengths {}
 set stitched 0

@@ -92,28 +92,28 @@ built = "$build/pin_table.rst"
 [[fault]]
 name = "floorplan_corridor_strap"
 build = "python3 tests/faults/corridor_strap.py build/pnr/patch.def"
-command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv PATCH_SPARES=build/pnr/patch_spares.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "VDD has a shape on M5 in the corridor"
 needs = ["build/pnr/patch.def"]
 
 [[fault]]
 name = "floorplan_feed_points_moved"
 build = "python3 tests/faults/move_feed_points.py build/pnr/floorplan_feed_points.toml"
-command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv PATCH_SPARES=build/pnr/patch_spares.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "the VDD sources in signoff/zstd_decoder.toml differ from the feed points"
 needs = ["build/pnr/patch.def"]
 
 [[fault]]
 name = "floorplan_pin_order"
 build = "python3 tests/faults/swap_pins.py build/pnr/patch.def"
-command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv PATCH_SPARES=build/pnr/patch_spares.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "pin s_axis_tdata[3] is at 5.388 um along the west edge, not at 5.052 um"
 needs = ["build/pnr/patch.def"]
 
 [[fault]]
 name = "floorplan_spare_cell_moved"
 build = "python3 tests/faults/move_spare_cell.py build/pnr/patch.def"
-command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv PATCH_SPARES=build/pnr/patch_spares.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "spare cell spare_00_00 is INVx1_ASAP7_75t_R at"
 needs = ["build/pnr/patch.def"]
 
