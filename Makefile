@@ -351,13 +351,14 @@ floorplan_check = DEF=$(1) FEED_POINTS=$(PNR_DIR)/floorplan_feed_points.toml SPA
 $(PNR_DIR)/route.png: $(PNR_DIR)/route.odb scripts/picture.tcl
 	DEF=$(PNR_DIR)/route.def IMAGE=$@ RESOLUTION=0.4 openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/route_picture.log 2>&1
 
-# pictures of the signed-off layout and of the area around the patch: the spare group that it takes and the
-# register bank logic that it joins (x0 y0 x1 y1 in um)
+# pictures of the signed-off layout and of the area around the patch, with the patch's wires alone: the spare
+# group that it takes and the register bank logic that it joins (x0 y0 x1 y1 in um)
 PATCH_AREA = 45 0 75 24
 $(TOP).png: $(TOP).odb scripts/picture.tcl
 	DEF=$(TOP).def IMAGE=$@ RESOLUTION=0.4 openroad -no_init -exit scripts/picture.tcl > $(TOP)_picture.log 2>&1
 $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
-	DEF=$(PNR_DIR)/patch.def IMAGE=$@ RESOLUTION=0.02 HIDE="M6 M7" AREA="$(PATCH_AREA)" \
+	DEF=$(PNR_DIR)/patch.def IMAGE=$@ RESOLUTION=0.02 HIDE="M6 M7 V5 V6" AREA="$(PATCH_AREA)" \
+		ONLY_NETS=$(PNR_DIR)/patch_nets.txt \
 		openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/patch_area_picture.log 2>&1
 
 # Sign-off from a clean tree: the layout to GDS and views, the sign-off command, then the project's own
