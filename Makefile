@@ -19,11 +19,11 @@ STAMP_DIR = $(BUILD)/stamps
 RTL_LIST ?= $(BUILD)/rtl.f
 
 # Release 1.2 is a metal-only change of release 1.1: the base layers are built from the sources of 1.1, of
-# which these three keep a copy under rtl/release_1_1, and the patch stage maps the changes of the current
-# sources onto the spare cells. RELEASE=1.1 builds release 1.1 itself.
+# which the register bank keeps a copy under rtl/release_1_1, and the patch stage maps the changes of the
+# current sources onto the spare cells. RELEASE=1.1 builds release 1.1 itself.
 RELEASE ?= 1.2
 BASE_RTL_LIST = $(BUILD)/rtl_base.f
-BASE_RTL_KEPT = register_bank reset_synchronizer zstd_decoder
+BASE_RTL_KEPT = register_bank
 NEW_SYNTH_DIR = $(BUILD)/synth_1_2
 
 export TECH_DIR
@@ -47,7 +47,7 @@ endef
 $(BUILD)/rtl.f: design.json
 	@mkdir -p $(dir $@)
 	tclsh scripts/design_files.tcl design.json > $@
-$(BASE_RTL_LIST): $(BUILD)/rtl.f
+$(BASE_RTL_LIST): $(BUILD)/rtl.f Makefile
 	sed $(foreach unit,$(BASE_RTL_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_1/$(unit).sv#') $< > $@
 
 # technology

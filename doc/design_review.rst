@@ -350,8 +350,12 @@ can tell the two apart.
        takes it as an edge, can see a false interrupt.
      - major
      - ``irq`` is driven from a flip-flop of ``lite_clk`` that takes the
-       next state of the same expression, so its value in every cycle is
-       unchanged and it changes only by the flip-flop's clock-to-output
+       next state of the enabled status bits and the present
+       ``port_enable``, so its value in every cycle is unchanged but for the
+       first cycle of a reset, where it falls one cycle later (the next
+       ``port_enable`` is the reset synchronizer's first stage, which feeds
+       nothing but the second; the crossing check failed a first build that
+       took it), and it changes only by the flip-flop's clock-to-output
        delay after an edge.
      - The irq level test at the end of ``+test=registers``, which checks
        ``irq`` after every ``lite_clk`` edge against the level that the

@@ -147,6 +147,46 @@ logic to be changed, and leaves the base layers as they are. The floorplan
 check holds every spare cell to that list (cell, place, fixed, inputs on its
 tie net, nothing on its outputs) on every layout.
 
+Release 1.2 is the first such change. It takes five spare cells of group 02,
+south of the register bank, and leaves the rest free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Cell
+     - Use in release 1.2
+   * - ``spare_02_52``
+     - ``SDFHx1``
+     - the ``irq`` register, clocked from the nearest ``lite_clk`` leaf and
+       stitched into scan chain 0
+   * - ``spare_02_48``, ``spare_02_42``
+     - ``AO22x1``, ``NOR2x1``
+     - its data input, the complement of the enabled interrupt status bits'
+       next state (the ``NOR2x1`` with one input tied low serves as the
+       inverter)
+   * - ``spare_02_36``, ``spare_02_47``
+     - ``INVx1``, ``AO21x1``
+     - bit 0 of the ID value (0x5A440101) into ``s_axil_rdata[0]``
+
+The AND-OR gate that drove ``irq`` in release 1.1 (``_094444_``,
+``AO33x2``) and an inverter that fed only it (``_084699_``, ``INVx1``) now
+drive nothing. They stay in place with their inputs on ``spare_02_tie0`` and
+count as spare cells. Left free are 667 of the 672 logic spare cells (each
+kind 41 or 42 times, the ``SDFHx1`` 83 times) and the 84 tie cells. The patch
+stage writes ``build/pnr/patch_spares.tsv`` (instance, cell, place, state
+used, free or new, and use), and the floorplan check reads it, so that a
+used spare is held to its cell, place and fixed state, and a new one may sit
+on a tie net.
+
+The patch changes the masks M1 to M6 and V1 to V5: every new connection
+leaves a cell pin through V1 and runs on M2 and M3, the longer ones reach M4
+and M5, and the read strobe, which gains a load in the spare group, runs
+partly on M6. M7 and V6, the base layers, the placement, the clock tree but
+for the new sink, the pins and the outline are those of release 1.1, and the
+sign-off configuration holds them so (its ``[frozen]`` table). A later patch can take any free spare; group 02's remaining
+``SDFHx1`` and logic cells lie next to the register bank.
+
 Power
 -----
 
@@ -290,9 +330,10 @@ Test mode and scan
 ------------------
 
 Every flip-flop except the four stages of the two reset synchronizers is on
-one of eight scan chains, 13,041 flip-flops in all. Chains 0 to 6 have 1,630
-stages and chain 7 has 1,631, as the floorplan check counts them on the
-layout with the corridor. Every stage shifts through the flip-flop's inverted
+one of eight scan chains, 13,042 flip-flops in all, the ``irq`` register of
+release 1.2 included. Chains 0 and 7 have 1,631 stages and chains 1 to 6
+have 1,630, as the floorplan check counts them on the layout with the
+corridor. Every stage shifts through the flip-flop's inverted
 output, so a chain with an odd number of stages inverts, and ``scan_out[7]``
 gives the complement of what entered ``scan_in[7]``. The memories are not on
 the chains.
@@ -378,6 +419,15 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
      - ``shift``
      - 2.5 ns
      - 2.5 ns
+
+``irq`` leaves the block from a flip-flop of ``lite_clk`` through the port's
+output buffer (from release 1.2; in release 1.1 it came through gates from
+several registers), so its output delay is met by a clock-to-output path and
+the timing models give it a clock-to-output arc of ``lite_clk``. Its value in
+each ``lite_clk`` cycle is that of release 1.1 but for the first cycle of a
+reset, where it falls one cycle later, and it holds its level
+without a glitch when one enabled interrupt clears at the edge at which
+another sets (Interface, section Behaviour).
 
 The scan ports carry nothing in ``func``, and they are given half a core
 cycle each way so that every endpoint stays timed. ``test_mode`` is held by

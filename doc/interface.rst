@@ -361,7 +361,8 @@ Interrupt. ``irq`` is the output of a flip-flop clocked by ``lite_clk``. At
 each rising edge the flip-flop takes the value that IRQ_STATUS and
 IRQ_ENABLE give from that edge on, so in every ``lite_clk`` cycle ``irq`` is
 high exactly when a status bit and its enable are both set, cycle for cycle
-as in release 1.1, where gates formed the same function from the registers.
+as in release 1.1, where gates formed the same function from the registers,
+but for the first cycle of a reset (below).
 ``irq`` changes only just after rising edges of ``lite_clk``, by the
 flip-flop's clock-to-output delay, and it holds its level without a glitch
 when one enabled bit clears at the edge at which another sets (an
@@ -371,13 +372,18 @@ enabled). The chip can therefore synchronize ``irq`` into another clock or
 take it as an edge. Its output delay is timed as a clock-to-output path of
 ``lite_clk``, and no longer through logic from several registers.
 
-``irq`` is low from the edge at which the register bank enters reset, the
-edge at which its readies and valids fall, and it stays low after release
-until a status bit and its enable are set again. The flip-flop has no reset
-of its own, so from power-up ``irq`` is unknown until the register bank
-first enters reset. In test mode, where the synchronizer is bypassed,
-``irq`` falls at the first rising edge of ``lite_clk`` after ``lite_rst_n``
-falls, not at once with the pin.
+``irq`` falls one ``lite_clk`` cycle after the edge at which the register
+bank enters reset (the edge at which its readies and valids fall), at the
+edge at which the reset clears the status bits, and it stays low after
+release until a status bit and its enable are set again. That first cycle
+of a reset is the only one in which ``irq`` differs from release 1.1, where
+it fell with the readies and valids: the register would need the reset
+synchronizer's first stage to fall with them, and that stage feeds nothing
+but the second. The flip-flop has no reset of its own, so from power-up
+``irq`` is unknown until the register bank first enters reset. In test
+mode, where the synchronizer is bypassed, ``irq`` falls at the first
+rising edge of ``lite_clk`` after ``lite_rst_n`` falls, not at once with the
+pin.
 
 Abort. A write to COMMAND ``abort`` while no frame is in flight has no effect.
 An abort during a frame ends that frame with error 13 within 32 ``clk``

@@ -526,14 +526,16 @@ output. The gate and the registers behind the port see the same registered
 reset, so no port can complete a transfer while the logic behind it is in
 reset, and a neighbour sees the handshakes change only at clock edges.
 ``irq`` is the output of a flip-flop of ``lite_clk`` that takes the next
-state of ``port_enable && |(irq_status & irq_enable)``, with the first
-synchronizer stage (``next_sync_rst_n``) standing for ``port_enable``. It
-therefore falls at the edge at which the register domain enters reset, and
-it holds its level without a glitch when one enabled bit clears as another
-sets. The raw pin reaches only the first synchronizer stage, and every path
-from the synchronizer's stages, to the port gating, the synchronous resets,
-the clock gate enables and the interrupt flip-flop, is timed as an ordinary
-path of its clock. Synchronizing the assertion costs up to three cycles of
+state of ``|(irq_status & irq_enable)`` and the present ``port_enable``. The
+next ``port_enable`` would be the synchronizer's first stage, which must feed
+nothing but the second, so ``irq`` falls one cycle after the edge at which
+the register domain enters reset, together with the status bits that the
+reset clears. It holds its level without a glitch when one enabled bit
+clears as another sets. The raw pin reaches only the first synchronizer
+stage, the first stage feeds only the second, and every path from the
+synchronizer output, to the port gating, the synchronous resets, the clock
+gate enables and the interrupt flip-flop, is timed as an ordinary path of
+its clock. Synchronizing the assertion costs up to three cycles of
 latency before the domain is in reset, which nothing relies on.
 
 A reset of the core domain alone drops any frame in flight and returns every

@@ -451,5 +451,4 @@ Each wrapper holds its macro as ``u_macro``.
    * - Reset synchronizers
      - ``u_reset_sync_core``, ``u_reset_sync_lite``
      - ``reset_synchronizer`` (``clk``, ``async_rst_n``, ``test_mode``,
-       ``sync_rst_n``, and ``next_sync_rst_n``, the first stage, which
-       ``u_register_bank`` takes as ``port_enable_next`` for ``irq``)
+       ``sync_rst_n``)

@@ -4,8 +4,6 @@ module register_bank
   input  logic lite_clk,
   input  logic lite_rst_n,
   input  logic port_enable,
-  // the value that port_enable takes at the next lite_clk edge in functional mode
-  input  logic port_enable_next,
 
   input  logic s_axil_awvalid,
   output logic s_axil_awready,
@@ -286,12 +284,15 @@ module register_bank
 
   // The interrupt leaves the block from a register, so that it holds its level without a glitch when an
   // enable or status bit changes while another keeps it set. The register takes the next state of
-  // port_enable && |(irq_status & irq_enable), so irq has in every cycle the value that this expression has.
-  // It holds the complement, so that the flop's inverting output drives the port through the output buffer.
+  // |(irq_status & irq_enable) and the present port_enable: the next port_enable is the reset
+  // synchronizer's first stage, which feeds nothing but the second. So irq has in every cycle the value of
+  // port_enable && |(irq_status & irq_enable), but for the first cycle of a reset, where it falls one cycle
+  // later. It holds the complement, so that the flop's inverting output drives the port through the output
+  // buffer.
   logic irq_n;
 
   always_ff @(posedge lite_clk) begin
-    irq_n <= !(port_enable_next && |(irq_status_next & irq_enable_next));
+    irq_n <= !(port_enable && |(irq_status_next & irq_enable_next));
   end
 
   assign irq = !irq_n;

@@ -2,9 +2,7 @@ module reset_synchronizer (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
-  output logic sync_rst_n,
-  // the value that sync_rst_n takes at the next clock edge in functional mode (test_mode low)
-  output logic next_sync_rst_n
+  output logic sync_rst_n
 );
 
   // Assertion is synchronized as well as release, so the reset reaches the logic and the port handshakes
@@ -20,8 +18,6 @@ module reset_synchronizer (
   // scan bypass
   // Kit cells keep the bypass apart from the synchronizer, so that synthesis cannot merge the raw pin into
   // the functional path.
-  assign next_sync_rst_n = stage1;
-
   logic test_mode_n;
 
   INVx1_ASAP7_75t_R u_select_inverter (

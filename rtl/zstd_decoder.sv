@@ -49,7 +49,6 @@ module zstd_decoder
   logic register_clk;
   logic core_rst_n;
   logic register_rst_n;
-  logic register_rst_n_next;
 
   clock_mux u_clock_mux_core (
     .functional_clk (clk),
@@ -69,16 +68,14 @@ module zstd_decoder
     .clk         (core_clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (core_rst_n),
-    .next_sync_rst_n ()
+    .sync_rst_n  (core_rst_n)
   );
 
   reset_synchronizer u_reset_sync_lite (
     .clk         (register_clk),
     .async_rst_n (lite_rst_n),
     .test_mode   (test_mode),
-    .sync_rst_n  (register_rst_n),
-    .next_sync_rst_n (register_rst_n_next)
+    .sync_rst_n  (register_rst_n)
   );
 
   // the chains are stitched after placement
@@ -853,7 +850,6 @@ module zstd_decoder
     .lite_clk              (register_clk),
     .lite_rst_n            (register_rst_n),
     .port_enable           (register_rst_n),
-    .port_enable_next      (register_rst_n_next),
     .s_axil_awvalid        (s_axil_awvalid),
     .s_axil_awready        (s_axil_awready),
     .s_axil_awaddr         (s_axil_awaddr),

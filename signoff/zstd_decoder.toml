@@ -14,11 +14,11 @@ gds = "$build/pnr/patch.gds"
 
 # The patch keeps the base layers, the placement, the clock tree, the pins and the outline of release 1.1's
 # routed database, which the base stages rebuild byte for byte. It routes again only the nets whose
-# connections change, on M1 to M5 and V1 to V4; M6, M7, V5 and V6 stay as they were.
+# connections change, on M1 to M6 and V1 to V5; M7 and V6 stay as they were.
 [frozen]
 start = "$build/pnr/eco.def"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M6", "M7", "V5", "V6"]
+layers = ["M7", "V6"]
 except = ["spare_02_52"]
 reason = "spare_02_52, a spare scan flop, now holds the interrupt register and is a new sink of a lite_clk leaf; the patch changes no other part of the tree"
 
