@@ -357,7 +357,7 @@ PATCH_AREA = 45 0 75 24
 $(TOP).png: $(TOP).odb scripts/picture.tcl
 	DEF=$(TOP).def IMAGE=$@ RESOLUTION=0.4 openroad -no_init -exit scripts/picture.tcl > $(TOP)_picture.log 2>&1
 $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
-	DEF=$(PNR_DIR)/patch.def IMAGE=$@ RESOLUTION=0.02 HIDE="M6 M7 V5 V6" AREA="$(PATCH_AREA)" \
+	DEF=$(PNR_DIR)/patch.def IMAGE=$@ RESOLUTION=0.03 HIDE="M6 M7 V5 V6" AREA="$(PATCH_AREA)" \
 		ONLY_NETS=$(PNR_DIR)/patch_nets.txt \
 		openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/patch_area_picture.log 2>&1
 

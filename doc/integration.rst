@@ -214,9 +214,10 @@ only. The drop of the chip's grid up to the feed points adds to it in series,
 and the requirements share the chip's limit out between the levels, so the
 chip's budget must give this block 3% and hold its own drop to the rest.
 
-The power and drop figures are those of the whole sign-off run of commit
-fcba061 from a clean checkout (record Whole sign-off run of release 1.1), and
-they are estimates, because the SRAM views are characterized at the typical
+The power and drop figures are those of the whole sign-off run of release
+1.2, commit a6e240e, from a clean checkout (record Whole sign-off run of
+release 1.2), the same as release 1.1's to the digits given, and they are
+estimates, because the SRAM views are characterized at the typical
 corner only. In that run the block drew 63.0 mW in the workload run at the
 typical corner, 50.4 mW of it in the macros, which makes about 2.0 W for 32
 copies running the workload at once. The worst rail dropped 15.4 mV (2.20%)
@@ -504,16 +505,20 @@ Known limits
   by 10% at both corners, so the memories' timing arcs, the models' arcs
   through them, the power and the IR drop are estimates.
 - The memories have no layout in the kit and are empty cells in the GDS.
-- The block has 83,819 placed cells in the whole run of commit fcba061, fill
-  and taps aside and the 756 spare cells included, against the first
+- The block has 83,819 placed cells in the whole runs of releases 1.1 and
+  1.2 (commits fcba061 and a6e240e), fill and taps aside and the 756 spare
+  cells included, against the first
   estimate of 48,000 placed instances (Specification, section Size). The
   outline follows the measured cell count.
-- The block is not signed off. The whole sign-off run of commit fcba061 ended
-  open on the mutant bar alone (25 of 30 caught; record Whole sign-off run
-  of release 1.1), and a release run cannot pass while an item is open.
-- The timing models are up to 6.6 ps pessimistic against flat timing at the
+- The block is not signed off. The whole sign-off run of release 1.2,
+  commit a6e240e, ended open on the mutant bar alone (25 of 30 caught;
+  record Whole sign-off run of release 1.2), and a release run cannot pass
+  while an item is open.
+- The timing models are up to 6.0 ps pessimistic against flat timing at the
   setup of ``s_axil_arvalid`` and ``s_axil_araddr``, which fan out to every
-  read data register (record Whole sign-off run of release 1.1).
+  read data register (record Whole sign-off run of release 1.2).
+- In release 1.2, ``irq`` falls one ``lite_clk`` cycle later than in release
+  1.1 at the first cycle of a reset (Interface, section Behaviour).
 - The monitor's supply wires share the corridor's 49 M5 tracks with its
   signals, and their drop, about 44 ohm a rail at 16 tracks, is the chip's
   (Outline, keep-out and corridor).

@@ -105,3 +105,25 @@ section and of the source on the start of the decoders, and values of
 opposite parity) are stated but not tested. The sign-off count is 25 of 30,
 one short of the bar, and the row stays in ``signoff/pending`` with the
 reasons of the five survivors (5, 7, 12, 13 and 32).
+
+Release 1.2
+-----------
+
+The draw follows the sources of release 1.2, whose register bank takes
+``irq`` from a register and reads the ID as 0x5A440101. The whole sign-off
+run of commit a6e240e (record Whole sign-off run of release 1.2) and the CI
+run of the same commit gave the same count:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+           note: all: set aside by rule, without proof, and redrawn: 4. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+The survivors are the same five (5, 7, 12, 13 and 32) as in release 1.1,
+none in the register bank, so no survivor of this draw changes something at
+the ports that a new test could catch, and none was added. Mutant 4 (the
+header parser's literal type on a failure), which release 1.1's run proved
+equivalent, was set aside by the command's rule and drawn again in this run.
+The control draw caught 17 of 20 (bar 70%). The row stays in
+``signoff/pending``, at 25 of 30, with its reasons brought up to date.

@@ -4,9 +4,11 @@ Metal-only patch of release 1.2
 Release 1.2 changes two functions of the register bank (``irq`` from a
 register of ``lite_clk``; the ID register reads 0x5A440101) in metal only, on
 the spare cells that release 1.1 placed. This record is of the patch stage
-of commit 0c9aae5 (``make patch``, 8 threads), built in the working build
-folder, and of the checks run on it there. The whole sign-off run of the
-same commit from a clean checkout rebuilt the same files (digests below and
+of commit a6e240e (``make patch``, 8 threads), built in the working build
+folder, and of the checks run on it there; earlier builds of the patch are
+named where they taught something. The whole sign-off run of the same
+commit from a clean checkout rebuilt the same base and patched DEFs byte
+for byte (patched DEF SHA-256 ``9ed557fc3d4dba07615e796b26962f91...``;
 record Whole sign-off run of release 1.2).
 
 Base
@@ -191,6 +193,9 @@ In the working build folder, on the patched layout:
 Pictures
 --------
 
-``runs/patch_1_2.png`` shows the layout, ``runs/patch_area_1_2.png`` the area
-from x = 45 to 75 um and y = 0 to 24 um around spare group 02 (M6 and M7
-hidden), from the whole run's build.
+``runs/patch_1_2.png`` shows the patched layout, from the whole run's build.
+``runs/patch_area_1_2.png`` shows the area from x = 45 to 75 um and y = 0 to
+24 um around spare group 02 with the wires of the patch's 22 nets alone (M6,
+M7, V5 and V6 hidden); it was drawn by ``make build/pnr/patch_area.png`` of
+the commit after a6e240e, which draws it at 0.03 um a pixel in place of
+0.02, from the working build, whose patched DEF is the whole run's.

@@ -234,3 +234,12 @@ area without fill, taps or macros.
      - 0
      - 83,819 cells in the final netlist
      - ``closure_1_1.rst``
+   * - patch-1 (release 1.2 on the spare cells; a6e240e)
+     - base rebuilt byte for byte, patch of 5 spare cells, 22 nets routed again, GDS and views; whole sign-off run
+     - +78.4 (sign-off)
+     - 0
+     - +10.6 (sign-off, shift at FF)
+     - 0
+     - 0
+     - 83,819 cells in the final netlist, none added
+     - ``patch_1_2.rst``, ``signoff_1_2.rst``
