@@ -19,20 +19,22 @@ the patch:
      - Patch nets in it
      - Run by
    * - (4,0)
-     - ``_017695_``, ``_029370_``
-     - «W40»
+     - ``_017695_`` (``port_enable``), ``_029370_`` (the read strobe)
+     - seed 6
    * - (5,0)
-     - 12 nets, the spare group's tie net and the new ID bit's net
-     - «W50»
+     - 12 nets, the new ``AO21x1``'s output and ``spare_02_tie0``
+     - seed 13
    * - (6,0)
      - ``_029370_``, the ``irq`` register's output
-     - «W60»
+     - seed 13
    * - (5,1)
-     - 13 nets: the spare cells' inputs and outputs and the lite_clk leaf
-     - «W51»
+     - 14 nets: the spare cells' inputs, outputs and tie nets and the
+       ``lite_clk`` leaf
+     - seed 13
    * - (6,1)
-     - the lite_clk leaf, the scan chain's two nets, the register's output
-     - «W61»
+     - the ``lite_clk`` leaf, the two scan nets, the ``NOR2x1``'s output,
+       the register's output and ``spare_02_tie1``
+     - seed 6
 
 The runs, all on the patched layout of commit a6e240e (the whole run's
 build, and the working build, whose DEF is the same byte for byte):
@@ -45,4 +47,29 @@ build, and the working build, whose DEF is the same byte for byte):
 - ``--only drc --seed 6 -j 2``, chosen because seed 6 ran (4,0) and (6,1) on
   release 1.1's layout.
 
-«RESULT»
+Each run passed ``drc`` (3 of 3 items) with 0 markers outside the kit's
+14 stock classes, as ``scripts/drc_windows.py`` reads their reports:
+
+.. code-block:: text
+
+   whole run (default draw): drc pass, 0 markers outside the stock classes, 32977 stock markers, 76 windows
+   --seed 13 (40 min 8 s):   drc pass, 0 markers outside the stock classes, 31862 stock markers, 76 windows
+   --seed 6 (42 min 20 s):   drc pass, 0 markers outside the stock classes, 29736 stock markers, 76 windows
+
+``scripts/patch_windows.py`` over the three runs:
+
+.. code-block:: text
+
+   (4,0) run by drc_6
+   (5,0) run by drc_13
+   (6,0) run by drc_13
+   (5,1) run by drc_13
+   (6,1) run by drc_6
+   5 of 5 patch windows run in 3 runs
+
+Every window of the patch was run at least once, with two seeds; the whole
+run's own draw held none of them. The three runs together ran 168 of the
+die's 378 windows on the patched layout; the rest of the die was not sought
+again for release 1.2, whose base layers and wiring outside these five
+windows are release 1.1's (record DRC windows of release 1.1: 270 of 378
+windows run on that layout).

@@ -26,9 +26,11 @@ sink), the pins and the outline are release 1.1's. It holds the design,
 flow and constraints of commit a6e240e, on which `make signoff` ran from a
 clean checkout with an empty build folder (`runs/signoff_1_2.rst`); the
 figures below come from that run unless a row names another. The commits
-after it change no input of the build: they add that run's records, the DRC
-window record of the patch, the tools' notes, and the figures of this README
-and of the integration notes.
+after it change no input of the layout or of the sign-off checks: they add
+that run's records and the DRC window record of the patch, draw the patch's
+picture at a coarser resolution, bring the mutant row's reason in
+`signoff/pending` up to date, and give this README and the integration
+notes their figures.
 
 **The design is not signed off.** The whole run ended
 `SIGNOFF OPEN zstd_decoder (not signed off): 30 passed; open: mutants`:
@@ -109,7 +111,7 @@ typical-only views and are estimates.
 | Spare cells | about 1% in the base layers | 756 cells in 42 groups; 5 used by the patch, 667 logic cells and 84 tie cells free, 2 new | met |
 | Placed instances | about 48,000 (first estimate), corrected to the measured size (Specification, Size) | 73,655 synthesized (73,607), 83,819 placed cells without fill, spare cells included; cell ceiling of the limits 96,000 | over the estimate: see `runs/first_synthesis.rst` |
 | Slew | Liberty limits | worst 237.5 ps against 320 ps | met |
-| DRC | no class of error beyond a stock block's | no marker outside the stock classes in any window run; the patch's 5 windows «DRCPATCH» (`runs/drc_windows_1_2.rst`); 270 of the die's 378 windows run at least once on 1.1's layout (`runs/drc_windows.rst`) | met in the windows run; coverage of the whole die open |
+| DRC | no class of error beyond a stock block's | no marker outside the stock classes in any window run; the patch's 5 windows all run (seeds 13 and 6) (`runs/drc_windows_1_2.rst`); 270 of the die's 378 windows run at least once on 1.1's layout (`runs/drc_windows.rst`) | met in the windows run; coverage of the whole die open |
 | LVS | traced against the database | 0 shorts, 0 of 85,096 nets open (85,093) | met |
 | Hand-off views | GDS, LEF, netlists, Liberty, SPEF, SDC, technology | built by `make views`; abstract and models checked, `irq` with a clock-to-output arc | met |
 | Mutants | 85% of 30, 70% of 20 | 25 of 30, 17 of 20 | open |
