@@ -55,7 +55,10 @@ clocks and resets proved equal, 913 macro inputs too, with ``scan_en`` at 0.
 layers (cells and fill), placement, pins, pin order and outline; the clock
 tree's one change is the new sink that ``except`` allows (``spare_02_52``);
 0 changes on M7 and V6. Its figures: 0 cells added, removed, resized or
-moved, 25 nets rerouted. ``faults`` planted 14 faults, the new
+moved, 25 nets rerouted. ``rtl`` compared the final netlist with the
+design's sources, with 19 of 40,355 compare points (FSE table macro inputs)
+resting on 20,000 random cycles rather than a proof, as its note says (20 of
+40,352 in release 1.1). ``faults`` planted 14 faults, the new
 ``irq_register_from_gate`` among them, and each failed its check.
 
 Timing
@@ -174,4 +177,20 @@ worst difference from flat timing fell from 6.48 and 6.63 ps to 5.81 and
 Release run
 -----------
 
-«RELEASE»
+``signoff run signoff/zstd_decoder.toml --release -j 12 --out
+build/signoff/release`` on the same build and the same checkout, with the new
+``runs/signoff.csv``, took 60 min 52 s, with a sampled DRC run of seed 6 and
+the CI run of the records' commit sharing the machine:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zstd_decoder (not signed off): 31 passed; failed: mutants;
+   not applicable: antenna, levels
+
+Every check that passed in the whole run passed again, ``frozen`` and
+``equiv`` among them, ``record`` passed 16 of 16 against the recorded
+figures, and ``mutants`` failed at 25 of 30 because a release allows no open
+item. Release 1.2 goes ahead from this patched database, not signed off,
+with the mutant bar as its only open item under the sign-off command, and
+the DRC coverage of the whole die open (records DRC windows of release 1.1
+and DRC windows of release 1.2's patch).

@@ -36,7 +36,11 @@ notes their figures.
 `SIGNOFF OPEN zstd_decoder (not signed off): 30 passed; open: mutants`:
 every check passed, `frozen` and `equiv` against the resynthesized sources
 among them, except the mutant bar, which stands open in `signoff/pending`
-at 25 of 30 (85% is 26; `runs/mutants.rst`). «RELEASE_LINE»
+at 25 of 30 (85% is 26; `runs/mutants.rst`). `signoff run --release` on
+the same build ended
+`SIGNOFF FAIL zstd_decoder (not signed off): 31 passed; failed: mutants`,
+because nothing may be open at a release; its record check found the
+figures equal to `runs/signoff.csv`.
 
 Changes since release 1.1 (commit fcba061):
 
