@@ -31,7 +31,7 @@ export QT_QPA_PLATFORM = offscreen
 
 .DELETE_ON_ERROR:
 .PHONY: all tech synth synth-1.2 floorplan global_place place cts global_route route eco patch final gds views signoff image checks equivalence early flow-ci ci clean FORCE
-.PHONY: cases cases-check function assertions x-check
+.PHONY: cases cases-check function assertions x-check census
 
 all: place image checks
 
@@ -396,6 +396,16 @@ image: $(PNR_DIR)/place.png
 checks: $(PNR_DIR)/place.odb
 	$(call floorplan_check,$(PNR_DIR)/place.def)
 	tclsh scripts/slvt_share.tcl $(PNR_DIR)/place.v
+
+# cells of the final layout by the stage that added them, and the workload power by class
+CENSUS_STAGES = floorplan global_place place_repair_design place_repair_timing place cts_func_tree cts_func cts \
+	global_route route eco_func eco
+CENSUS_DEFS = $(foreach stage,$(filter-out $(notdir $(TOP)),$(CENSUS_STAGES)),$(PNR_DIR)/$(stage).def) $(TOP).def
+CENSUS_POWER = $(BUILD)/signoff/zstd_decoder/power/instances.tsv
+census:
+	@for file in $(CENSUS_DEFS) $(CENSUS_POWER); do test -f $$file || { echo "census: no $$file"; exit 1; }; done
+	python3 scripts/census.py $(CENSUS_DEFS) --power $(CENSUS_POWER) --limits signoff/zstd_decoder.limits.toml \
+		--out-tsv $(BUILD)/census.tsv
 
 # equivalence of the last netlist of the CI flow with the RTL
 equivalence: $(PNR_DIR)/global_place.odb
