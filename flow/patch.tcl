@@ -1,14 +1,3 @@
-# Metal-only patch of the routed base: the plan of scripts/eco_plan.py is mapped onto the nearest free spare
-# cells, the logic that the plan leaves without loads is tied off and becomes spare, and only the nets whose
-# connections changed are routed again. No cell is added, moved, resized or removed.
-#
-# INPUT     routed and repaired base (.odb)
-# PLAN      plan of the change (gate, flop and port lines)
-# SPARES    spare-cell list of the floorplan (group, instance, cell, x, y, orientation, tie net)
-# CHAINS    scan chains of the base (chain, stage, instance, inverted)
-# STAGE     output prefix: .odb, .def, _spares.tsv (every spare: used, free or new), _nets.txt (the nets
-#           that were routed again), _chains.tsv, _drc.rpt
-
 set timing_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 
@@ -18,7 +7,6 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 proc read_table {path} {
     set handle [open $path]
@@ -61,7 +49,7 @@ proc find_inst {name} {
     return $inst
 }
 
-# Places of a net's driver: a cell, or the port's pin.
+# place of a net's driver, a cell or the port's pin
 proc net_place {net} {
     set driver [net_driver $net]
     if {$driver ne "NULL"} {
@@ -81,7 +69,7 @@ proc touch {net} {
     }
 }
 
-# The spare cells and their tie nets are dont_touch; it is lifted for the edit only.
+# The spare cells and their tie nets are dont_touch, and the flag is lifted for the edit only.
 proc reconnect {iterm net} {
     set inst [$iterm getInst]
     set old [$iterm getNet]
@@ -96,7 +84,7 @@ proc reconnect {iterm net} {
     foreach object $objects flag $held { $object setDoNotTouch $flag }
 }
 
-# spares: a spare is free while every input is on its group's tie net
+# spare cells and tie nets of the floorplan
 set spare_rows [lrange [read_table $::env(SPARES)] 1 end]
 set spare_group {}
 set tie_nets {}
@@ -108,6 +96,8 @@ foreach row $spare_rows {
         dict set tie_nets $name [find_net $tie]
     }
 }
+
+# A spare is free while every input is on a tie net and its output is unconnected.
 proc spare_free {name} {
     set inst [find_inst $name]
     if {[string match TIELO* [[$inst getMaster] getName]]} { return 0 }
@@ -121,6 +111,7 @@ proc spare_free {name} {
     }
     return 1
 }
+
 proc nearest_spare {cell place} {
     set best ""
     foreach row $::spare_rows {
@@ -135,6 +126,7 @@ proc nearest_spare {cell place} {
     if {$best eq ""} { error "patch: no free spare $cell left" }
     return $best
 }
+
 proc nearest_tie {place} {
     set best ""
     dict for {name net} $::tie_nets {
@@ -147,9 +139,11 @@ proc nearest_tie {place} {
     return $best
 }
 
-# the plan, in its order: each gate or flop takes the free spare of its cell nearest to the places that it
-# joins (the drivers of its input nets, spares already taken for it, and the pin that it drives)
+# plan of the change, with gate, flop and port lines
 set plan [read_table $::env(PLAN)]
+
+# Each gate or flop, in the order of the plan, takes the free spare of its cell nearest to the places that
+# it joins. These are the drivers of its input nets, the spares already taken for it and the pins it drives.
 set chosen_spares {}
 set patch_inst {}
 foreach row $plan {
@@ -190,6 +184,7 @@ foreach row $plan {
 }
 
 # output nets of the taken spares
+set block [ord::get_db_block]
 set patch_net {}
 dict for {id inst} $patch_inst {
     foreach iterm [$inst getITerms] {
@@ -203,6 +198,7 @@ dict for {id inst} $patch_inst {
         }
     }
 }
+
 proc value_net {value} {
     if {[dict exists $::patch_net $value]} {
         return [dict get $::patch_net $value]
@@ -210,7 +206,8 @@ proc value_net {value} {
     return [find_net $value]
 }
 
-# connections of the plan; the nets that lose a load are kept to look for logic left without loads
+# connections of the plan
+# The nets that lose a load are kept, because the logic that drove them may now have no load at all.
 set released {}
 foreach row $plan {
     set kind [lindex $row 0]
@@ -234,8 +231,7 @@ foreach row $plan {
     }
 }
 
-# Each new flop: clock from the nearest leaf of lite_clk, scan enable and scan input of the nearest flop of
-# the chains, ahead of which it is stitched. The chain list follows.
+# leaf nets of lite_clk
 set lite_sinks {}
 foreach pin [all_registers -clock lite_clk -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -245,14 +241,20 @@ foreach pin [all_registers -clock lite_clk -clock_pins] {
     }
 }
 if {![dict size $lite_sinks]} { error "patch: no leaf net of lite_clk found" }
+
+# scan chains of the base (chain, stage, instance, inverted)
 set chain_rows [read_table $::env(CHAINS)]
 set chain_header [lindex $chain_rows 0]
 set chain_rows [lrange $chain_rows 1 end]
+
+# clock and scan of each new flop
 foreach row $plan {
     if {[lindex $row 0] ne "flop"} continue
     set id [lindex $row 1]
     set inst [dict get $patch_inst $id]
     set place [place_of $inst]
+
+    # clock from the nearest leaf net
     set best ""
     dict for {name net} $lite_sinks {
         set d [distance $place [net_place $net]]
@@ -264,6 +266,9 @@ foreach row $plan {
     reconnect [$inst findITerm CLK] $best
     puts [format "patch: flop %s clocked from %s, whose buffer is %.1f um away" [$inst getName] [$best getName] \
         [expr {$best_distance / 1000.0}]]
+
+    # The flop is stitched ahead of the nearest flop of the chains and takes over its scan enable and
+    # scan input.
     set best ""
     foreach chain_row $chain_rows {
         set next [find_inst [string map {\\ ""} [lindex $chain_row 2]]]
@@ -280,6 +285,8 @@ foreach row $plan {
     reconnect [$best_inst findITerm SI] [dict get $patch_net $id]
     puts [format "patch: flop %s stitched into chain %d ahead of stage %d (%s), %.1f um away" [$inst getName] \
         $chain $stage [$best_inst getName] [expr {$best_distance / 1000.0}]]
+
+    # chain list with the new stage
     set rows {}
     foreach chain_row $chain_rows {
         lassign $chain_row c s name inverted
@@ -295,8 +302,8 @@ foreach row $plan {
     set chain_rows $rows
 }
 
-# Logic that drives nothing any more stays in place: its inputs go to the nearest tie net and its output
-# net is removed. It joins the spare cells.
+# Logic that drives nothing any more stays in place and joins the spare cells. Its inputs go to the nearest
+# tie net and its output net is removed.
 set new_spares {}
 set removed_nets {}
 while {[llength $released]} {
@@ -336,7 +343,7 @@ while {[llength $released]} {
     puts "patch: [$driver getName] ([$master getName]) drives nothing now; its inputs are tied to [$tie getName]"
 }
 
-# routing of the touched nets only
+# only the nets whose connections changed are routed again
 set routed {}
 dict for {name net} $touched {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -346,10 +353,12 @@ dict for {name net} $touched {
     }
 }
 puts "patch: [llength $routed] nets to route again"
+
 global_route -start_incremental
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $::env(STAGE)_drc.rpt -verbose 1
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -357,16 +366,20 @@ check_placement -verbose
 write_db $::env(STAGE).odb
 write_def $::env(STAGE).def
 
-# records
+# nets routed again
 set handle [open $::env(STAGE)_nets.txt w]
 puts $handle [join [lsort $routed] \n]
 close $handle
+
+# scan chains with the new flops
 set handle [open $::env(STAGE)_chains.tsv w]
 puts $handle [join $chain_header \t]
 foreach row $chain_rows {
     puts $handle [join $row \t]
 }
 close $handle
+
+# every spare, used, free or new
 set handle [open $::env(STAGE)_spares.tsv w]
 puts $handle "instance\tcell\tx_um\ty_um\tstate\tuse"
 foreach row $spare_rows {

@@ -1,5 +1,6 @@
-# Netlist of a routed database without taps and fill, as the patch plan reads it.
-# INPUT: database (.odb); NETLIST: output Verilog
 source [file dirname [info script]]/setup.tcl
+
 read_db $::env(INPUT).odb
+
+# netlist without taps and fill, as the patch plan reads it
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::env(NETLIST)
