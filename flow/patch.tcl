@@ -1,3 +1,8 @@
+# metal-only patch of release 1.2 on the spare cells
+# reads:  INPUT (routed base, .odb), SDC, PLAN (gate, flop and port lines of the change), SPARES (spare
+#         cells and tie nets of the floorplan), CHAINS (scan chains of the base)
+# writes: STAGE.odb, .def, .spef and _drc.rpt, STAGE_nets.txt (nets routed again), STAGE_chains.tsv (the
+#         chains with the new flops), STAGE_spares.tsv (every spare, used, free or new)
 set timing_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 

@@ -1,3 +1,5 @@
+# netlist of a routed database for the patch plan
+# reads INPUT (.odb), writes NETLIST (Verilog without taps and fill)
 source [file dirname [info script]]/setup.tcl
 
 read_db $::env(INPUT).odb
