@@ -363,3 +363,99 @@ can tell the two apart.
        exact edge. A zero-delay simulation cannot show the glitch, so the
        fix itself is covered by the netlist check
        ``scripts/check_irq_register.py``
+
+Clock structure and hold repair
+-------------------------------
+
+Release 1.3 is a new layout of the same RTL. Its chains run by clock and by
+place, with one lockup latch, the two clock muxes stand side by side, the
+memories' clock pins are balanced with the registers, and hold is repaired
+with the kit's delay cells and a margin taken from measurement. The plan of
+this change was reviewed against the requirements before the layout work,
+and the findings below were kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - A memory clock pin tapped on an upper tree net 80 um away hangs the
+       wire to its buffer (8 to 12 fF) on that net. Every register below
+       the tap then arrives 5 to 20 ps later than when the tap was chosen.
+     - major
+     - The root net is never tapped, and only nets driven by the tree's
+       buffers within 80 um of the memory are taken. The mean arrival of
+       the registers is measured again before each tap, and the memories
+       are balanced in two rounds. A buffer at the tap point, with the
+       long wire its own, was tried first and left the pins up to 70 ps
+       late, so the buffer stands beside the memory.
+     - The clock tree stage's report of each memory pin after
+       legalization, and the memory rows of ``scripts/clock_skew.tcl`` in
+       the whole run
+   * - 23
+     - A tap high in the tree leaves about 115 ps of clock path unshared
+       with the registers at the fast corner, and the 5% derate then takes
+       about 12 ps of hold at the memory inputs.
+     - major
+     - The reach of 80 um keeps the taps near the leaves. Candidates are
+       ranked by the mean arrival at the slow corner, not by derated slack.
+     - Hold at FF and setup at SS at the memory pins in the sign-off
+       timing of both modes
+   * - 24
+     - The two clock pins of a window memory balanced apart can stand 40 ps
+       apart, which the read-rotate-write path loses at the slow corner.
+     - major
+     - All clock pins of one memory on one clock net take one buffer.
+     - The clock tree stage's report (``wclk`` and ``rclk`` within 0.2 ps)
+       and setup at SS in ``func``
+   * - 25
+     - One hold margin without a rule either pads every scan hop or lets
+       the memory inputs and the crossings fail at sign-off.
+     - major
+     - The margin is the largest amount by which the flow's extracted hold
+       slack exceeds sign-off's on endpoints within 30 ps of the limit,
+       7.1 ps at FF on release 1.2, rounded up to 8 ps. The flow times
+       with the constraints' derates.
+     - The per-endpoint comparison in ``runs/hold_margin.rst`` and hold at
+       FF in the sign-off timing of both modes
+   * - 26
+     - Hold repair that sizes a scan flop down slows its functional output
+       into a tight path.
+     - major
+     - Repair sizes a cell only where the setup slack allows, and the
+       delay cells serve the scan hops.
+     - Setup at SS in the stage reports and in sign-off
+   * - 27
+     - With the delay cells free for the whole flow, synthesis, design
+       repair or the tree could use them as repeaters.
+     - minor
+     - The delay cells are allowed only around each hold repair.
+     - The census of cell types by class (no delay cell outside hold
+       repair)
+   * - 28
+     - A walk of chain 0 that enters the ``clk`` tree first puts the
+       ``clk`` stages ahead of the ``lite_clk`` ones, and the crossing
+       then has no latch. A latch counted as a stage adds a cycle to the
+       expected shift.
+     - minor
+     - Chain 0 takes the ``lite_clk`` leaves first, then the ``clk``
+       leaves. The latch is not a stage of the chain list.
+     - The floorplan check's chain rule (one crossing, from ``lite_clk``
+       to ``clk`` through the latch, on chain 0 only), seen to fail by the
+       fault ``floorplan_scan_crossing_without_lockup``, and the scan shift
+       check
+   * - 29
+     - With the chains by clock, no scan path crosses the trees but through
+       the latch, so moving the ``lite_clk`` mux away from its registers
+       adds trunk and gains no path.
+     - minor
+     - The muxes stay side by side. In shift mode the data paths between
+       the two domains, the synchronizers' and the register bank's, are
+       timed on ``scan_clk`` at both ends, and a common point serves them.
+       The ``lite_clk`` tree's power is compared with release 1.2's.
+     - Hold at FF in ``shift`` and the census's clock tree power by clock
