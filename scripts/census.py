@@ -120,7 +120,7 @@ def classify(name, cell, stage, first_stage):
         return "clock muxes", ""
     if cell.startswith("ICG"):
         return "clock gates", ""
-    if re.fullmatch(r"(clkbuf_\S+|clkload\d+|lite_delay\d+|memory_clock\d+)", name):
+    if re.fullmatch(r"(clkbuf_\S+|clkload\d+|lite_delay\d+|memory_clock\d+|memory_clock_delay\d+|scan_clock\d*)", name):
         return "clock tree buffers", ""
     if re.fullmatch(r"hold\d+", name):
         return "hold repair", HOLD_STAGES.get(stage, stage)
@@ -136,6 +136,8 @@ def classify(name, cell, stage, first_stage):
         return "setup repair, restructured logic", ""
     if cell.startswith(("TIEHI", "TIELO")):
         return "tie cells", ""
+    if name == "scan_lockup" and cell.startswith("DLL"):
+        return "latches", ""
     if stage != first_stage:
         return None
     if cell.startswith("SDF"):

@@ -436,7 +436,8 @@ foreach inst [$block getInsts] {
 }
 
 # scan chains
-# Each chain is followed from its scan_in port through buffers to the next SI pin, until the scan_out port.
+# Each chain is followed from its scan_in port through buffers and lockup latches to the next SI pin, until
+# the scan_out port.
 proc next_stages {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -445,7 +446,8 @@ proc next_stages {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|DLL)} $master]} {
+            if {[string match DLL* $master]} { lappend ::latches_passed $inst }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[next_stages [$output getNet]]
@@ -461,7 +463,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV|DLL)} [[$inst getMaster] getName]]} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} { return 1 }
         }
@@ -473,13 +475,60 @@ foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]
         && (![string match spare_* [$inst getName]] || [patch_state [$inst getName]] eq "used")} { incr scan_flops }
 }
+
+# From release 1.3 the lite_clk flops lead chain 0 and hand over to the clk flops once, through the lockup
+# latch, which the lite_clk tree clocks. Earlier releases have no latch, and their crossings are counted.
+source [file dirname [info script]]/../flow/scan_chains.tcl
+set clock_of {}
+set lockup [$block findInst scan_lockup]
+if {![catch {scan_flops_by_clock} by_clock]} {
+    dict for {clock insts} $by_clock {
+        foreach inst $insts { dict set clock_of [$inst getName] $clock }
+    }
+} elseif {$lockup ne "NULL"} {
+    fault "scan chains: the clocks of the scan flops cannot be traced ($by_clock)"
+}
+proc flop_clock_of_latch {latch} {
+    set net [[$latch findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]] && [dict exists $::clock_of [$inst getName]]} {
+            return [dict get $::clock_of [$inst getName]]
+        }
+    }
+    return none
+}
+proc flop_clock {inst} {
+    expr {[dict exists $::clock_of [$inst getName]] ? [dict get $::clock_of [$inst getName]] : "none"}
+}
 set lengths {}
 set stitched 0
+set crossings 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set previous_clock ""
     while {$net ne "NULL"} {
+        set ::latches_passed {}
         set stages [next_stages $net]
+        if {[llength $stages] == 1 && [dict size $clock_of]} {
+            set clock [flop_clock [lindex $stages 0]]
+            set changed [expr {$previous_clock ne "" && $clock ne $previous_clock}]
+            incr crossings $changed
+            if {$lockup ne "NULL"} {
+                if {[llength $::latches_passed] > 1 || ([llength $::latches_passed] && [lindex $::latches_passed 0] ne $lockup)} {
+                    fault "scan chain $chain passes a latch other than scan_lockup"
+                } elseif {$changed != [llength $::latches_passed]} {
+                    fault "scan chain $chain changes clock from $previous_clock to $clock at stage $length\
+                        [expr {$changed ? "without" : "with"}] the lockup latch"
+                } elseif {$changed && ($chain != 0 || $previous_clock ne "lite_clk" || $clock ne "clk")} {
+                    fault "scan chain $chain crosses from $previous_clock to $clock at stage $length"
+                } elseif {$changed && [flop_clock_of_latch $lockup] ne "lite_clk"} {
+                    fault "the lockup latch is not clocked by lite_clk"
+                }
+            }
+            set previous_clock $clock
+        }
         if {[llength $stages] == 0} break
         if {[llength $stages] > 1} {
             fault "scan chain $chain forks after stage $length"
@@ -505,7 +554,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 if {$stitched} {
     set total [tcl::mathop::+ {*}$lengths]
-    puts "scan chains: [join $lengths {, }] stages, $total of $scan_flops scan flops"
+    puts "scan chains: [join $lengths {, }] stages, $total of $scan_flops scan flops, $crossings crossings\
+        between the clock trees[expr {$lockup ne "NULL" ? ", through the lockup latch" : ""}]"
+    if {$lockup ne "NULL" && $crossings != 1} {
+        fault "scan chains cross between the clock trees $crossings times, once is allowed"
+    }
     if {$total != $scan_flops} {
         fault "[expr {$scan_flops - $total}] scan flops are on no chain"
     }

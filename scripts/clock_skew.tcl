@@ -50,7 +50,7 @@ proc sink_latencies {clock corner} {
         }
         set instance [get_property $pin instance]
         set kind [expr {[get_property $instance is_memory] ? "macros" : "registers"}]
-        dict set latencies $kind [get_full_name $instance] $late
+        dict set latencies $kind [get_full_name [expr {$kind eq "macros" ? $pin : $instance}]] $late
     }
     return $latencies
 }
@@ -122,6 +122,19 @@ foreach clock {clk lite_clk} {
             error "clock_skew: clock $clock reaches no register or macro"
         }
         report_latencies $clock $corner $latency($clock,$corner)
+    }
+}
+
+# memory clock pins against the mean of their clock's registers
+puts [format "%-9s %-5s %-40s %9s %9s" clock corner "memory clock pin" latency_ps offset_ps]
+foreach clock {clk lite_clk} {
+    foreach corner {slow fast} {
+        if {![dict exists $latency($clock,$corner) macros]} continue
+        set registers [dict values [dict get $latency($clock,$corner) registers]]
+        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        dict for {memory late} [dict get $latency($clock,$corner) macros] {
+            puts [format "%-9s %-5s %-40s %9.1f %+9.1f" $clock $corner $memory $late [expr {$late - $mean}]]
+        }
     }
 }
 
