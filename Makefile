@@ -11,20 +11,24 @@ PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 SYNTH_DIR = $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr
-# the stage that is signed off: the patch of release 1.2, or the routed and repaired base of release 1.1
-TOP = $(if $(filter 1.1,$(RELEASE)),$(PNR_DIR)/eco,$(PNR_DIR)/patch)
-CHAIN_LIST = $(if $(filter 1.1,$(RELEASE)),$(PNR_DIR)/global_place_chains.tsv,$(PNR_DIR)/patch_chains.tsv)
-PATCH_SPARES_ENV = $(if $(filter 1.1,$(RELEASE)),,PATCH_SPARES=$(PNR_DIR)/patch_spares.tsv)
 STAMP_DIR = $(BUILD)/stamps
 RTL_LIST ?= $(BUILD)/rtl.f
 
-# Release 1.2 is a metal-only change of release 1.1: the base layers are built from the sources of 1.1, of
-# which the register bank keeps a copy under rtl/release_1_1, and the patch stage maps the changes of the
-# current sources onto the spare cells. RELEASE=1.1 builds release 1.1 itself.
-RELEASE ?= 1.2
+# Release 1.3 is a full-mask revision built from the current sources with flow revision 1.3. Release 1.2 is
+# a metal-only change of release 1.1: its base layers are built from the sources of 1.1, of which the
+# register bank keeps a copy under rtl/release_1_1, with flow revision 1.1, and the patch stage maps the
+# changes of the current sources onto the spare cells. RELEASE=1.1 builds release 1.1 itself.
+RELEASE ?= 1.3
 BASE_RTL_LIST = $(BUILD)/rtl_base.f
 BASE_RTL_KEPT = register_bank
 NEW_SYNTH_DIR = $(BUILD)/synth_1_2
+SYNTH_RTL_LIST = $(if $(filter 1.3,$(RELEASE)),$(RTL_LIST),$(BASE_RTL_LIST))
+export FLOW_REVISION = $(if $(filter 1.3,$(RELEASE)),1.3,1.1)
+
+# the stage that is signed off: the routed and repaired layout of releases 1.3 and 1.1, or the patch of 1.2
+TOP = $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch,$(PNR_DIR)/eco)
+CHAIN_LIST = $(PNR_DIR)/$(if $(filter 1.1,$(RELEASE)),global_place,$(if $(filter 1.2,$(RELEASE)),patch,cts_func))_chains.tsv
+PATCH_SPARES_ENV = $(if $(filter 1.2,$(RELEASE)),PATCH_SPARES=$(PNR_DIR)/patch_spares.tsv)
 
 export TECH_DIR
 export QT_QPA_PLATFORM = offscreen
@@ -59,14 +63,14 @@ $(TECH_DIR)/tech.lef: $(STAMP_DIR)/tech.sum
 tech: $(TECH_DIR)/tech.lef
 
 # synthesis
-$(STAMP_DIR)/synth.sum: tools/synth.tcl constraints/func.sdc $(BASE_RTL_LIST) FORCE
+$(STAMP_DIR)/synth.sum: tools/synth.tcl constraints/func.sdc $(SYNTH_RTL_LIST) FORCE
 	@mkdir -p $(dir $@)
-	@cat $(filter-out FORCE,$^) $$(cat $(BASE_RTL_LIST)) | sha256sum > $@.new
+	@cat $(filter-out FORCE,$^) $$(cat $(SYNTH_RTL_LIST)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTHESIZE) $(SYNTH_DIR) $(BASE_RTL_LIST) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1
+	$(SYNTHESIZE) $(SYNTH_DIR) $(SYNTH_RTL_LIST) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1
 	-tclsh scripts/slvt_share.tcl $@ > $(SYNTH_DIR)/slvt_share.txt
 	@cat $(SYNTH_DIR)/slvt_share.txt
 synth: $(SYNTH_DIR)/zstd_decoder.v
@@ -84,7 +88,11 @@ $(NEW_SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth_1_2.sum
 synth-1.2: $(NEW_SYNTH_DIR)/zstd_decoder.v
 
 # floorplan, pins in index order, scan flops, spare cells and power grid
-LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc $(STAMP_DIR)/tech.sum
+LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc $(STAMP_DIR)/tech.sum $(STAMP_DIR)/revision.txt
+$(STAMP_DIR)/revision.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(FLOW_REVISION) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/zstd_decoder.v flow/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/pdn.tcl \
 		$(LAYOUT_COMMON) FORCE
 	$(stamp)
@@ -96,7 +104,7 @@ $(PNR_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum $(TECH_DIR)/tech.lef
 floorplan: $(PNR_DIR)/floorplan.odb
 
 # global placement and scan chains
-$(STAMP_DIR)/global_place.sum: $(PNR_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl \
+$(STAMP_DIR)/global_place.sum: $(PNR_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/scan_chains.tcl \
 		flow/stage_checks.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/global_place.odb: $(STAMP_DIR)/global_place.sum
@@ -118,11 +126,11 @@ $(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sum
 place: $(PNR_DIR)/place.odb
 
 # clock trees, setup and hold repair at both corners, then hold in shift mode
-$(STAMP_DIR)/cts.sum: $(PNR_DIR)/place.odb flow/cts.tcl flow/shift_hold.tcl $(LAYOUT_HOOKS) flow/reports.tcl \
+$(STAMP_DIR)/cts.sum: $(PNR_DIR)/place.odb flow/cts.tcl flow/shift_hold.tcl flow/scan_chains.tcl $(LAYOUT_HOOKS) flow/reports.tcl \
 		constraints/shift.sdc $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
-	INPUT=$(PNR_DIR)/place SDC=constraints/func.sdc STAGE=$(PNR_DIR)/cts_func \
+	INPUT=$(PNR_DIR)/place SDC=constraints/func.sdc STAGE=$(PNR_DIR)/cts_func CHAINS=$(PNR_DIR)/global_place_chains.tsv \
 		$(LAYOUT) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/cts.log
 	INPUT=$(PNR_DIR)/cts_func SDC=constraints/shift.sdc STAGE=$(PNR_DIR)/cts \
@@ -364,7 +372,8 @@ $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
 # Sign-off from a clean tree: the layout to GDS and views, the sign-off command, then the project's own
 # checks. The sign-off command reads the layout of the default build folder unless its configuration
 # takes the folder as a variable.
-signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.1,$(RELEASE)),,$(PNR_DIR)/patch_area.png) $(BUILD)/pin_table.rst
+signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch_area.png) $(BUILD)/pin_table.rst \
+		$(if $(filter 1.3,$(RELEASE)),release-1.2-layout)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
@@ -381,11 +390,15 @@ signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.1,$(RELEASE)),,$(
 	$(MAKE) --no-print-directory check-model || status=1; \
 	exit $$status
 
-# Release 1.1 as it was signed off: the base layers with their routing, its GDS and hand-off views, in a
-# build folder of its own
-.PHONY: release-1.1
+# Releases 1.1 and 1.2 as they were signed off, with their GDS and hand-off views, each in a build folder of
+# its own. Release 1.3 keeps the pins and outline of 1.2, and sign-off compares them with 1.2's layout.
+.PHONY: release-1.1 release-1.2 release-1.2-layout
 release-1.1:
 	$(MAKE) RELEASE=1.1 BUILD=$(BUILD)/release_1_1 TECH_DIR=$(TECH_DIR) views
+release-1.2:
+	$(MAKE) RELEASE=1.2 BUILD=$(BUILD)/release_1_2 TECH_DIR=$(TECH_DIR) views
+release-1.2-layout:
+	$(MAKE) RELEASE=1.2 BUILD=$(BUILD)/release_1_2 TECH_DIR=$(TECH_DIR) patch
 
 # picture of the placed design
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb scripts/picture.tcl
@@ -409,7 +422,7 @@ census:
 
 # equivalence of the last netlist of the CI flow with the RTL
 equivalence: $(PNR_DIR)/global_place.odb
-	$(EQUIVALENCE_PREPARE) $(BUILD)/equivalence $(BASE_RTL_LIST) $(PNR_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS)
+	$(EQUIVALENCE_PREPARE) $(BUILD)/equivalence $(SYNTH_RTL_LIST) $(PNR_DIR)/global_place.v $(SYNTH_DIR)/stages $(THREADS)
 	cd $$(readlink -f $(BUILD)/equivalence) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
 		|| { tail -20 equivalence.log; exit 1; }
 	tail -3 $(BUILD)/equivalence/equivalence.log

@@ -9,6 +9,48 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 
+# scan clock path and clock muxes
+# Shift mode times every input from the register nearest the mean arrival of scan_clk, with no credit for
+# the clock path that it shares with the capturing register. From release 1.3 the port buffer and any
+# cells on the scan_clk wire to the muxes, and the muxes, take strong sizes, so that the early and late
+# arrivals there stay close. The wire's cells are then held at those sizes, because functional mode
+# leaves the wire untimed, and repair would size them down.
+if {$flow_revision >= 1.3} {
+    set nets [list [[$block findBTerm scan_clk] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match u_clock_mux_* [$inst getName]]} continue
+            if {![regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} $master -> kind vt]} continue
+            set strong [expr {$kind eq "INV" ? "INVx8_ASAP7_75t_$vt" : "BUFx12f_ASAP7_75t_$vt"}]
+            $inst setDoNotTouch 0
+            replace_cell [$inst getName] $strong
+            $inst setDoNotTouch 1
+            puts "clock tree: [$inst getName] on the scan_clk wire from $master to $strong, held"
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+
+    foreach mux {u_clock_mux_core.u_mux u_clock_mux_lite.u_mux} {
+        set master [[[$block findInst $mux] getMaster] getName]
+        if {[regexp {^AO22x1_ASAP7_75t_(\w+)$} $master -> vt]} {
+            replace_cell $mux AO22x2_ASAP7_75t_$vt
+            puts "clock tree: $mux from $master to AO22x2_ASAP7_75t_$vt"
+        }
+    }
+
+    # the wider muxes side by side again, legalized with the tree
+    set core_mux [$block findInst u_clock_mux_core.u_mux]
+    set lite_mux [$block findInst u_clock_mux_lite.u_mux]
+    lassign [$core_mux getLocation] x y
+    $core_mux setPlacementStatus PLACED
+    $lite_mux setPlacementStatus PLACED
+    $lite_mux setLocation [expr {$x + [[$core_mux getMaster] getWidth]}] $y
+}
+
 # memory clock pins
 # The tree builder would put the memories on a macro tree of their own and clock them ahead of the
 # registers, so their clock pins leave the net for the build.
@@ -40,10 +82,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUF
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L {*}$tree_options
 set_propagated_clock [all_clocks]
 
-# Each memory pin gets a buffer of its own beside it, fed from the net one level above the nearest leaf
-# of its clock branch, so that it is clocked with the registers and not a long leaf wire later.
+# Up to release 1.2 each memory pin gets a buffer of its own beside it, fed from the net one level above
+# the nearest leaf of its clock branch.
 set dbu [$block getDbUnitsPerMicron]
-foreach entry $memory_clocks {
+foreach entry [expr {$flow_revision >= 1.3 ? {} : $memory_clocks}] {
     lassign $entry iterm net registers
     lassign [$iterm getAvgXY] found x y
     set feed $net
@@ -87,12 +129,232 @@ foreach corner $timing_corners {
     puts "clock tree: mean arrival at $corner, clk [format %.1f [mean_clock_arrival clk $corner]],\
         lite_clk [format %.1f [mean_clock_arrival lite_clk $corner]], $added buffers at the lite_clk root"
 }
+
+# memory clock pins in the tree
+# From release 1.3 each memory gets one buffer beside it for its clock pins on one clock net, fed from the
+# net of its clock branch, within reach of the memory, whose arrival brings the pins closest to the mean
+# arrival of the clock's registers at the slow corner. The memories' Liberty gives no insertion delay of
+# their own. A branch's nets are those behind the pins' old net through the tree's buffers, so a gated
+# memory stays behind its clock gate. Each tap loads the tree a little, so the memories are balanced twice.
+proc pin_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "clock tree: no arrival of a clock at $pin"
+    }
+    return [list $clock [expr {($early + $late) / 2}]]
+}
+proc branch_nets {net x y reach} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set load_pin ""
+        set distance 1e30
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] inst_x inst_y
+            set distance [expr {min($distance, abs($inst_x - $x) + abs($inst_y - $y))}]
+            if {[$iterm isOutputSignal]} {
+                set buffered [string match BUF* [[$inst getMaster] getName]]
+                continue
+            }
+            if {$load_pin eq ""} { set load_pin "[$inst getName]/[[$iterm getMTerm] getName]" }
+            if {[string match BUF* [[$inst getMaster] getName]] && ![string match memory_clock* [$inst getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$load_pin ne "" && $buffered && $distance <= $reach} {
+            lappend found [list $net $load_pin [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+        }
+    }
+    return $found
+}
+if {$flow_revision >= 1.3} {
+    set memories {}
+    foreach entry $memory_clocks {
+        lassign $entry iterm net
+        dict lappend memories [list [[$iterm getInst] getName] [$net getName]] $iterm
+    }
+    set buffers {}
+    for {set round 1} {$round <= 2} {incr round} {
+        dict for {key pins} $memories {
+            lassign $key memory net_name
+            estimate_parasitics -placement
+            set pin_names [lmap iterm $pins { expr {"$memory/[[$iterm getMTerm] getName]"} }]
+            lassign [[lindex $pins 0] getAvgXY] found x y
+            set box [[lindex $pins 0] getInst]
+            set side [expr {$x >= [[$box getBBox] xMax] - $dbu ? 1.0 : -1.0}]
+
+            # branch nets within reach, by the arrival at their first load
+            set candidates {}
+            # The reach doubles, up to four times, while no net within it arrives late enough.
+            set reach $memory_clock_reach
+            while {1} {
+                set candidates {}
+                foreach entry [branch_nets [$block findNet $net_name] $x $y [expr {$reach * $dbu}]] {
+                    lassign $entry branch load_pin distance
+                    lassign [pin_arrival $load_pin] clock arrival
+                    lappend candidates [list $branch $arrival $clock $distance]
+                }
+                if {[llength $candidates]} {
+                    set target [mean_clock_arrival [lindex $candidates 0 2] slow]
+                    set latest [tcl::mathfunc::max {*}[lmap entry $candidates {lindex $entry 1}]]
+                    if {$latest >= $target - 45} break
+                }
+                if {$reach >= 4 * $memory_clock_reach} break
+                set reach [expr {2 * $reach}]
+            }
+            if {![llength $candidates]} { error "clock tree: no tree net within reach of $memory" }
+            puts [format "clock tree: %s has %d tree nets within %.0f um, arriving from %.1f to %.1f ps" $memory \
+                [llength $candidates] $reach [tcl::mathfunc::min {*}[lmap entry $candidates {lindex $entry 1}]] \
+                [tcl::mathfunc::max {*}[lmap entry $candidates {lindex $entry 1}]]]
+            set clock [lindex $candidates 0 2]
+
+            # The buffer's own delay is first taken as 20 ps, then as measured on the last try, and its input
+            # wire as 0.3 ps a micron.
+            if {$round == 1} {
+                foreach iterm $pins {
+                    $iterm connect [lindex $candidates 0 0]
+                }
+                set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin_names] \
+                    -buffer_name memory_clock -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]]]
+                dict set buffers $key [$block findInst [get_name $buffer]]
+                set added 20.0
+                set best {}
+            } else {
+                set input [[dict get $buffers $key] findITerm A]
+                set branch [$input getNet]
+                set reached [tcl::mathfunc::max {*}[lmap pin $pin_names { lindex [pin_arrival $pin] 1 }]]
+                if {abs($reached - $target) <= $memory_clock_tolerance} continue
+                set current [lsearch -index 0 -inline $candidates $branch]
+                set added [expr {$current eq "" ? 20.0 : $reached - [lindex $current 1] - 0.3 * [lindex $current 3]}]
+                set best [list $branch $reached]
+            }
+            set buffer [dict get $buffers $key]
+            set tried {}
+            for {set attempt 0} {$attempt < 10} {incr attempt} {
+                set choice {}
+                set gap 1e30
+                foreach candidate $candidates {
+                    lassign $candidate branch arrival clock distance
+                    if {[dict exists $tried [$branch getName]]} continue
+                    set miss [expr {abs($arrival + $added + 0.3 * $distance - $target)}]
+                    if {$miss < $gap} {
+                        set gap $miss
+                        set choice $candidate
+                    }
+                }
+                if {$choice eq ""} break
+                lassign $choice branch arrival clock distance
+                dict set tried [$branch getName] 1
+                set input [$buffer findITerm A]
+                $input disconnect
+                $input connect $branch
+                estimate_parasitics -placement
+                set reached [tcl::mathfunc::max {*}[lmap pin $pin_names { lindex [pin_arrival $pin] 1 }]]
+                set added [expr {$reached - $arrival - 0.3 * $distance}]
+                if {$best eq "" || abs($reached - $target) < abs([lindex $best 1] - $target)} {
+                    set best [list $branch $reached]
+                }
+                if {abs($reached - $target) <= $memory_clock_tolerance} break
+            }
+            lassign $best branch reached
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $branch
+            estimate_parasitics -placement
+
+            # Pins that come early even from the latest net within reach get up to three more buffers in
+            # series, each taken back if it makes the miss larger.
+            set last [$buffer findITerm Y]
+            for {set extra 0} {$extra < 3 && $target - $reached > $memory_clock_tolerance} {incr extra} {
+                set delay [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [[$last getNet] getName] -buffer_name memory_clock_delay \
+                    -location [list [expr {double($x) / $dbu + 2 * $side}] [expr {double($y) / $dbu}]]]
+                estimate_parasitics -placement
+                set later [tcl::mathfunc::max {*}[lmap pin $pin_names { lindex [pin_arrival $pin] 1 }]]
+                set delay [$block findInst [get_name $delay]]
+                if {abs($later - $target) >= abs($reached - $target)} {
+                    set input [[$delay findITerm A] getNet]
+                    set output [[$delay findITerm Y] getNet]
+                    odb::dbInst_destroy $delay
+                    foreach iterm [$output getITerms] {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                    odb::dbNet_destroy $output
+                    estimate_parasitics -placement
+                    break
+                }
+                set reached $later
+                set last [$delay findITerm Y]
+            }
+            puts [format "clock tree: round %d, %s on %s%s, %.1f ps at the slow corner against the registers' mean %.1f" \
+                $round $memory [$branch getName] [expr {$extra ? " with $extra more buffers" : ""}] $reached $target]
+        }
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
+if {$flow_revision >= 1.3} {
+    foreach mux {u_clock_mux_core.u_mux u_clock_mux_lite.u_mux} {
+        [$block findInst $mux] setPlacementStatus FIRM
+    }
+    foreach clock {clk lite_clk} {
+        puts [format "clock tree: registers of %s at %.1f ps at the slow corner after legalization" $clock \
+            [mean_clock_arrival $clock slow]]
+    }
+    foreach entry $memory_clocks {
+        set iterm [lindex $entry 0]
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [pin_arrival $pin] clock arrival
+        puts [format "clock tree: %s at %.1f ps of %s at the slow corner after legalization" $pin $arrival $clock]
+    }
+}
 write_db $::env(STAGE)_tree.odb
 write_def $::env(STAGE)_tree.def
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
+
+# scan chains by clock leaf
+# From release 1.3 each chain keeps its flops and is ordered again by the leaves of the built tree, so that
+# a shift path joins flops of one leaf or of neighbouring ones. The lite_clk flops stay ahead of the latch.
+if {$flow_revision >= 1.3} {
+    source $flow_dir/scan_chains.tcl
+    set lite [dict create]
+    foreach inst [dict get [scan_flops_by_clock] lite_clk] { dict set lite [$inst getName] 1 }
+    set members {}
+    set list [open $::env(CHAINS)]
+    gets $list
+    while {[gets $list line] >= 0} {
+        lassign [split $line \t] chain stage name
+        dict lappend members $chain [$block findInst $name]
+    }
+    close $list
+    set roots {}
+    foreach mux {u_clock_mux_lite.u_mux u_clock_mux_core.u_mux} {
+        lappend roots [[[$block findInst $mux] findITerm Y] getNet]
+    }
+    set chains {}
+    set lite_count 0
+    dict for {chain insts} $members {
+        set lite_insts {}
+        set core_insts {}
+        foreach inst $insts {
+            if {[dict exists $lite [$inst getName]]} { lappend lite_insts $inst } else { lappend core_insts $inst }
+        }
+        if {$chain == 0} {
+            set lite_count [llength $lite_insts]
+        } elseif {[llength $lite_insts]} {
+            error "scan: chain $chain holds lite_clk flops"
+        }
+        lappend chains [concat [leaf_order $lite_insts [lrange $roots 0 0]] [leaf_order $core_insts [lrange $roots 1 1]]]
+    }
+    stitch_chains $chains $lite_count $lockup_latch_cell $::env(STAGE)_chains.tsv
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Port budgets count from the mean clock arrival at the registers, which exists only now, so the
 # constraints are read again.
@@ -105,7 +367,9 @@ repair_timing -setup -setup_margin $setup_margin
 # The chains' shift paths are held off by scan_en in this mode. The case analysis is lifted for hold
 # repair, because shift mode clocks the same trees and its paths from QN to SI are the shortest.
 unset_case_analysis [get_ports scan_en]
+if {$flow_revision >= 1.3} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$flow_revision >= 1.3} { set_dont_use $hold_cells }
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -29,6 +29,12 @@ if {$mode eq "shift"} {
 set hold_needed [expr {$hold_before < $hold_margin}]
 puts [format "eco: %s mode, worst hold %.1f ps on the extracted routes, margin %d ps" $mode $hold_before $hold_margin]
 
+# From release 1.3 setup is mended here too, in functional mode and a few cells at a time, because the
+# flow's worst setup slack at the slow corner reads about 10 ps below sign-off's and the routes of a new
+# placement can leave it short of the aim.
+set setup_needed [expr {$flow_revision >= 1.3 && $mode eq "func" && $setup_before < $eco_setup_target}]
+puts [format "eco: worst setup %.1f ps on the extracted routes, aim %d ps" $setup_before $eco_setup_target]
+
 # The timer gives a net that case analysis holds constant no slew at all, while sign-off times it as if it
 # switched (the scan_en tree in functional mode), so limits are judged with the case analysis lifted.
 set held {}
@@ -45,7 +51,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 set slew_margin 7
 if {[sta::max_slew_check_slack_limit] >= $slew_margin / 100.0
     && [sta::max_capacitance_check_slack_limit] >= 0
-    && [sta::max_fanout_check_slack_limit] >= 0 && !$hold_needed} {
+    && [sta::max_fanout_check_slack_limit] >= 0 && !$hold_needed && !$setup_needed} {
     puts "eco: nothing to mend"
     write_db $::env(STAGE).odb
     write_def $::env(STAGE).def
@@ -69,8 +75,13 @@ repair_design -slew_margin $slew_margin
 foreach {port value} $held {
     set_case_analysis $value $port
 }
+if {$setup_needed} {
+    repair_timing -setup -setup_margin $eco_setup_target -few_cells -skip_cell_moves
+}
 if {$hold_needed} {
+    if {$flow_revision >= 1.3} { unset_dont_use $hold_cells }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    if {$flow_revision >= 1.3} { set_dont_use $hold_cells }
 }
 foreach {port value} $held {
     unset_case_analysis $port

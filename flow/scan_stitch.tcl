@@ -1,3 +1,29 @@
+# Chains by clock from release 1.3: the lite_clk flops lead chain 0, then the clk flops follow, each clock
+# in serpentine order, and the stretches are cut to equal lengths, so that only chain 0 crosses between the
+# trees, once, through a lockup latch. The tree stage orders each chain again by clock leaf.
+if {$flow_revision >= 1.3} {
+    source $flow_dir/scan_chains.tcl
+    set by_clock [scan_flops_by_clock]
+    set lite_flops [serpentine [dict get $by_clock lite_clk]]
+    set flops [concat $lite_flops [serpentine [dict get $by_clock clk]]]
+    foreach inst $flops {
+        if {[string match *u_reset_sync_* [$inst getName]]} { error "scan: a synchronizer stage is a scan flop" }
+    }
+    set count [llength $flops]
+    set all 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr all }
+    }
+    if {$all != $count} { error "scan: [expr {$all - $count}] scan flops are clocked by neither clock mux" }
+    set chains {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        lappend chains [lrange $flops [expr {$chain * $count / $scan_chains}] [expr {($chain + 1) * $count / $scan_chains - 1}]]
+    }
+    stitch_chains $chains [llength $lite_flops] $lockup_latch_cell $::env(STAGE)_chains.tsv
+    puts "scan: [llength $lite_flops] lite_clk and [expr {$count - [llength $lite_flops]}] clk flops, lockup latch after stage [llength $lite_flops] of chain 0"
+    return
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,3 +1,8 @@
+# Release 1.3 orders the scan chains by clock and place, sets the clock muxes side by side, balances the
+# memory clock pins with the registers and repairs hold with delay cells. The base layers of releases 1.1
+# and 1.2 are built as they were, with revision 1.1.
+set flow_revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : 1.3}]
+
 # floorplan
 set die_width 268.0
 set die_height 134.0
@@ -67,6 +72,8 @@ set clock_min_layer M4
 # placement
 set place_density 0.62
 set scan_chains 8
+# the lite_clk scan flops lead chain 0, and a latch open while its clock is low hands their data to clk's
+set lockup_latch_cell DLLx1_ASAP7_75t_R
 
 # clock tree, in ps
 # The skew bound keeps the registers of the port paths within 30 ps of the mean, and the slew aim at the
@@ -75,10 +82,17 @@ set clock_skew_limit 40
 set clock_slew_target 50
 set clock_balance_tolerance 8
 set lite_delay_buffers 16
+# a memory clock pin is hung on the tree net that brings it within this many ps of its registers' mean
+set memory_clock_tolerance 10
+set memory_clock_reach 80
 
 # timing repair, in ps
 set setup_margin 30
-set hold_margin 12
+# setup aim of the ECO on the extracted routes at the slow corner, from release 1.3 on
+set eco_setup_target 70
+set hold_margin [expr {$flow_revision >= 1.3 ? 8 : 12}]
+# delay cells, which hold repair may use from release 1.3 on; other steps keep them barred
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 15
 # inputs left out of hold repair in shift mode, because their setup paths into the header parser are tight
 set shift_hold_excluded {s_axis_tvalid m_axis_tready}

@@ -24,7 +24,9 @@ set before {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
 }
+if {$flow_revision >= 1.3} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$flow_revision >= 1.3} { set_dont_use $hold_cells }
 
 # Functional mode gives the resets no hold check, so its later setup repairs would remove these buffers.
 foreach inst [[ord::get_db_block] getInsts] {

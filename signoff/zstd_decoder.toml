@@ -5,22 +5,17 @@ related_clocks = [["clk", "lite_clk"]]
 [vars]
 build = "build"
 
-# Release 1.2 is a metal-only patch of release 1.1: synth is the synthesis of the current sources, which the
-# patched netlist is compared with, and the layout is the patch stage's.
 [files]
-synth = "$build/synth_1_2/zstd_decoder.v"
-def = "$build/pnr/patch.def"
-gds = "$build/pnr/patch.gds"
+synth = "$build/synth/zstd_decoder.v"
+def = "$build/pnr/eco.def"
+gds = "$build/pnr/eco.gds"
 
-# The patch keeps the base layers, the placement, the clock tree, the pins and the outline of release 1.1's
-# routed database, which the base stages rebuild byte for byte. It routes again only the nets whose
-# connections change, on M1 to M6 and V1 to V5; M7 and V6 stay as they were.
+# Release 1.3 is a new layout with the ports, pins, pin order and outline of release 1.2, whose patched
+# layout the same run rebuilds (make release-1.2-layout).
 [frozen]
-start = "$build/pnr/eco.def"
-keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M7", "V6"]
-except = ["spare_02_52"]
-reason = "spare_02_52, a spare scan flop, now holds the interrupt register and is a new sink of a lite_clk leaf; the patch changes no other part of the tree"
+start = "$build/release_1_2/pnr/patch.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 changes cells, placement, clock trees and routing, and keeps the block's boundary for the chip"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -59,6 +54,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch of scan chain 0 between its lite_clk and clk stages; it holds the shifted bit for half a scan_clk period"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words; the interface ignores address bits 1 and 0"
@@ -91,31 +91,38 @@ built = "$build/pin_table.rst"
 # faults of the project's own checks
 [[fault]]
 name = "floorplan_corridor_strap"
-build = "python3 tests/faults/corridor_strap.py build/pnr/patch.def"
-command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv PATCH_SPARES=build/pnr/patch_spares.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+build = "python3 tests/faults/corridor_strap.py build/pnr/eco.def"
+command = "TECH_DIR=build/tech DEF=build/pnr/eco.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "VDD has a shape on M5 in the corridor"
-needs = ["build/pnr/patch.def"]
+needs = ["build/pnr/eco.def"]
 
 [[fault]]
 name = "floorplan_feed_points_moved"
 build = "python3 tests/faults/move_feed_points.py build/pnr/floorplan_feed_points.toml"
-command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv PATCH_SPARES=build/pnr/patch_spares.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+command = "TECH_DIR=build/tech DEF=build/pnr/eco.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "the VDD sources in signoff/zstd_decoder.toml differ from the feed points"
-needs = ["build/pnr/patch.def"]
+needs = ["build/pnr/eco.def"]
+
+[[fault]]
+name = "floorplan_scan_crossing_without_lockup"
+build = "python3 tests/faults/bypass_lockup.py build/pnr/eco.def"
+command = "TECH_DIR=build/tech DEF=build/pnr/eco.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "without the lockup latch"
+needs = ["build/pnr/eco.def"]
 
 [[fault]]
 name = "floorplan_pin_order"
-build = "python3 tests/faults/swap_pins.py build/pnr/patch.def"
-command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv PATCH_SPARES=build/pnr/patch_spares.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+build = "python3 tests/faults/swap_pins.py build/pnr/eco.def"
+command = "TECH_DIR=build/tech DEF=build/pnr/eco.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "pin s_axis_tdata[3] is at 5.388 um along the west edge, not at 5.052 um"
-needs = ["build/pnr/patch.def"]
+needs = ["build/pnr/eco.def"]
 
 [[fault]]
 name = "floorplan_spare_cell_moved"
-build = "python3 tests/faults/move_spare_cell.py build/pnr/patch.def"
-command = "TECH_DIR=build/tech DEF=build/pnr/patch.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv PATCH_SPARES=build/pnr/patch_spares.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
+build = "python3 tests/faults/move_spare_cell.py build/pnr/eco.def"
+command = "TECH_DIR=build/tech DEF=build/pnr/eco.def FEED_POINTS=build/pnr/floorplan_feed_points.toml SPARE_CELLS=build/pnr/floorplan_spare_cells.tsv SIGNOFF_CONFIG=signoff/zstd_decoder.toml openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "spare cell spare_00_00 is INVx1_ASAP7_75t_R at"
-needs = ["build/pnr/patch.def"]
+needs = ["build/pnr/eco.def"]
 
 [[fault]]
 name = "slvt_share_over_limit"
@@ -126,29 +133,29 @@ needs = ["build/pnr/final.v"]
 
 [[fault]]
 name = "gds_m8_strap"
-build = "$PYTHON_EXE tests/faults/upper_metal_shape.py build/pnr/patch.gds"
-command = "$PYTHON_EXE scripts/check_gds_layers.py build/pnr/patch.gds"
+build = "$PYTHON_EXE tests/faults/upper_metal_shape.py build/pnr/eco.gds"
+command = "$PYTHON_EXE scripts/check_gds_layers.py build/pnr/eco.gds"
 says = "shapes on layers above M7"
-needs = ["build/pnr/patch.gds"]
+needs = ["build/pnr/eco.gds"]
 
 [[fault]]
 name = "clock_skew_scan_clock_port"
 patch = "tests/faults/scan_clock_port.patch"
-command = "TECH_DIR=build/tech INPUT=build/pnr/patch SPEF=build/pnr/final.spef tests/faults/layout.sh scripts/clock_skew.tcl"
+command = "TECH_DIR=build/tech INPUT=build/pnr/eco SPEF=build/pnr/final.spef tests/faults/layout.sh scripts/clock_skew.tcl"
 says = "clock scan_clk reaches no register or macro"
-needs = ["build/pnr/patch.odb", "build/pnr/final.spef"]
+needs = ["build/pnr/eco.odb", "build/pnr/final.spef"]
 
 [[fault]]
 name = "power_grid_no_vdd_straps"
-build = "INPUT=build/pnr/patch tests/faults/layout.sh tests/faults/no_vdd_straps.tcl"
-command = "TECH_DIR=build/tech INPUT=build/pnr/patch SPEF=build/pnr/final.spef tests/faults/layout.sh scripts/power_grid.tcl"
+build = "INPUT=build/pnr/eco tests/faults/layout.sh tests/faults/no_vdd_straps.tcl"
+command = "TECH_DIR=build/tech INPUT=build/pnr/eco SPEF=build/pnr/final.spef tests/faults/layout.sh scripts/power_grid.tcl"
 says = "VDD has no M7 strap"
-needs = ["build/pnr/patch.odb", "build/pnr/final.spef"]
+needs = ["build/pnr/eco.odb", "build/pnr/final.spef"]
 
 [[fault]]
 name = "scan_shift_cut_chain"
 build = "python3 tests/faults/cut_scan_chain.py build/pnr/final.v"
-command = "SCAN_SHIFT_DIR=build/scan_shift scripts/scan_shift.sh build/pnr/final.v build/pnr/patch_chains.tsv"
+command = "SCAN_SHIFT_DIR=build/scan_shift scripts/scan_shift.sh build/pnr/final.v build/pnr/cts_func_chains.tsv"
 says = "SCAN SHIFT FAIL"
 needs = ["build/pnr/final.v"]
 
@@ -174,7 +181,7 @@ command = "make check-lef"
 says = "over the area left to the chip"
 needs = ["build/synth/zstd_decoder.v", "build/pnr/floorplan.odb", "build/pnr/global_place.odb", "build/pnr/place.odb",
          "build/pnr/cts.odb", "build/pnr/global_route.odb", "build/pnr/route.odb", "build/pnr/eco.odb",
-         "build/synth_1_2/zstd_decoder.v", "build/pnr/patch.odb", "build/pnr/patch.def"]
+         "build/pnr/eco.def"]
 
 [[fault]]
 name = "model_late_irq_arc"
@@ -183,7 +190,7 @@ command = "make check-model"
 says = "irq setup slack"
 needs = ["build/synth/zstd_decoder.v", "build/pnr/floorplan.odb", "build/pnr/global_place.odb", "build/pnr/place.odb",
          "build/pnr/cts.odb", "build/pnr/global_route.odb", "build/pnr/route.odb", "build/pnr/eco.odb",
-         "build/synth_1_2/zstd_decoder.v", "build/pnr/patch.odb", "build/pnr/final.spef", "build/pnr/final.v"]
+         "build/pnr/final.spef", "build/pnr/final.v"]
 
 [[fault]]
 name = "model_early_irq_arc"
@@ -192,4 +199,4 @@ command = "make check-model"
 says = "(optimistic, bound 5.0 ps)"
 needs = ["build/synth/zstd_decoder.v", "build/pnr/floorplan.odb", "build/pnr/global_place.odb", "build/pnr/place.odb",
          "build/pnr/cts.odb", "build/pnr/global_route.odb", "build/pnr/route.odb", "build/pnr/eco.odb",
-         "build/synth_1_2/zstd_decoder.v", "build/pnr/patch.odb", "build/pnr/final.spef", "build/pnr/final.v"]
+         "build/pnr/final.spef", "build/pnr/final.v"]
