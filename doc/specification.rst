@@ -637,6 +637,60 @@ Modes
 Every flip-flop outside the two reset synchronizers is on one of eight scan
 chains.
 
+Clock trees
+~~~~~~~~~~~
+
+The two clock muxes stand side by side on the lowest row, midway between
+the ``clk`` pin and the ``scan_clk`` pin on the south edge (at x = 191 um),
+so that both trees start at one point and ``scan_clk`` reaches both roots at
+one point. Every input is timed against a register near the mean arrival,
+with no credit for the clock path that the two share, so the path from a
+clock pin to the muxes, which no register shares, is kept short and equal in
+both modes. The port buffer and any inverter on the ``scan_clk`` wire take
+strong sizes and keep them through later repair, because functional mode
+leaves that wire untimed and repair would size them down.
+
+Each tree is built from its mux with a skew bound of 40 ps and a slew aim of
+50 ps at the slow corner. Buffers at the ``lite_clk`` root bring the mean
+arrival at its registers to within 8 ps of that of ``clk``. The memories'
+clock pins are left out of the build, because the tree builder would give
+them a tree of their own. Each memory's clock pins on one clock net are then
+fed through one buffer beside the memory from the tree net, within 80 um of
+it, whose arrival brings the pins closest to the mean arrival of the clock's
+registers at the slow corner. The reach doubles, up to 320 um, while no net
+within it arrives late enough. The aim is 10 ps and the limit 20 ps. Where
+even the latest net within reach leaves the pins early, up to three more
+buffers follow in series. The mean moves a little with each tap, so the
+memories are balanced twice. The memories' Liberty gives no insertion delay
+of their own, so none is counted.
+
+Hold is repaired to a margin of 8 ps over the 8 ps hold uncertainty of the
+constraints, with the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
+no other step may use. On release 1.2 the flow's extracted hold slack
+exceeded the sign-off timing's by at most 7.1 ps at the fast corner on the
+endpoints within 30 ps of the limit, and the margin is that figure rounded up.
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains differ in length by at most one stage. Chain 0 holds every
+``lite_clk`` flip-flop and then ``clk`` flip-flops, and chains 1 to 7 hold
+``clk`` flip-flops only, so the chains cross between the trees exactly once.
+At that crossing a lockup latch (``scan_lockup``, the kit's ``DLLx1``,
+transparent while its clock is low) is clocked from the leaf of the last
+``lite_clk`` stage. It holds that stage's bit for half a ``scan_clk`` period,
+so the first ``clk`` stage cannot take the new bit in the same edge, however
+the two trees are skewed. The latch is not a stage: a shift of 1,631 pulses
+loads and unloads every chain.
+
+After global placement the flip-flops of each clock are put in serpentine
+order over bands 5 um tall and cut into the chains. After the trees are
+built, each chain keeps its flip-flops and is ordered again by clock leaf:
+the leaves in the depth-first order of the tree, so that leaves with one
+parent follow each other, and the flip-flops of a leaf by nearest neighbour.
+A shift path therefore joins flip-flops of one leaf or of neighbouring
+leaves. Every stage shifts through the flip-flop's inverted output.
+
 Timing of the fixed loops
 -------------------------
 
