@@ -438,7 +438,7 @@ foreach inst [$block getInsts] {
 # scan chains
 # Each chain is followed from its scan_in port through buffers and lockup latches to the next SI pin, until
 # the scan_out port.
-proc next_stages {net} {
+proc next_stages {net {latches {}}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -446,11 +446,12 @@ proc next_stages {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
+            set ::latches_passed $latches
         } elseif {[regexp {^(BUF|HB|INV|DLL)} $master]} {
-            if {[string match DLL* $master]} { lappend ::latches_passed $inst }
+            set passed [expr {[string match DLL* $master] ? [concat $latches [list $inst]] : $latches}]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[next_stages [$output getNet]]
+                    lappend found {*}[next_stages [$output getNet] $passed]
                 }
             }
         }

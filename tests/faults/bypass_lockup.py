@@ -1,5 +1,5 @@
-"""Move the scan input behind the lockup latch onto the latch's input net, so that chain 0 crosses from
-lite_clk to clk without the latch."""
+"""Move what the lockup latch drives (the next scan input, or a buffer before it) onto the latch's input
+net, so that chain 0 crosses from lite_clk to clk without the latch."""
 import re
 import sys
 
@@ -18,9 +18,9 @@ def statement(name):
 
 
 latch_output = statement("scan_lockup_q")
-scan_input = re.search(r"\( (\S+) SI \)", latch_output.group(1))
+scan_input = re.search(r"\( (?!scan_lockup )(\S+) (\S+) \)", latch_output.group(1))
 if not scan_input:
-    sys.exit("bypass_lockup: the lockup latch drives no scan input")
+    sys.exit("bypass_lockup: the lockup latch drives nothing")
 moved = scan_input.group(0)
 nets = nets.replace(latch_output.group(0), latch_output.group(0).replace(" " + moved, "", 1), 1)
 latch_input = re.search(r"\n\s*- (\S+) [^;]*?\( scan_lockup D \)", nets, re.S)
