@@ -388,8 +388,9 @@ and the findings below were kept.
        wire to its buffer (8 to 12 fF) on that net. Every register below
        the tap then arrives 5 to 20 ps later than when the tap was chosen.
      - major
-     - The root net is never tapped, and only nets driven by the tree's
-       buffers within 80 um of the memory are taken. The mean arrival of
+     - Only nets driven by the tree's buffers are tapped, within 80 um of
+       the memory (doubled up to 320 um while none arrives late enough),
+       with the wire length counted in the estimate. The mean arrival of
        the registers is measured again before each tap, and the memories
        are balanced in two rounds. A buffer at the tap point, with the
        long wire its own, was tried first and left the pins up to 70 ps
@@ -454,8 +455,12 @@ and the findings below were kept.
        the latch, so moving the ``lite_clk`` mux away from its registers
        adds trunk and gains no path.
      - minor
-     - The muxes stay side by side. In shift mode the data paths between
-       the two domains, the synchronizers' and the register bank's, are
-       timed on ``scan_clk`` at both ends, and a common point serves them.
-       The ``lite_clk`` tree's power is compared with release 1.2's.
-     - Hold at FF in ``shift`` and the census's clock tree power by clock
+     - The muxes stay side by side, midway between the ``clk`` and
+       ``scan_clk`` pins. Every input is timed against a register with no
+       credit for the clock path from its pin to the muxes, so that path
+       is kept short in both modes, and in shift mode the data paths
+       between the two domains are timed on ``scan_clk`` at both ends
+       from one point. The clock tree's power is compared with release
+       1.2's.
+     - The shift-mode hold cells of the census (``runs/closure_1_3.rst``)
+       and the clock tree power of the census
