@@ -23,6 +23,34 @@ foreach port [get_ports -filter "direction == output" *] {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_name $net] -buffer_name output_buffer
 }
 
+# From release 1.3 an output that a flip-flop drives straight, on a net that also feeds a scan input or
+# logic, gets a buffer of its own, so that the port meets no logic.
+if {$flow_revision >= 1.3} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[llength $drivers] != 1 || [llength [$net getITerms]] < 2} continue
+        if {![regexp {^(SDF|DFF)} [[[lindex $drivers 0] getMaster] getName]]} continue
+        set inner [odb::dbNet_create $block "output_register_net$added"]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "output_register_buffer$added"]
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+        lassign [[lindex $drivers 0] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    global_connect
+    puts "place: $added outputs driven by a flip-flop with other loads get a buffer"
+}
+
 # The port buffers are kept through every later repair, which would otherwise remove those on late paths.
 foreach port [get_ports *] {
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {

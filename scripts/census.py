@@ -124,7 +124,7 @@ def classify(name, cell, stage, first_stage):
         return "clock tree buffers", ""
     if re.fullmatch(r"hold\d+", name):
         return "hold repair", HOLD_STAGES.get(stage, stage)
-    if re.fullmatch(r"(input|output|output_buffer)\d+", name):
+    if re.fullmatch(r"(input|output|output_buffer|output_register_buffer)\d+", name):
         return "port buffers", ""
     if re.fullmatch(r"(load_slew|max_cap|fanout|wire|max_length)\d+", name):
         return "design repair", ""
