@@ -2,9 +2,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_dir $::env(TECH_DIR)
 set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
 
-# timing views at both corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# timing views at the three corners
+define_corners slow typical fast
+foreach {corner tag} {slow SS typical TT fast FF} {
     foreach vt {L R SL} {
         foreach group [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
                            OA_${vt}VT_${tag}_nldm_211120.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
@@ -70,7 +70,7 @@ proc report_row {clock corner kind values} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "%-9s %-5s %-9s %6d %9.1f %9.1f %9.1f %8.1f" $clock $corner $kind [llength $values] $low $mean $high \
+    puts [format "%-9s %-7s %-9s %6d %9.1f %9.1f %9.1f %8.1f" $clock $corner $kind [llength $values] $low $mean $high \
         [expr {$high - $low}]]
 }
 
@@ -102,7 +102,7 @@ proc check_tree {clock} {
 }
 
 proc report_header {} {
-    puts [format "%-9s %-5s %-9s %6s %9s %9s %9s %8s" clock corner sinks count min_ps mean_ps max_ps skew_ps]
+    puts [format "%-9s %-7s %-9s %6s %9s %9s %9s %8s" clock corner sinks count min_ps mean_ps max_ps skew_ps]
 }
 
 # functional mode
@@ -116,7 +116,7 @@ foreach clock {clk lite_clk} {
 }
 report_header
 foreach clock {clk lite_clk} {
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
         set latency($clock,$corner) [sink_latencies $clock $corner]
         if {[dict size $latency($clock,$corner)] == 0} {
             error "clock_skew: clock $clock reaches no register or macro"
@@ -126,21 +126,21 @@ foreach clock {clk lite_clk} {
 }
 
 # memory clock pins against the mean of their clock's registers
-puts [format "%-9s %-5s %-40s %9s %9s" clock corner "memory clock pin" latency_ps offset_ps]
+puts [format "%-9s %-7s %-40s %9s %9s" clock corner "memory clock pin" latency_ps offset_ps]
 foreach clock {clk lite_clk} {
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
         if {![dict exists $latency($clock,$corner) macros]} continue
         set registers [dict values [dict get $latency($clock,$corner) registers]]
         set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
         dict for {memory late} [dict get $latency($clock,$corner) macros] {
-            puts [format "%-9s %-5s %-40s %9.1f %+9.1f" $clock $corner $memory $late [expr {$late - $mean}]]
+            puts [format "%-9s %-7s %-40s %9.1f %+9.1f" $clock $corner $memory $late [expr {$late - $mean}]]
         }
     }
 }
 
 # Skew between the two domains is capture latency less launch latency, over the register pairs that the
 # worst setup paths join, up to eight for each endpoint.
-puts [format "%-18s %-5s %6s %9s %9s  %s" crossing corner pairs min_ps max_ps "largest skew, launch to capture"]
+puts [format "%-18s %-7s %6s %9s %9s  %s" crossing corner pairs min_ps max_ps "largest skew, launch to capture"]
 foreach {launch capture} {clk lite_clk lite_clk clk} {
     foreach corner {slow fast} {
         set launch_latency [dict merge {*}[dict values $latency($launch,$corner)]]
@@ -162,7 +162,7 @@ foreach {launch capture} {clk lite_clk lite_clk clk} {
         set low [lindex $ranked 1]
         set high [lindex $ranked end]
         set worst [expr {abs($low) > abs($high) ? [lindex $ranked 0] : [lindex $ranked end-1]}]
-        puts [format "%-18s %-5s %6d %9.1f %9.1f  %s" "$launch to $capture" $corner [dict size $skews] $low $high $worst]
+        puts [format "%-18s %-7s %6d %9.1f %9.1f  %s" "$launch to $capture" $corner [dict size $skews] $low $high $worst]
     }
 }
 
@@ -175,7 +175,7 @@ if {[llength [get_clocks -quiet scan_clk]] == 0} {
 }
 check_tree scan_clk
 report_header
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     set latencies [sink_latencies scan_clk $corner]
     if {[dict size $latencies] == 0} {
         error "clock_skew: clock scan_clk reaches no register or macro"
