@@ -364,6 +364,10 @@ $(PNR_DIR)/route.png: $(PNR_DIR)/route.odb scripts/picture.tcl
 PATCH_AREA = 45 0 75 24
 $(TOP).png: $(TOP).odb scripts/picture.tcl
 	DEF=$(TOP).def IMAGE=$@ RESOLUTION=0.4 openroad -no_init -exit scripts/picture.tcl > $(TOP)_picture.log 2>&1
+# the clock nets alone, and the nets that end at a scan input or the lockup latch alone
+$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png: $(PNR_DIR)/%.png: $(TOP).odb scripts/picture.tcl
+	DEF=$(TOP).def IMAGE=$@ RESOLUTION=0.25 HIDE="M7 V6" NETS=$(if $(filter clock_tree,$*),clock,scan) \
+		openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1
 $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
 	DEF=$(PNR_DIR)/patch.def IMAGE=$@ RESOLUTION=0.03 HIDE="M6 M7 V5 V6" AREA="$(PATCH_AREA)" \
 		ONLY_NETS=$(PNR_DIR)/patch_nets.txt \
@@ -373,7 +377,7 @@ $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
 # checks. The sign-off command reads the layout of the default build folder unless its configuration
 # takes the folder as a variable.
 signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch_area.png) $(BUILD)/pin_table.rst \
-		$(if $(filter 1.3,$(RELEASE)),release-1.2-layout)
+		$(if $(filter 1.3,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.2-layout)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \

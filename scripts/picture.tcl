@@ -18,6 +18,28 @@ if {[info exists ::env(ONLY_NETS)]} {
         }
     }
 }
+
+# NETS set to clock keeps the wiring of the clock nets alone, and set to scan that of the nets that end at
+# a scan input or at the lockup latch; the supply straps are then left out too, so that every layer of
+# those nets shows.
+if {[info exists ::env(NETS)]} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+            continue
+        }
+        set keep [expr {$::env(NETS) eq "clock" && [$net getSigType] eq "CLOCK"}]
+        if {$::env(NETS) eq "scan"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] eq "SI" || [[$iterm getInst] getName] eq "scan_lockup")} {
+                    set keep 1
+                }
+            }
+        }
+        if {!$keep && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
 set hidden [expr {[info exists ::env(HIDE)] ? $::env(HIDE) : {M5 M6 M7}}]
 set options {}
