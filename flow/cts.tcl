@@ -113,21 +113,28 @@ estimate_parasitics -placement
 # lite_clk against clk
 # The register bank's tree is far smaller than the core's, so buffers are added at its root until the
 # mean arrivals at the registers agree. Paths between the two clocks then see no skew but the trees' own.
-set ::clock_tree_built 1
-set core_arrival [mean_clock_arrival clk slow]
-set lite_mux [$block findInst u_clock_mux_lite.u_mux]
-set lite_net [[$lite_mux findITerm Y] getNet]
-lassign [$lite_mux getLocation] x y
-for {set added 0} {$added < $lite_delay_buffers} {incr added} {
-    set gap [expr {$core_arrival - [mean_clock_arrival lite_clk slow]}]
-    if {$gap < $clock_balance_tolerance} break
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$lite_net getName] -buffer_name lite_delay \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($added + 1)}]]
-    estimate_parasitics -placement
+# From release 1.3 this follows the memory taps, which move the mean arrival of clk a little.
+proc balance_lite_clock {} {
+    global block dbu lite_delay_buffers clock_balance_tolerance timing_corners
+    set core_arrival [mean_clock_arrival clk slow]
+    set lite_mux [$block findInst u_clock_mux_lite.u_mux]
+    set lite_net [[$lite_mux findITerm Y] getNet]
+    lassign [$lite_mux getLocation] x y
+    for {set added 0} {$added < $lite_delay_buffers} {incr added} {
+        set gap [expr {$core_arrival - [mean_clock_arrival lite_clk slow]}]
+        if {$gap < $clock_balance_tolerance} break
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$lite_net getName] -buffer_name lite_delay \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27 * ($added + 1)}]]
+        estimate_parasitics -placement
+    }
+    foreach corner $timing_corners {
+        puts "clock tree: mean arrival at $corner, clk [format %.1f [mean_clock_arrival clk $corner]],\
+            lite_clk [format %.1f [mean_clock_arrival lite_clk $corner]], $added buffers at the lite_clk root"
+    }
 }
-foreach corner $timing_corners {
-    puts "clock tree: mean arrival at $corner, clk [format %.1f [mean_clock_arrival clk $corner]],\
-        lite_clk [format %.1f [mean_clock_arrival lite_clk $corner]], $added buffers at the lite_clk root"
+set ::clock_tree_built 1
+if {$flow_revision < 1.3} {
+    balance_lite_clock
 }
 
 # memory clock pins in the tree
@@ -293,6 +300,11 @@ if {$flow_revision >= 1.3} {
                 $round $memory [$branch getName] [expr {$extra ? " with $extra more buffers" : ""}] $reached $target]
         }
     }
+}
+
+if {$flow_revision >= 1.3} {
+    estimate_parasitics -placement
+    balance_lite_clock
 }
 
 detailed_placement
