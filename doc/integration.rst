@@ -147,45 +147,11 @@ logic to be changed, and leaves the base layers as they are. The floorplan
 check holds every spare cell to that list (cell, place, fixed, inputs on its
 tie net, nothing on its outputs) on every layout.
 
-Release 1.2 is the first such change. It takes five spare cells of group 02,
-south of the register bank, and leaves the rest free:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare cell
-     - Cell
-     - Use in release 1.2
-   * - ``spare_02_52``
-     - ``SDFHx1``
-     - the ``irq`` register, clocked from the nearest ``lite_clk`` leaf and
-       stitched into scan chain 0
-   * - ``spare_02_48``, ``spare_02_42``
-     - ``AO22x1``, ``NOR2x1``
-     - its data input, the complement of the enabled interrupt status bits'
-       next state (the ``NOR2x1`` with one input tied low serves as the
-       inverter)
-   * - ``spare_02_36``, ``spare_02_47``
-     - ``INVx1``, ``AO21x1``
-     - bit 0 of the ID value (0x5A440101) into ``s_axil_rdata[0]``
-
-The AND-OR gate that drove ``irq`` in release 1.1 (``_094444_``,
-``AO33x2``) and an inverter that fed only it (``_084699_``, ``INVx1``) now
-drive nothing. They stay in place with their inputs on ``spare_02_tie0`` and
-count as spare cells. Left free are 667 of the 672 logic spare cells (each
-kind 41 or 42 times, the ``SDFHx1`` 83 times) and the 84 tie cells. The patch
-stage writes ``build/pnr/patch_spares.tsv`` (instance, cell, place, state
-used, free or new, and use), and the floorplan check reads it, so that a
-used spare is held to its cell, place and fixed state, and a new one may sit
-on a tie net.
-
-The patch changes the masks M1 to M6 and V1 to V5: every new connection
-leaves a cell pin through V1 and runs on M2 and M3, the longer ones reach M4
-and M5, and the read strobe, which gains a load in the spare group, runs
-partly on M6. M7 and V6, the base layers, the placement, the clock tree but
-for the new sink, the pins and the outline are those of release 1.1, and the
-sign-off configuration holds them so (its ``[frozen]`` table). A later patch can take any free spare; group 02's remaining
-``SDFHx1`` and logic cells lie next to the register bank.
+Release 1.2 was a metal-only change of release 1.1 that took five spare
+cells of group 02 for the ``irq`` register and the ID value
+(``runs/patch_1_2.rst``). Release 1.3 is a new full-mask layout of the same
+sources, in which those functions are ordinary logic, so all 756 spare cells
+are free again in their groups, each on its tie net.
 
 Power
 -----
@@ -215,14 +181,17 @@ and the requirements share the chip's limit out between the levels, so the
 chip's budget must give this block 3% and hold its own drop to the rest.
 
 The power and drop figures are those of the whole sign-off run of release
-1.2, commit a6e240e, from a clean checkout (record Whole sign-off run of
-release 1.2), the same as release 1.1's to the digits given, and they are
-estimates, because the SRAM views are characterized at the typical
-corner only. In that run the block drew 63.0 mW in the workload run at the
-typical corner, 50.4 mW of it in the macros, which makes about 2.0 W for 32
-copies running the workload at once. The worst rail dropped 15.4 mV (2.20%)
-in sign-off's analysis, 5.6 mV below the limit, and 16.9 mV (2.42%) in the
-project's own grid script, which sets every net to 0.1 transitions a cycle.
+1.3, commit 12506d5, from a clean checkout (record Whole sign-off run of
+release 1.3), and they are estimates, because the SRAM views are
+characterized at the typical corner only. In that run the block drew
+62.85 mW in the workload run at the typical corner, 50.4 mW of it in the
+macros, which makes about 2.0 W for 32 copies running the workload at once.
+The worst rail dropped 19.1 mV (2.73%) in sign-off's analysis, 1.9 mV below
+the limit, and 17.9 mV (2.56%) in the project's own grid script, which sets
+every net to 0.1 transitions a cycle. The worst point lies at the end of a
+row beside a memory (224.6, 34.0 um), where that memory's clock buffers
+stand; release 1.2 dropped 15.4 mV (2.20%) at the same point with one
+buffer there.
 
 Clocks
 ------
@@ -254,21 +223,56 @@ Clock crossing.
 
 The block is timed with the rising edges of ``clk`` and ``lite_clk``
 coincident at its pins. Inside the block, buffers at the root of the
-``lite_clk`` tree bring the mean arrival at its registers to within 8 ps of
-that of ``clk``, and every register on a port path is clocked within 30 ps of
-its clock's mean arrival, which is what the port budgets assume. On the
-layout with the corridor, with its extraction, the mean arrival at the
-registers is about 247 ps for ``clk`` and 250 ps for ``lite_clk`` at the slow
-corner, and 148 ps and 146 ps at the fast corner.
+``lite_clk`` tree bring the mean arrival at its registers near that of
+``clk``, and every register on a port path is clocked within 30 ps of its
+clock's mean arrival, which is what the port budgets assume. The two clock
+muxes stand side by side on the south edge, midway between the ``clk`` and
+``scan_clk`` pins, and the memories' clock pins are balanced with the
+registers of their clock. The insertion delay from each clock pin to the
+registers of release 1.3, with its extraction, is given below as the mean
+over the registers and the spread between the earliest and the latest
+(``scripts/clock_skew.tcl``, late arrivals with the constraints' derates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``func``
+     - ``clk``
+     - 276.5 (265.3 to 302.6)
+     - 203.8 (192.9 to 221.6)
+     - 164.1 (153.0 to 178.3)
+   * - ``func``
+     - ``lite_clk``
+     - 287.5 (283.5 to 289.3)
+     - 211.0 (208.3 to 212.8)
+     - 167.3 (165.1 to 169.2)
+   * - ``shift``
+     - ``scan_clk``
+     - 371.0 (359.6 to 396.9)
+     - 274.1 (263.0 to 291.7)
+     - 220.1 (208.9 to 234.2)
+
+Every memory clock pin is within 11.8 ps of the mean of its clock's
+registers at SS, and within 10.3 ps at FF. The chip's tree must deliver
+``clk`` and ``lite_clk`` with these insertion delays in view, and in test
+mode ``scan_clk`` about 95 ps later than ``clk`` at SS, because its wire
+from the pin to the muxes is longer.
 
 Any skew between the two clock pins adds to the crossing paths inside the
-block, and hold sets the bound. Static timing of the same layout in
-``func``, with its extraction, gives the crossings 9.4 ps of hold slack at the
-fast corner if ``lite_clk`` arrives late and 39.5 ps if it arrives early,
-while their setup slack is above 250 ps at either corner. The chip must
-therefore deliver the two rising edges to the pins with less skew than that,
-and should aim at none. The two slacks belong to this layout and change with
-every new one.
+block, and hold sets the bound. On release 1.1's layout, static timing in
+``func`` with its extraction gave the crossings 9.4 ps of hold slack at the
+fast corner if ``lite_clk`` arrived late and 39.5 ps if it arrived early,
+with setup slack above 250 ps at either corner. These two slacks were not
+measured again on release 1.3's layout, where the mean arrival of
+``lite_clk`` is 11.0 ps after that of ``clk`` at SS and the skew between the
+registers of crossing paths lies between -18.1 and +10.4 ps at SS
+(``scripts/clock_skew.tcl``). The chip must deliver the two rising edges to
+the pins with as little skew as it can, and should aim at none.
 
 Each unit that can idle has a clock gate of the kit's ``ICGx1`` cell, whose
 test enable is ``scan_en``, so every gate is open during a scan shift. Its
@@ -331,12 +335,20 @@ Test mode and scan
 ------------------
 
 Every flip-flop except the four stages of the two reset synchronizers is on
-one of eight scan chains, 13,042 flip-flops in all, the ``irq`` register of
-release 1.2 included. Chains 0 and 7 have 1,631 stages and chains 1 to 6
-have 1,630, as the floorplan check counts them on the layout with the
-corridor. Every stage shifts through the flip-flop's inverted
-output, so a chain with an odd number of stages inverts, and ``scan_out[7]``
-gives the complement of what entered ``scan_in[7]``. The memories are not on
+one of eight scan chains, 13,042 flip-flops in all, the ``irq`` register
+included. Chains 3 and 7 have 1,631 stages and the others 1,630, as the
+floorplan check counts them on release 1.3's layout. Chain 0 holds the 289
+``lite_clk`` flip-flops first and then ``clk`` flip-flops, and chains 1 to 7
+hold ``clk`` flip-flops only. Between stage 288, the last ``lite_clk`` stage,
+and stage 289 of chain 0 stands the lockup latch ``scan_lockup`` (the kit's
+``DLLx1``, open while its clock is low), clocked with the last ``lite_clk``
+stage. It passes that stage's bit at the falling edge of ``scan_clk``, so
+the first ``clk`` stage takes it at the next rising edge whatever the skew
+between the two trees. The latch is not a stage and adds no cycle. Within a
+chain, the flip-flops follow the clock tree's leaves. Every stage shifts
+through the flip-flop's inverted output, so a chain with an odd number of
+stages inverts, and ``scan_out[3]`` and ``scan_out[7]`` give the complement
+of what entered ``scan_in[3]`` and ``scan_in[7]``. The memories are not on
 the chains.
 
 .. list-table::
@@ -505,20 +517,20 @@ Known limits
   by 10% at both corners, so the memories' timing arcs, the models' arcs
   through them, the power and the IR drop are estimates.
 - The memories have no layout in the kit and are empty cells in the GDS.
-- The block has 83,819 placed cells in the whole runs of releases 1.1 and
-  1.2 (commits fcba061 and a6e240e), fill and taps aside and the 756 spare
-  cells included, against the first
+- The block has 80,988 placed cells in the whole run of release 1.3
+  (commit 12506d5), fill, taps and macros aside and the 756 spare cells
+  included (83,819 in releases 1.1 and 1.2), against the first
   estimate of 48,000 placed instances (Specification, section Size). The
   outline follows the measured cell count.
-- The block is not signed off. The whole sign-off run of release 1.2,
-  commit a6e240e, ended open on the mutant bar alone (25 of 30 caught;
-  record Whole sign-off run of release 1.2), and a release run cannot pass
+- The block is not signed off. The whole sign-off run of release 1.3,
+  commit 12506d5, ended open on the mutant bar alone (25 of 30 caught;
+  record Whole sign-off run of release 1.3), and a release run cannot pass
   while an item is open.
-- The timing models are up to 6.0 ps pessimistic against flat timing at the
-  setup of ``s_axil_arvalid`` and ``s_axil_araddr``, which fan out to every
-  read data register (record Whole sign-off run of release 1.2).
-- In release 1.2, ``irq`` falls one ``lite_clk`` cycle later than in release
-  1.1 at the first cycle of a reset (Interface, section Behaviour).
+- The timing models are within 4.6 ps of flat timing at every port, the
+  largest difference at the hold of ``s_axil_arvalid`` at the fast corner
+  (record Whole sign-off run of release 1.3).
+- Since release 1.2, ``irq`` falls one ``lite_clk`` cycle later than in
+  release 1.1 at the first cycle of a reset (Interface, section Behaviour).
 - The monitor's supply wires share the corridor's 49 M5 tracks with its
   signals, and their drop, about 44 ohm a rail at 16 tracks, is the chip's
   (Outline, keep-out and corridor).

@@ -652,7 +652,8 @@ leaves that wire untimed and repair would size them down.
 
 Each tree is built from its mux with a skew bound of 40 ps and a slew aim of
 50 ps at the slow corner. Buffers at the ``lite_clk`` root bring the mean
-arrival at its registers to within 8 ps of that of ``clk``. The memories'
+arrival at its registers to within 8 ps of that of ``clk`` on the layout's
+estimates, after the memories are tapped. The memories'
 clock pins are left out of the build, because the tree builder would give
 them a tree of their own. Each memory's clock pins on one clock net are then
 fed through one buffer beside the memory from the tree net, within 80 um of

@@ -61,6 +61,12 @@ in shift mode, at global route and in the ECO stage.
      - 804, 142, 368, 216 (1,530)
      - Memories within 16.3 ps of the mean at SS. Flow setup at SS
        45.7 ps before the ECO stage, 70.1 after
+   * - H
+     - G with a port buffer for ``irq`` and ``lite_clk`` balanced after
+       the memory taps (the whole run of release 1.3, commit 12506d5)
+     - 886, 76, 933, 0 (1,895)
+     - Memories from -11.0 to +10.9 ps of the mean at SS with extraction.
+       Sign-off setup at SS +84.6 ps (``signoff_1_3.rst``)
 
 Causes and fixes
 ----------------
@@ -98,6 +104,20 @@ D's shift-mode session, with ``HB1xp67`` barred the repair put in 199
 database after the tree, the shift-mode session took 328 cells with the
 delay cells allowed against 477 with buffers alone, because each delay cell
 gives more delay than a buffer.
+
+Run G went through part of the sign-off command on its own out folder
+(``--only timing,power,equiv,structure,crossings``): equiv, structure with
+the listed latch, crossings, slack and corners passed, setup at SS +75.3 ps,
+hold at FF +10.9 ps in ``func`` and +6.3 ps in ``shift``, workload power
+62.80 mW. ``electrical`` failed on one port: ``irq`` met logic with no
+buffer, because synthesis maps ``irq = !irq_n`` onto the flip-flop's
+inverted output, and that net also carries the next stage's scan input.
+Run H gives such an output a buffer of its own (``flow/place.tcl``). A
+first whole run with that buffer (commit 4dc58b8, stopped once its layout
+was read) showed the memory taps moving the mean arrival of ``clk`` by 8 ps
+after the ``lite_clk`` root buffers were set, so that the two means ended
+15 ps apart on the layout's estimates; run H sets those buffers after the
+taps, and they end 1 ps apart.
 
 What was not run
 ----------------

@@ -127,3 +127,12 @@ header parser's literal type on a failure), which release 1.1's run proved
 equivalent, was set aside by the command's rule and drawn again in this run.
 The control draw caught 17 of 20 (bar 70%). The row stays in
 ``signoff/pending``, at 25 of 30, with its reasons brought up to date.
+
+Release 1.3
+-----------
+
+Release 1.3 changes no source, testbench or case, so the draw is release
+1.2's. The whole sign-off run of commit 12506d5 (record Whole sign-off run
+of release 1.3) gave the same count and the same five survivors (5, 7, 12,
+13 and 32), with 2 more proved equivalent and 1 set aside; the control draw
+caught 17 of 20. The row stays in ``signoff/pending`` at 25 of 30.

@@ -243,3 +243,12 @@ area without fill, taps or macros.
      - 0
      - 83,819 cells in the final netlist, none added
      - ``patch_1_2.rst``, ``signoff_1_2.rst``
+   * - release-1.3 (chains by clock and leaf, lockup latch, muxes side by side, memory clocks balanced, delay cells, hold margin 8 ps; 12506d5)
+     - new layout from synthesis, two ECO sessions, GDS and views; release 1.2 rebuilt byte for byte; whole sign-off run
+     - +84.6 (sign-off; +69.5 in the flow)
+     - 0
+     - +8.5 (sign-off, both modes at FF)
+     - 0
+     - 0
+     - 80,988 cells in the final netlist, 1,895 hold cells (4,501)
+     - ``closure_1_3.rst``, ``census_1_3.rst``, ``signoff_1_3.rst``
