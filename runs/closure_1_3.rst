@@ -119,6 +119,24 @@ after the ``lite_clk`` root buffers were set, so that the two means ended
 15 ps apart on the layout's estimates; run H sets those buffers after the
 taps, and they end 1 ps apart.
 
+IR drop after release
+---------------------
+
+The whole run's static drop rose to 2.73% on VSS and 2.58% on VDD (2.20%
+and 2.15% in release 1.2), at the end of a row beside a memory where a
+memory clock buffer and its delay buffer stood one site from the memory's
+edge (``signoff_1_3.rst``). As a trial, not released, the flow of commit
+12506d5 was run again from placement on a copy of the whole run's build
+with those buffers placed 5 and 10 um from the memory's edge, and the
+sign-off command's ``power`` and ``ir`` checks ran on it with their own out
+folder: VSS 2.28% (16.0 mV at ``_103069_``), VDD 2.18% (15.3 mV at
+``clkbuf_leaf_82__013719_``), both still at (224, 31 um), and 62.82 mW. The
+cause is confirmed, and the rest of the drop there is the clock tree's own
+leaf. The project's own grid script, which sets every net to 0.1
+transitions a cycle and so sees no clock hot spot, read 17.89 mV against
+17.91 mV. The change is not in release 1.3, because its whole run and
+release run could not be made again in this round.
+
 What was not run
 ----------------
 

@@ -151,7 +151,8 @@ Electrical and layout
   clock buffer and a delay buffer in series there (``memory_clock6780`` and
   ``memory_clock_delay6781``), both switching every cycle into the memory's
   clock pin. This is a regression against release 1.2 and is left open;
-  the fix is to place the delay buffers away from the memory's edge.
+  a trial with the buffers 5 and 10 um from the memory's edge read 2.28%
+  and 2.18% (``closure_1_3.rst``), not released.
   Estimate.
 - Power at the workload (TT): 62.85 mW, 50.42 mW of it in the macros
   (63.04 and 50.42 in release 1.2; ``census_1_3.rst``). Estimate.

@@ -146,8 +146,9 @@ Open, in `signoff/pending` with its figure: the mutant bar (25 of 30).
 Open against release 1.2, and left as they are in this release: the static
 IR drop rose from 2.20% to 2.73%, at the same row stub beside a memory
 where release 1.2 was worst, because that memory's clock buffer now has a
-delay buffer in series beside it, both switching every cycle (the fix is to
-place the delay buffers away from the memory's edge); the worst slew rose
+delay buffer in series beside it, both switching every cycle (a trial
+with those buffers 5 and 10 um from the memory's edge read 2.28%, not
+released; `runs/closure_1_3.rst`); the worst slew rose
 from 237.5 to 276.0 ps, at a delay cell of the hold repair that drives the
 block's largest load (12.1 fF); hold is met with less in hand (+8.5 ps at
 FF against +10.6), as the smaller repair margin means; the `clk` registers'
