@@ -957,4 +957,7 @@ the sorted symbol list above, and it is the largest part of the overrun
 (14,270 cells over its estimate of 5,500). The cell ceiling of the sign-off
 limits, 96,000 cells, stays as it is. From release 1.1 the layout also holds
 756 spare cells for metal-only changes (Integration, section Spare cells),
-which the placed count of its whole run includes.
+which the placed count of its whole run includes. Release 1.3 places 80,988 cells,
+fill, taps and macros aside and the spare cells included, 2,831 fewer than
+release 1.2, most of them hold cells (record Whole sign-off run of release
+1.3).
