@@ -243,25 +243,27 @@ over the registers and the spread between the earliest and the latest
      - FF (ps)
    * - ``func``
      - ``clk``
-     - 276.5 (265.3 to 302.6)
-     - 203.8 (192.9 to 221.6)
-     - 164.1 (153.0 to 178.3)
+     - 276.4 (260.8 to 295.2)
+     - 203.7 (192.6 to 218.0)
+     - 164.5 (151.6 to 179.2)
    * - ``func``
      - ``lite_clk``
-     - 287.5 (283.5 to 289.3)
-     - 211.0 (208.3 to 212.8)
-     - 167.3 (165.1 to 169.2)
+     - 287.4 (284.1 to 289.1)
+     - 210.8 (208.5 to 212.5)
+     - 167.2 (164.7 to 168.9)
    * - ``shift``
      - ``scan_clk``
-     - 371.0 (359.6 to 396.9)
-     - 274.1 (263.0 to 291.7)
-     - 220.1 (208.9 to 234.2)
+     - 376.5 (360.7 to 395.1)
+     - 275.5 (264.4 to 289.7)
+     - 219.8 (206.9 to 234.6)
 
-Every memory clock pin is within 11.8 ps of the mean of its clock's
-registers at SS, and within 10.3 ps at FF. The chip's tree must deliver
+Every memory clock pin is within 11.0 ps of the mean of its clock's
+registers at SS, and within 8.7 ps at FF. The chip's tree must deliver
 ``clk`` and ``lite_clk`` with these insertion delays in view, and in test
-mode ``scan_clk`` about 95 ps later than ``clk`` at SS, because its wire
-from the pin to the muxes is longer.
+mode ``scan_clk`` about 100 ps later than ``clk`` at SS, because its wire
+from the pin to the muxes is longer. The figures are those of the whole
+sign-off run of release 1.3, commit 12506d5 (record Whole sign-off run of
+release 1.3).
 
 Any skew between the two clock pins adds to the crossing paths inside the
 block, and hold sets the bound. On release 1.1's layout, static timing in
