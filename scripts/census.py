@@ -228,12 +228,192 @@ def print_table(title, header, rows):
                         for index, (value, width) in enumerate(zip(row, widths))))
 
 
+def unit_of(name):
+    match = re.match(r"(g_\w+\[\d+\]\.u_\w+|u_\w+)\.", name)
+    return match.group(1) if match else "top level"
+
+
+def bank_of(name):
+    """Register of a flop, by its name without bit indices and the suffix that synthesis adds."""
+    unit = unit_of(name)
+    rest = name[len(unit) + 1:] if unit != "top level" else name
+    rest = re.sub(r"\$.*$", "", rest)
+    return unit, re.sub(r"(\[\d+\])+$", "", re.sub(r"(\[\d+\])+\.?$", "", rest)) or rest
+
+
+def read_activity(path):
+    """Toggle rate and share of time high of every pin that the sign-off power check annotated."""
+    activity = {}
+    pattern = re.compile(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = pattern.match(line)
+            if not match:
+                # the values end where the script that applies them begins
+                if line.startswith("foreach ") and activity:
+                    break
+                fail(f"{path} line {number} is not understood")
+            activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    return activity
+
+
+def read_duty(path):
+    cycles = None
+    shares = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0] != "ENABLE":
+                continue
+            if fields[1] == "cycles":
+                cycles = int(fields[2])
+            elif fields[1] in ("memory", "bank") and len(fields) == 4:
+                shares[fields[2]] = int(fields[3])
+            else:
+                fail(f"{path}: line not understood: {line.strip()}")
+    if not cycles or not shares:
+        fail(f"{path} holds no ENABLE lines of a finished run")
+    return {name: high / cycles for name, high in shares.items()}, cycles
+
+
+def clock_sinks(start, cells, pins_of_net, net_of_pin):
+    """Flops and macro clock pins behind a clock cell, through buffers, inverters and clock gates."""
+    sinks = []
+    output = "GCLK" if cells[start].startswith("ICG") else "Y"
+    pending = [net_of_pin.get((start, output))]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in pins_of_net[net]:
+            if instance in ("PIN", start):
+                continue
+            cell = cells[instance]
+            if cell.startswith("ICG") and pin == "CLK":
+                pending.append(net_of_pin.get((instance, "GCLK")))
+            elif is_buffer(cell) and pin == "A":
+                pending.append(net_of_pin.get((instance, "Y")))
+            elif cell.startswith("fake") or cell.startswith(("SDF", "DFF", "DHL", "DLL")):
+                sinks.append(instance)
+    return sinks
+
+
+def unit_tables(cells, classes, power, internal, pins_of_net, net_of_pin, activity_path, duty_path):
+    """Power of each memory, registers and clock tree of each unit, and the saving of candidate clock gates."""
+    registers = {"scan flops", "synchronizer flops", "latches"}
+    unit_registers = collections.Counter()
+    unit_flops = collections.Counter()
+    bank_power = collections.Counter()
+    bank_flops = collections.Counter()
+    for name, (label, _) in classes.items():
+        if label in registers:
+            unit_registers[unit_of(name)] += power[name]
+            unit_flops[unit_of(name)] += 1
+            bank = bank_of(name)
+            bank_power[bank] += power[name]
+            bank_flops[bank] += 1
+
+    # Each clock buffer's power is shared among the units of the flops and memories behind it.
+    unit_clock = collections.Counter()
+    sink_clock = collections.Counter()
+    gate_power = []
+    for name, (label, _) in classes.items():
+        if label not in ("clock tree buffers", "clock gates"):
+            continue
+        if label == "clock gates":
+            gate_power.append(power[name])
+        sinks = clock_sinks(name, cells, pins_of_net, net_of_pin)
+        for sink in sinks:
+            owner = sink if cells[sink].startswith("fake") else unit_of(sink)
+            unit_clock[owner] += power[name] / len(sinks)
+            sink_clock[sink] += power[name] / len(sinks)
+    rows = []
+    for unit in sorted(set(unit_registers) | set(unit_clock), key=lambda unit: -(unit_registers[unit] + unit_clock[unit])):
+        rows.append([unit, unit_flops[unit], f"{unit_registers[unit] * 1e3:.3f}", f"{unit_clock[unit] * 1e3:.3f}",
+                     f"{(unit_registers[unit] + unit_clock[unit]) * 1e3:.3f}"])
+    print_table("registers and clock tree by unit (mW; a clock cell's power is shared among the flops and memories "
+                "behind it)", ["unit", "flops", "registers", "clock tree", "both"], rows)
+
+    rows = []
+    for bank, watts in sorted(bank_power.items(), key=lambda item: -item[1])[:25]:
+        rows.append([f"{bank[0]}.{bank[1]}", bank_flops[bank], f"{watts * 1e3:.3f}"])
+    print_table("largest registers (mW)", ["register", "flops", "mW"], rows)
+
+    if not activity_path:
+        return
+    activity = read_activity(activity_path)
+    duty, cycles = read_duty(duty_path) if duty_path else ({}, 0)
+    memory_rows = []
+    estimate = 0.0
+    for name, cell in sorted(cells.items()):
+        if not cell.startswith("fake"):
+            continue
+        if cell.startswith("fakeregfile"):
+            ports = [("rclk", "ren_in", f"{name.rsplit('.', 1)[0]}.read"), ("wclk", "wen_in", f"{name.rsplit('.', 1)[0]}.write")]
+        else:
+            ports = [("clk", "ce_in", name.rsplit(".", 1)[0])]
+        for clock_pin, enable_pin, duty_name in ports:
+            for pin in (clock_pin, enable_pin):
+                if f"{name}.{pin}" not in activity:
+                    fail(f"no activity of {name}.{pin}")
+            if name not in internal:
+                fail(f"no internal power of {name}")
+            high = activity[f"{name}.{enable_pin}"][1]
+            pin_watts = internal[name] / len(ports)
+            saving = pin_watts * (1 - high)
+            estimate += saving
+            memory_rows.append([name, clock_pin, f"{pin_watts * 1e3:.3f}", f"{100 * high:.1f}",
+                                f"{100 * duty[duty_name]:.1f}" if duty_name in duty else "-",
+                                f"{saving * 1e3:.3f}"])
+    print_table("memories: internal power of each clock pin as the view counts it (every edge, without the limits' estimate), share of time with the enable "
+                "pin high in the sign-off workload run, share of cycles in the bench's workload run, and the saving of "
+                "a gate that clocks the pin only then (mW, %)",
+                ["memory", "clock", "mW", "enable high %", "cycles %", "saving mW"], memory_rows)
+    print(f"\nmemory gates: estimated saving {estimate * 1e3:.3f} mW")
+
+    if not duty:
+        return
+    # A gated register bank keeps its flops' power and the clock share of its leaves only in the cycles in
+    # which it loads; the gate's own cost is taken as the mean power of the design's clock gates.
+    gate_cost = sum(gate_power) / len(gate_power) if gate_power else 0.0
+    bank_rows = []
+    total = 0.0
+    for bank_name, share in sorted(duty.items()):
+        if "." not in bank_name or bank_name.split(".")[0] not in {unit_of(name) for name in cells} or \
+                bank_name.split(".")[0].startswith(("u_input_buffer", "u_huffman_table", "u_literal_buffer",
+                                                     "u_fse_table", "u_window_bank")):
+            continue
+        match = re.fullmatch(r"(\S+?)\.(\w+)(?:\[(\d+)\])?", bank_name)
+        if not match:
+            fail(f"bank {bank_name} is not understood")
+        unit, register, index = match.groups()
+        members = [name for name, (label, _) in classes.items() if label in registers and bank_of(name) == (unit, register)
+                   and (index is None or re.match(rf"{re.escape(unit)}\.{register}\[{index}\]", name))]
+        if not members:
+            fail(f"no flops of {bank_name}")
+        flop_watts = sum(power[name] for name in members)
+        leaf_watts = sum(sink_clock[name] for name in members)
+        saving = (flop_watts + leaf_watts) * (1 - share) - gate_cost
+        total += saving
+        bank_rows.append([bank_name, len(members), f"{flop_watts * 1e3:.3f}", f"{leaf_watts * 1e3:.3f}",
+                          f"{100 * share:.2f}", f"{saving * 1e3:.3f}"])
+    print_table(f"register banks: flops, their power and their clock share, share of the bench's workload cycles with "
+                f"the load enable high ({cycles} cycles), and the saving of a gate less its own cost "
+                f"({gate_cost * 1e6:.1f} uW) (mW)",
+                ["bank", "flops", "registers", "clock", "load %", "saving"], bank_rows)
+    print(f"\nregister bank gates: estimated saving {total * 1e3:.3f} mW")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cells of the final layout by origin, and their power.")
     parser.add_argument("defs", nargs="+", help="stage DEFs in flow order, the final layout last")
     parser.add_argument("--power", help="instances.tsv of the sign-off power check")
     parser.add_argument("--limits", help="limits file whose [power.macro_mw] adds to each macro")
     parser.add_argument("--out-tsv", help="one row per final instance")
+    parser.add_argument("--activity", help="activity.tcl of the sign-off power check, for the memory enables")
+    parser.add_argument("--duty", help="log of the workload run with scripts/enable_duty.sv bound in")
     args = parser.parse_args()
 
     stages = [os.path.basename(path).removesuffix(".def") for path in args.defs]
@@ -329,10 +509,14 @@ def main():
             if header[:2] != ["instance", "cell"] or "total_w" not in header:
                 fail(f"{args.power} has no instance, cell and total_w columns")
             column = header.index("total_w")
+            internal_column = header.index("internal_w") if "internal_w" in header else None
+            internal = {}
             for number, line in enumerate(handle, 2):
                 fields = line.rstrip("\n").split("\t")
                 try:
                     power[fields[0]] = float(fields[column])
+                    if internal_column is not None:
+                        internal[fields[0]] = float(fields[internal_column])
                 except (IndexError, ValueError):
                     fail(f"{args.power} line {number} is not understood")
         missing = sorted(set(power) - set(cells))
@@ -342,6 +526,7 @@ def main():
         if missing:
             fail(f"{len(missing)} of the final cells have no power in {args.power}: {', '.join(missing[:10])}")
         liberty_total = sum(power.values())
+        liberty_power = dict(power)
 
         estimates = {}
         if args.limits:
@@ -379,6 +564,9 @@ def main():
                 hold_power[detail] += power[name]
         print_table("hold cell power by stage (mW)", ["hold repair", "mW", "%"],
                     [[detail, f"{watts * 1e3:.3f}", f"{100 * watts / total:.2f}"] for detail, watts in hold_power.items()])
+
+    if args.power:
+        unit_tables(cells, classes, liberty_power, internal, pins_of_net, net_of_pin, args.activity, args.duty)
 
     if args.out_tsv:
         with open(args.out_tsv, "w") as handle:
