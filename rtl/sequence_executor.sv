@@ -3,6 +3,7 @@ module sequence_executor
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic frame_start,
   input  logic frame_abort,
 
@@ -724,11 +725,19 @@ module sequence_executor
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LITERAL_SLOTS; i++) begin
-      if (literal_push && literal_tail == 3'(i)) begin
-        literal_slot[i] <= read_data;
-      end
+  // a gate for each slot opens for a push into it, in place of a hold multiplexer
+  for (genvar i = 0; i < LITERAL_SLOTS; i++) begin : g_literal_slot
+    logic slot_clk;
+
+    clock_gate u_clock_gate_literal_slot (
+      .clk         (clk),
+      .enable      ((literal_push && literal_tail == 3'(i)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      literal_slot[i] <= read_data;
     end
   end
 
@@ -751,11 +760,18 @@ module sequence_executor
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PAIR_SLOTS; i++) begin
-      if (pair_inflight && pair_tail == 2'(i)) begin
-        pair_slot[i] <= {window_read_data1, window_read_data0};
-      end
+  for (genvar i = 0; i < PAIR_SLOTS; i++) begin : g_pair_slot
+    logic slot_clk;
+
+    clock_gate u_clock_gate_pair_slot (
+      .clk         (clk),
+      .enable      ((pair_inflight && pair_tail == 2'(i)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      pair_slot[i] <= {window_read_data1, window_read_data0};
     end
   end
 

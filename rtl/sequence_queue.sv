@@ -1,6 +1,7 @@
 module sequence_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        frame_abort,
 
   input  logic        push_valid,
@@ -30,9 +31,19 @@ module sequence_queue (
   assign push = push_valid && push_ready;
   assign pop = pop_valid && pop_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {push_last, push_offset, push_match_length, push_literal_length};
+  // Each entry has a clock gate that opens for a push into it, in place of a hold multiplexer.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_clock_gate_entry (
+      .clk         (clk),
+      .enable      ((push && write_pointer == 4'(k)) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[k] <= {push_last, push_offset, push_match_length, push_literal_length};
     end
   end
 

@@ -1,5 +1,6 @@
 module sram_128x64_1r1w (
   input  logic clk,
+  input  logic scan_en,
   input  logic read_enable,
   input  logic [6:0] read_address,
   output logic [63:0] read_data,
@@ -9,13 +10,32 @@ module sram_128x64_1r1w (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // each port is clocked only in the cycles in which it is used
+  clock_gate u_clock_gate_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_clock_gate_write (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // Scan shift opens the gates, so the enables are held low there to keep the contents.
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
-    .wclk(clk),
-    .ren_in(read_enable),
+    .rclk(read_clk),
+    .wclk(write_clk),
+    .ren_in(read_enable && !scan_en),
     .raddr_in(read_address),
     .rdata_out(read_data),
-    .wen_in(write_enable),
+    .wen_in(write_enable && !scan_en),
     .waddr_in(write_address),
     .wdata_in(write_data),
     .wmask_in(write_mask)

@@ -1,5 +1,6 @@
 module sram_256x128 (
   input  logic clk,
+  input  logic scan_en,
   input  logic enable,
   input  logic write,
   input  logic [7:0] address,
@@ -7,9 +8,20 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic memory_clk;
+
+  // the memory is clocked only in the cycles in which it is read or written
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
+  // Scan shift opens the gate, so the enable is held low there to keep the contents.
   fakeram_256x128 u_macro (
-    .clk(clk),
-    .ce_in(enable),
+    .clk(memory_clk),
+    .ce_in(enable && !scan_en),
     .we_in(write),
     .addr_in(address),
     .wd_in(write_data),

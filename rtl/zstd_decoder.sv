@@ -210,6 +210,7 @@ module zstd_decoder
 
   sram_256x64 u_input_buffer (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (input_buffer_enable),
     .write      (input_buffer_write),
     .address    (input_buffer_address),
@@ -400,6 +401,7 @@ module zstd_decoder
 
   sram_256x128 u_huffman_table0 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (huffman_sram_enable[0]),
     .write      (huffman_sram_write[0]),
     .address    (huffman_sram_address[0]),
@@ -409,6 +411,7 @@ module zstd_decoder
 
   sram_256x128 u_huffman_table1 (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (huffman_sram_enable[1]),
     .write      (huffman_sram_write[1]),
     .address    (huffman_sram_address[1]),
@@ -498,6 +501,7 @@ module zstd_decoder
 
   sram_256x64 u_literal_buffer (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (literal_sram_enable),
     .write      (literal_sram_write),
     .address    (literal_sram_address),
@@ -640,6 +644,7 @@ module zstd_decoder
 
   sram_256x64 u_fse_table_ll (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (fse_table_enable[0]),
     .write      (fse_table_write[0]),
     .address    (fse_table_address[0]),
@@ -649,6 +654,7 @@ module zstd_decoder
 
   sram_256x32 u_fse_table_of (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (fse_table_enable[1]),
     .write      (fse_table_write[1]),
     .address    (fse_table_address[1]),
@@ -658,6 +664,7 @@ module zstd_decoder
 
   sram_256x64 u_fse_table_ml (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (fse_table_enable[2]),
     .write      (fse_table_write[2]),
     .address    (fse_table_address[2]),
@@ -731,6 +738,7 @@ module zstd_decoder
   sequence_queue u_sequence_queue (
     .clk                 (core_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .frame_abort         (frame_abort),
     .push_valid          (push_valid),
     .push_ready          (push_ready),
@@ -765,6 +773,7 @@ module zstd_decoder
   sequence_executor u_sequence_executor (
     .clk                  (core_clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .frame_start          (frame_start),
     .frame_abort          (frame_abort),
     .block_start          (block_start),
@@ -806,6 +815,7 @@ module zstd_decoder
 
   sram_128x64_1r1w u_window_bank0 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (window_read_enable),
     .read_address  (window_read_address),
     .read_data     (window_read_data0),
@@ -817,6 +827,7 @@ module zstd_decoder
 
   sram_128x64_1r1w u_window_bank1 (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .read_enable   (window_read_enable),
     .read_address  (window_read_address),
     .read_data     (window_read_data1),

@@ -1,0 +1,79 @@
+module sequence_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        frame_abort,
+
+  input  logic        push_valid,
+  output logic        push_ready,
+  input  logic [16:0] push_literal_length,
+  input  logic [16:0] push_match_length,
+  input  logic [16:0] push_offset,
+  input  logic        push_last,
+
+  output logic        pop_valid,
+  input  logic        pop_ready,
+  output logic [16:0] pop_literal_length,
+  output logic [16:0] pop_match_length,
+  output logic [16:0] pop_offset,
+  output logic        pop_last
+);
+
+  localparam int DEPTH = 16;
+
+  logic [51:0] entries [DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [4:0]  occupancy;
+  logic        push;
+  logic        pop;
+
+  assign push = push_valid && push_ready;
+  assign pop = pop_valid && pop_ready;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= {push_last, push_offset, push_match_length, push_literal_length};
+    end
+  end
+
+  assign {pop_last, pop_offset, pop_match_length, pop_literal_length} = entries[read_pointer];
+
+  // full and empty are registered
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_abort) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      occupancy <= 5'd0;
+      push_ready <= 1'b1;
+      pop_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      case ({push, pop})
+        2'b10: begin
+          occupancy <= occupancy + 5'd1;
+          push_ready <= occupancy != 5'(DEPTH - 1);
+          pop_valid <= 1'b1;
+        end
+        2'b01: begin
+          occupancy <= occupancy - 5'd1;
+          push_ready <= 1'b1;
+          pop_valid <= occupancy != 5'd1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      occupancy_in_range : assert (occupancy <= 5'(DEPTH));
+    end
+  end
+
+endmodule
