@@ -51,6 +51,9 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
+  int memory_edges = 0;
+  int memory_enabled = 0;
+
   int chain_length [CHAINS];
   bit chain_inverted [CHAINS];
   int pattern_bits = 64;
@@ -131,7 +134,12 @@ module scan_shift_tb;
                chain_inverted[chain] ? "inverting" : "not inverting", errors[chain]);
       if (errors[chain] != 0) failed++;
     end
-    if (failed != 0) begin
+    // the memories are clocked in shift, and their wrappers hold every enable low
+    $display("scan_shift: %0d memory clock edges in shift, %0d of them with an enable not low", memory_edges,
+             memory_enabled);
+    if (memory_edges == 0 || memory_enabled != 0) begin
+      $error("SCAN SHIFT FAIL: a memory enabled in shift, or no memory clocked");
+    end else if (failed != 0) begin
       $error("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
     end else begin
       $display("SCAN SHIFT PASS: %0d chains, %0d pattern bits at %0.1f ns", CHAINS, pattern_bits, PERIOD_NS);
@@ -140,3 +148,24 @@ module scan_shift_tb;
   end
 
 endmodule
+
+module memory_shift_guard (
+  input logic clock,
+  input logic enable
+);
+
+  always @(posedge clock) begin
+    scan_shift_tb.memory_edges++;
+    if (enable !== 1'b0) begin
+      scan_shift_tb.memory_enabled++;
+      $display("scan_shift: %m sees enable %b at a shift edge", enable);
+    end
+  end
+
+endmodule
+
+bind fakeram_256x64 memory_shift_guard u_shift_guard (.clock(clk), .enable(ce_in));
+bind fakeram_256x128 memory_shift_guard u_shift_guard (.clock(clk), .enable(ce_in));
+bind fakeram7_256x32 memory_shift_guard u_shift_guard (.clock(clk), .enable(ce_in));
+bind fakeregfile_128x64 memory_shift_guard u_read_guard (.clock(rclk), .enable(ren_in));
+bind fakeregfile_128x64 memory_shift_guard u_write_guard (.clock(wclk), .enable(wen_in));
