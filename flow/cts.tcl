@@ -55,7 +55,7 @@ if {$flow_revision >= 1.3} {
 # The tree builder would put the memories on a macro tree of their own and clock them ahead of the
 # registers, so their clock pins leave the net for the build.
 set memory_clocks {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$flow_revision >= 1.4 ? {} : [$block getInsts]}] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
@@ -72,6 +72,53 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock tree: [llength $memory_clocks] memory clock pins held back"
+
+# From release 1.4 each memory clock pin is driven by its own clock gate inside the memory's wrapper. The
+# gates leave the net for the build instead of the pins, take the drive of a clock buffer, and stand out
+# from the memory's edge beside its clock pin, the read and write gates of a register file side by side.
+set memory_gates {}
+if {$flow_revision >= 1.4} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        set pins {}
+        foreach sink [$output getITerms] {
+            if {[[[$sink getInst] getMaster] isBlock] && [[$sink getMTerm] getName] in {clk rclk wclk}} {
+                lappend pins $sink
+            }
+        }
+        if {![llength $pins]} continue
+        if {[llength $pins] != 1 || [llength [$output getITerms]] != 2} {
+            error "clock tree: gate [$inst getName] drives more than one memory clock pin"
+        }
+        set pin [lindex $pins 0]
+        set clock_input [$inst findITerm CLK]
+        set net [$clock_input getNet]
+        $clock_input disconnect
+        dict lappend memory_gates [[$pin getInst] getName] [list $inst $pin [$net getName]]
+    }
+    dict for {memory gates} $memory_gates {
+        foreach entry $gates {
+            lassign $entry inst pin
+            if {[[$inst getMaster] getName] ne $memory_gate_cell} {
+                replace_cell [$inst getName] $memory_gate_cell
+            }
+        }
+        lassign [[lindex $gates 0 1] getAvgXY] found x y
+        set box [[[lindex $gates 0 1] getInst] getBBox]
+        set side [expr {$x >= [$box xMax] - $dbu ? 1.0 : -1.0}]
+        set edge [expr {$side > 0 ? [$box xMax] : [$box xMin]}]
+        set step 0.0
+        foreach entry $gates {
+            lassign $entry inst
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {int($edge + $side * $memory_gate_distance * $dbu + $step * $dbu)}] $y
+            set step [expr {$step + $side * 2.0}]
+        }
+    }
+    puts "clock tree: [dict size $memory_gates] memories' clock gates held back"
+}
 
 # trees for clk and lite_clk through their clock muxes
 set tree_options {}
@@ -177,7 +224,7 @@ proc branch_nets {net x y reach} {
     }
     return $found
 }
-if {$flow_revision >= 1.3} {
+if {$flow_revision >= 1.3 && $flow_revision < 1.4} {
     set memories {}
     foreach entry $memory_clocks {
         lassign $entry iterm net
@@ -302,6 +349,133 @@ if {$flow_revision >= 1.3} {
     }
 }
 
+# From release 1.4 the gates are tapped as the buffers were, aiming at the registers' mean less the memory's
+# lead. The gates of a register file move together. Delay buffers go ahead of the gates, further out from
+# the memory, and the gates' own delay is first taken as 30 ps.
+proc move_feed {feed branch} {
+    foreach iterm $feed {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    estimate_parasitics -placement
+}
+if {$flow_revision >= 1.4} {
+    set feeds {}
+    dict for {memory gates} $memory_gates {
+        dict set feeds $memory [lmap entry $gates { [lindex $entry 0] findITerm CLK }]
+    }
+    for {set round 1} {$round <= 2} {incr round} {
+        dict for {memory gates} $memory_gates {
+            estimate_parasitics -placement
+            set pin_names [lmap entry $gates { expr {"$memory/[[[lindex $entry 1] getMTerm] getName]"} }]
+            set net_name [lindex $gates 0 2]
+            set gate [lindex $gates 0 0]
+            lassign [$gate getLocation] x y
+            lassign [[lindex $gates 0 1] getAvgXY] found pin_x pin_y
+            set box [[[lindex $gates 0 1] getInst] getBBox]
+            set side [expr {$pin_x >= [$box xMax] - $dbu ? 1.0 : -1.0}]
+            set lead [expr {[dict exists $memory_clock_lead [lindex [split $memory .] 0]] ?
+                [dict get $memory_clock_lead [lindex [split $memory .] 0]] : 0.0}]
+
+            set reach $memory_clock_reach
+            while {1} {
+                set candidates {}
+                foreach entry [branch_nets [$block findNet $net_name] $x $y [expr {$reach * $dbu}]] {
+                    lassign $entry branch load_pin distance
+                    lassign [pin_arrival $load_pin] clock arrival
+                    lappend candidates [list $branch $arrival $clock $distance]
+                }
+                # With a lead the aim can lie below every net within reach as well as above it, so the reach
+                # doubles while no net is estimated to land within the tolerance.
+                if {[llength $candidates]} {
+                    set target [expr {[mean_clock_arrival [lindex $candidates 0 2] slow] - $lead}]
+                    set closest [tcl::mathfunc::min {*}[lmap entry $candidates {
+                        expr {abs([lindex $entry 1] + 30.0 + 0.3 * [lindex $entry 3] - $target)} }]]
+                    if {$closest <= $memory_clock_tolerance} break
+                }
+                if {$reach >= 4 * $memory_clock_reach} break
+                set reach [expr {2 * $reach}]
+            }
+            if {![llength $candidates]} { error "clock tree: no tree net within reach of $memory" }
+            puts [format "clock tree: %s has %d tree nets within %.0f um, arriving from %.1f to %.1f ps" $memory \
+                [llength $candidates] $reach [tcl::mathfunc::min {*}[lmap entry $candidates {lindex $entry 1}]] \
+                [tcl::mathfunc::max {*}[lmap entry $candidates {lindex $entry 1}]]]
+
+            set feed [dict get $feeds $memory]
+            if {$round == 1} {
+                move_feed $feed [lindex $candidates 0 0]
+                set added 30.0
+                set best {}
+            } else {
+                set branch [[lindex $feed 0] getNet]
+                set reached [tcl::mathfunc::max {*}[lmap pin $pin_names { lindex [pin_arrival $pin] 1 }]]
+                if {abs($reached - $target) <= $memory_clock_tolerance} continue
+                set current [lsearch -index 0 -inline $candidates $branch]
+                set added [expr {$current eq "" ? 30.0 : $reached - [lindex $current 1] - 0.3 * [lindex $current 3]}]
+                set best [list $branch $reached]
+            }
+            set tried {}
+            for {set attempt 0} {$attempt < 10} {incr attempt} {
+                set choice {}
+                set gap 1e30
+                foreach candidate $candidates {
+                    lassign $candidate branch arrival clock distance
+                    if {[dict exists $tried [$branch getName]]} continue
+                    set miss [expr {abs($arrival + $added + 0.3 * $distance - $target)}]
+                    if {$miss < $gap} {
+                        set gap $miss
+                        set choice $candidate
+                    }
+                }
+                if {$choice eq ""} break
+                lassign $choice branch arrival clock distance
+                dict set tried [$branch getName] 1
+                move_feed $feed $branch
+                set reached [tcl::mathfunc::max {*}[lmap pin $pin_names { lindex [pin_arrival $pin] 1 }]]
+                set added [expr {$reached - $arrival - 0.3 * $distance}]
+                if {$best eq "" || abs($reached - $target) < abs([lindex $best 1] - $target)} {
+                    set best [list $branch $reached]
+                }
+                if {abs($reached - $target) <= $memory_clock_tolerance} break
+            }
+            lassign $best branch reached
+            move_feed $feed $branch
+
+            # Gates that come early even from the latest net within reach get up to three delay buffers ahead
+            # of them, each taken back if it makes the miss larger.
+            set extra 0
+            while {$extra < 3 && $target - $reached > $memory_clock_tolerance} {
+                set feed_names [lmap iterm $feed { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+                set delay [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $feed_names] \
+                    -buffer_name memory_clock_delay -location [list [expr {double($x) / $dbu + $side * \
+                    ($memory_delay_distance - $memory_gate_distance + 1.5 * $extra)}] [expr {double($y) / $dbu}]]]
+                estimate_parasitics -placement
+                set later [tcl::mathfunc::max {*}[lmap pin $pin_names { lindex [pin_arrival $pin] 1 }]]
+                set delay [$block findInst [get_name $delay]]
+                if {abs($later - $target) >= abs($reached - $target)} {
+                    set input [[$delay findITerm A] getNet]
+                    set output [[$delay findITerm Y] getNet]
+                    odb::dbInst_destroy $delay
+                    foreach iterm [$output getITerms] {
+                        $iterm disconnect
+                        $iterm connect $input
+                    }
+                    odb::dbNet_destroy $output
+                    estimate_parasitics -placement
+                    break
+                }
+                set reached $later
+                set feed [list [$delay findITerm A]]
+                dict set feeds $memory $feed
+                incr extra
+            }
+            puts [format "clock tree: round %d, %s on %s%s, %.1f ps at the slow corner against the registers' mean %.1f less %.0f" \
+                $round $memory [$branch getName] [expr {$extra ? " with $extra delay buffers" : ""}] $reached \
+                [expr {$target + $lead}] $lead]
+        }
+    }
+}
+
 if {$flow_revision >= 1.3} {
     estimate_parasitics -placement
     balance_lite_clock
@@ -317,8 +491,11 @@ if {$flow_revision >= 1.3} {
         puts [format "clock tree: registers of %s at %.1f ps at the slow corner after legalization" $clock \
             [mean_clock_arrival $clock slow]]
     }
-    foreach entry $memory_clocks {
-        set iterm [lindex $entry 0]
+    set pins [lmap entry $memory_clocks { lindex $entry 0 }]
+    dict for {memory gates} $memory_gates {
+        foreach entry $gates { lappend pins [lindex $entry 1] }
+    }
+    foreach iterm $pins {
         set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         lassign [pin_arrival $pin] clock arrival
         puts [format "clock tree: %s at %.1f ps of %s at the slow corner after legalization" $pin $arrival $clock]
@@ -382,6 +559,7 @@ unset_case_analysis [get_ports scan_en]
 if {$flow_revision >= 1.3} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 if {$flow_revision >= 1.3} { set_dont_use $hold_cells }
+buffer_delay_cell_loads
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

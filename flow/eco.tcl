@@ -79,9 +79,12 @@ if {$setup_needed} {
     repair_timing -setup -setup_margin $eco_setup_target -few_cells -skip_cell_moves
 }
 if {$hold_needed} {
+    set held_cells [held_hold_cells]
     if {$flow_revision >= 1.3} { unset_dont_use $hold_cells }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     if {$flow_revision >= 1.3} { set_dont_use $hold_cells }
+    buffer_delay_cell_loads
+    hold_again $held_cells
 }
 foreach {port value} $held {
     unset_case_analysis $port

@@ -23,9 +23,12 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
+set held_cells [held_hold_cells]
 if {$flow_revision >= 1.3} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 if {$flow_revision >= 1.3} { set_dont_use $hold_cells }
+buffer_delay_cell_loads
+hold_again $held_cells
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE)_congestion.rpt

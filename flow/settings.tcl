@@ -1,7 +1,8 @@
 # Release 1.3 orders the scan chains by clock and place, sets the clock muxes side by side, balances the
-# memory clock pins with the registers and repairs hold with delay cells. The base layers of releases 1.1
-# and 1.2 are built as they were, with revision 1.1.
-set flow_revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : 1.3}]
+# memory clock pins with the registers and repairs hold with delay cells. Release 1.4 taps the memories'
+# clock gates in place of their clock buffers. Releases 1.3, 1.2 and 1.1 are built as they were, the base
+# layers of 1.1 and 1.2 with revision 1.1.
+set flow_revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : 1.4}]
 
 # floorplan
 set die_width 268.0
@@ -85,6 +86,17 @@ set lite_delay_buffers 16
 # a memory clock pin is hung on the tree net that brings it within this many ps of its registers' mean
 set memory_clock_tolerance 10
 set memory_clock_reach 80
+# From release 1.4 each memory's clock gate drives its clock pin, so it takes the drive of release 1.3's
+# memory clock buffer, and it stands this far (um) out from the memory's edge, with its delay buffers
+# further out, to keep the cells that switch every cycle off the rail stubs beside the memory.
+set memory_gate_cell ICGx4_ASAP7_75t_R
+set memory_gate_distance 5.0
+set memory_delay_distance 10.0
+# Memories whose input paths had 300 ps of setup slack or more at the slow corner in release 1.3 are
+# clocked this many ps ahead of their registers' mean, which covers most of the 66 ps of hold that their
+# inputs need at the fast corner (50 ps in the memories' Liberty, 8 ps of uncertainty, 8 ps of margin).
+set memory_clock_lead [expr {$flow_revision >= 1.4 ? {u_huffman_table0 40 u_huffman_table1 40 u_literal_buffer 40
+    u_window_bank0 40 u_window_bank1 40} : {}}]
 
 # timing repair, in ps
 set setup_margin 30
@@ -94,6 +106,8 @@ set hold_margin [expr {$flow_revision >= 1.3 ? 8 : 12}]
 # delay cells, which hold repair may use from release 1.3 on; other steps keep them barred
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_buffer_percent 15
+# from release 1.4 a delay cell drives at most this load (fF); a buffer takes a larger one
+set delay_cell_load_limit 6.0
 # inputs left out of hold repair in shift mode, because their setup paths into the header parser are tight
 set shift_hold_excluded {s_axis_tvalid m_axis_tready}
 

@@ -27,6 +27,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$flow_revision >= 1.3} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 if {$flow_revision >= 1.3} { set_dont_use $hold_cells }
+buffer_delay_cell_loads
 
 # Functional mode gives the resets no hold check, so its later setup repairs would remove these buffers.
 foreach inst [[ord::get_db_block] getInsts] {

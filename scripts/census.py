@@ -122,7 +122,7 @@ def classify(name, cell, stage, first_stage):
         return "clock gates", ""
     if re.fullmatch(r"(clkbuf_\S+|clkload\d+|lite_delay\d+|memory_clock\d+|memory_clock_delay\d+|scan_clock\d*)", name):
         return "clock tree buffers", ""
-    if re.fullmatch(r"hold\d+", name):
+    if re.fullmatch(r"(hold|delay_load)\d+", name):
         return "hold repair", HOLD_STAGES.get(stage, stage)
     if re.fullmatch(r"(input|output|output_buffer|output_register_buffer)\d+", name):
         return "port buffers", ""

@@ -125,15 +125,19 @@ foreach clock {clk lite_clk} {
     }
 }
 
-# memory clock pins against the mean of their clock's registers
-puts [format "%-9s %-7s %-40s %9s %9s" clock corner "memory clock pin" latency_ps offset_ps]
+# memory clock pins against the mean of their clock's registers, and against the aim of the memory's lead
+source flow/settings.tcl
+puts [format "%-9s %-7s %-40s %9s %9s %9s" clock corner "memory clock pin" latency_ps offset_ps from_aim_ps]
 foreach clock {clk lite_clk} {
     foreach corner {slow typical fast} {
         if {![dict exists $latency($clock,$corner) macros]} continue
         set registers [dict values [dict get $latency($clock,$corner) registers]]
         set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
         dict for {memory late} [dict get $latency($clock,$corner) macros] {
-            puts [format "%-9s %-7s %-40s %9.1f %+9.1f" $clock $corner $memory $late [expr {$late - $mean}]]
+            set unit [lindex [split $memory ./] 0]
+            set lead [expr {[dict exists $memory_clock_lead $unit] ? [dict get $memory_clock_lead $unit] : 0.0}]
+            puts [format "%-9s %-7s %-40s %9.1f %+9.1f %+9.1f" $clock $corner $memory $late [expr {$late - $mean}] \
+                [expr {$late - $mean + $lead}]]
         }
     }
 }
