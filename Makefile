@@ -14,18 +14,23 @@ PNR_DIR = $(BUILD)/pnr
 STAMP_DIR = $(BUILD)/stamps
 RTL_LIST ?= $(BUILD)/rtl.f
 
-# Release 1.3 is a full-mask revision built from the current sources with flow revision 1.3. Release 1.2 is
-# a metal-only change of release 1.1: its base layers are built from the sources of 1.1, of which the
-# register bank keeps a copy under rtl/release_1_1, with flow revision 1.1, and the patch stage maps the
-# changes of the current sources onto the spare cells. RELEASE=1.1 builds release 1.1 itself.
-RELEASE ?= 1.3
+# Release 1.4 is a full-mask revision built from the current sources with flow revision 1.4. Release 1.3,
+# also full-mask, is built from the sources of 1.3, of which the units that 1.4 changed keep a copy under
+# rtl/release_1_3, with flow revision 1.3. Release 1.2 is a metal-only change of release 1.1: its base
+# layers are built from the sources of 1.1, of which the register bank keeps a copy under rtl/release_1_1,
+# with flow revision 1.1, and the patch stage maps the changes of the sources of 1.3 onto the spare cells.
+# RELEASE=1.1 builds release 1.1 itself.
+RELEASE ?= 1.4
 BASE_RTL_LIST = $(BUILD)/rtl_base.f
 BASE_RTL_KEPT = register_bank
+RTL_1_3_LIST = $(BUILD)/rtl_1_3.f
+RTL_1_3_KEPT = sram_256x64 sram_256x128 sram_256x32 sram_128x64_1r1w sequence_queue sequence_executor zstd_decoder
 NEW_SYNTH_DIR = $(BUILD)/synth_1_2
-SYNTH_RTL_LIST = $(if $(filter 1.3,$(RELEASE)),$(RTL_LIST),$(BASE_RTL_LIST))
-export FLOW_REVISION = $(if $(filter 1.3,$(RELEASE)),1.3,1.1)
+SYNTH_RTL_LIST = $(if $(filter 1.4,$(RELEASE)),$(RTL_LIST),$(if $(filter 1.3,$(RELEASE)),$(RTL_1_3_LIST),$(BASE_RTL_LIST)))
+export FLOW_REVISION = $(if $(filter 1.4 1.3,$(RELEASE)),$(RELEASE),1.1)
 
-# the stage that is signed off: the routed and repaired layout of releases 1.3 and 1.1, or the patch of 1.2
+# the stage that is signed off: the routed and repaired layout of releases 1.4, 1.3 and 1.1, or the patch
+# of 1.2
 TOP = $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch,$(PNR_DIR)/eco)
 CHAIN_LIST = $(PNR_DIR)/$(if $(filter 1.1,$(RELEASE)),global_place,$(if $(filter 1.2,$(RELEASE)),patch,cts_func))_chains.tsv
 PATCH_SPARES_ENV = $(if $(filter 1.2,$(RELEASE)),PATCH_SPARES=$(PNR_DIR)/patch_spares.tsv)
@@ -51,7 +56,9 @@ endef
 $(BUILD)/rtl.f: design.json
 	@mkdir -p $(dir $@)
 	tclsh scripts/design_files.tcl design.json > $@
-$(BASE_RTL_LIST): $(BUILD)/rtl.f Makefile
+$(RTL_1_3_LIST): $(BUILD)/rtl.f Makefile
+	sed $(foreach unit,$(RTL_1_3_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_3/$(unit).sv#') $< > $@
+$(BASE_RTL_LIST): $(RTL_1_3_LIST) Makefile
 	sed $(foreach unit,$(BASE_RTL_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_1/$(unit).sv#') $< > $@
 
 # technology
@@ -75,16 +82,16 @@ $(SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth.sum
 	@cat $(SYNTH_DIR)/slvt_share.txt
 synth: $(SYNTH_DIR)/zstd_decoder.v
 
-# synthesis of the current sources, which the patch stage maps onto the spare cells and which the
-# sign-off command's equivalence check compares with the patched netlist
-$(STAMP_DIR)/synth_1_2.sum: tools/synth.tcl constraints/func.sdc $(RTL_LIST) FORCE
+# synthesis of the sources of release 1.3, which the patch stage of release 1.2 maps onto the spare cells and
+# which its sign-off equivalence check compares with the patched netlist
+$(STAMP_DIR)/synth_1_2.sum: tools/synth.tcl constraints/func.sdc $(RTL_1_3_LIST) FORCE
 	@mkdir -p $(dir $@)
-	@cat $(filter-out FORCE,$^) $$(cat $(RTL_LIST)) | sha256sum > $@.new
+	@cat $(filter-out FORCE,$^) $$(cat $(RTL_1_3_LIST)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(NEW_SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth_1_2.sum
 	@mkdir -p $(NEW_SYNTH_DIR)
 	rm -rf $(NEW_SYNTH_DIR)/stages
-	$(SYNTHESIZE) $(NEW_SYNTH_DIR) $(RTL_LIST) $(THREADS) > $(NEW_SYNTH_DIR)/synth.log 2>&1
+	$(SYNTHESIZE) $(NEW_SYNTH_DIR) $(RTL_1_3_LIST) $(THREADS) > $(NEW_SYNTH_DIR)/synth.log 2>&1
 synth-1.2: $(NEW_SYNTH_DIR)/zstd_decoder.v
 
 # floorplan, pins in index order, scan flops, spare cells and power grid
@@ -377,7 +384,8 @@ $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
 # checks. The sign-off command reads the layout of the default build folder unless its configuration
 # takes the folder as a variable.
 signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch_area.png) $(BUILD)/pin_table.rst \
-		$(if $(filter 1.3,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.2-layout)
+		$(if $(filter 1.3,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.2-layout) \
+		$(if $(filter 1.4,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.3-layout)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
@@ -394,15 +402,19 @@ signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(P
 	$(MAKE) --no-print-directory check-model || status=1; \
 	exit $$status
 
-# Releases 1.1 and 1.2 as they were signed off, with their GDS and hand-off views, each in a build folder of
-# its own. Release 1.3 keeps the pins and outline of 1.2, and sign-off compares them with 1.2's layout.
-.PHONY: release-1.1 release-1.2 release-1.2-layout
+# Releases 1.1 to 1.3 as they were signed off, with their GDS and hand-off views, each in a build folder of
+# its own. Release 1.4 keeps the pins and outline of 1.3, and sign-off compares them with 1.3's layout.
+.PHONY: release-1.1 release-1.2 release-1.2-layout release-1.3 release-1.3-layout
 release-1.1:
 	$(MAKE) RELEASE=1.1 BUILD=$(BUILD)/release_1_1 TECH_DIR=$(TECH_DIR) views
 release-1.2:
 	$(MAKE) RELEASE=1.2 BUILD=$(BUILD)/release_1_2 TECH_DIR=$(TECH_DIR) views
 release-1.2-layout:
 	$(MAKE) RELEASE=1.2 BUILD=$(BUILD)/release_1_2 TECH_DIR=$(TECH_DIR) patch
+release-1.3:
+	$(MAKE) RELEASE=1.3 BUILD=$(BUILD)/release_1_3 TECH_DIR=$(TECH_DIR) views
+release-1.3-layout:
+	$(MAKE) RELEASE=1.3 BUILD=$(BUILD)/release_1_3 TECH_DIR=$(TECH_DIR) eco
 
 # picture of the placed design
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb scripts/picture.tcl
@@ -419,10 +431,22 @@ CENSUS_STAGES = floorplan global_place place_repair_design place_repair_timing p
 	global_route route eco_func eco
 CENSUS_DEFS = $(foreach stage,$(filter-out $(notdir $(TOP)),$(CENSUS_STAGES)),$(PNR_DIR)/$(stage).def) $(TOP).def
 CENSUS_POWER = $(BUILD)/signoff/zstd_decoder/power/instances.tsv
-census:
-	@for file in $(CENSUS_DEFS) $(CENSUS_POWER); do test -f $$file || { echo "census: no $$file"; exit 1; }; done
+CENSUS_ACTIVITY = $(BUILD)/signoff/zstd_decoder/activity/activity.tcl
+CENSUS_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+census: $(BUILD)/enable_duty.log
+	@for file in $(CENSUS_DEFS) $(CENSUS_POWER) $(CENSUS_ACTIVITY); do test -f $$file || { echo "census: no $$file"; exit 1; }; done
 	python3 scripts/census.py $(CENSUS_DEFS) --power $(CENSUS_POWER) --limits signoff/zstd_decoder.limits.toml \
-		--out-tsv $(BUILD)/census.tsv
+		--activity $(CENSUS_ACTIVITY) --duty $< --out-tsv $(BUILD)/census.tsv
+
+# share of cycles in which each memory and candidate register bank is enabled, in the bench's workload run
+$(BUILD)/enable_duty.log: scripts/enable_duty.sv design.json $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+	@mkdir -p $(dir $@)
+	$(SIMULATE_TOP) zstd_decoder_tb --timescale 1ns/1ps $(CENSUS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(CENSUS_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(CENSUS_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+		$$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+		scripts/enable_duty.sv +test=workload +lite_phase=0 +period_ns=1.25 > $@.new 2>&1
+	grep -q "^BENCH PASS" $@.new && grep -q "^ENABLE cycles" $@.new
+	mv $@.new $@
 
 # equivalence of the last netlist of the CI flow with the RTL
 equivalence: $(PNR_DIR)/global_place.odb

@@ -10,12 +10,12 @@ synth = "$build/synth/zstd_decoder.v"
 def = "$build/pnr/eco.def"
 gds = "$build/pnr/eco.gds"
 
-# Release 1.3 is a new layout with the ports, pins, pin order and outline of release 1.2, whose patched
-# layout the same run rebuilds (make release-1.2-layout).
+# Release 1.4 is a new layout with the ports, pins, pin order and outline of release 1.3, whose layout the
+# same run rebuilds (make release-1.3-layout).
 [frozen]
-start = "$build/release_1_2/pnr/patch.def"
+start = "$build/release_1_3/pnr/eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 changes cells, placement, clock trees and routing, and keeps the block's boundary for the chip"
+reason = "release 1.4 adds clock gates and changes cells, placement, clock trees and routing, and keeps the block's boundary for the chip"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -160,11 +160,30 @@ says = "SCAN SHIFT FAIL"
 needs = ["build/pnr/final.v"]
 
 [[fault]]
+name = "scan_shift_memory_enabled"
+build = "python3 tests/faults/memory_enable_in_shift.py build/pnr/final.v"
+command = "SCAN_SHIFT_DIR=build/scan_shift scripts/scan_shift.sh build/pnr/final.v build/pnr/cts_func_chains.tsv"
+says = "a memory enabled in shift"
+needs = ["build/pnr/final.v"]
+
+[[fault]]
 name = "irq_register_from_gate"
 build = "python3 tests/faults/irq_from_gate.py build/pnr/final.v"
 command = "python3 scripts/check_irq_register.py --clock lite_clk build/pnr/final.v"
 says = "is neither a flip-flop nor a buffer or inverter"
 needs = ["build/pnr/final.v"]
+
+[[fault]]
+name = "clock_gating_memory_edge_dropped"
+patch = "tests/faults/memory_gate_drops_edge.patch"
+command = "scripts/bench_assertions.sh"
+says = "missing gated clock edge"
+
+[[fault]]
+name = "clock_gating_bank_edge_added"
+patch = "tests/faults/bank_gate_extra_edge.patch"
+command = "scripts/bench_assertions.sh"
+says = "extra gated clock edge"
 
 [[fault]]
 name = "x_check_read_pending_reset"
