@@ -464,3 +464,158 @@ and the findings below were kept.
        1.2's.
      - The shift-mode hold cells of the census (``runs/closure_1_3.rst``)
        and the clock tree power of the census
+
+Clock gating of memories and register banks
+-------------------------------------------
+
+Release 1.4 adds a clock gate to every memory and to three register banks
+that hold their value for many cycles (Specification, Clock gates and clock
+muxes). The plan of the change, with the census of release 1.3's power by
+memory and unit, was reviewed against the requirements before the RTL work,
+by a reviewer who had only the requirements and the plan. The findings and
+what became of them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - A bank gate enabled by "load or not reset" read with an active-high
+       reset stays open in every functional cycle, and with the hold
+       multiplexer gone every queue entry takes the decoder's bus at every
+       edge.
+     - major
+     - The reset term is the asserted synchronous reset of the core domain
+       (``!rst_n`` of the synchronizer's output), as in the present gates,
+       and it is written so in the specification.
+     - The testbench (a queue entry loaded at a wrong edge corrupts the
+       frame) and the clock gating check, which compares every bank clock
+       with the load condition taken from the unit's own signals
+   * - 31
+     - Delay buffers between a memory's gate and its clock pin move the
+       gate's clock pin earlier by their delay, and the gate's enable setup
+       then fails on a loop path.
+     - major
+     - Delay buffers go ahead of the gate, so the gate's clock pin leads
+       the memory pin by the gate alone.
+     - Setup at SS of the gates' enable pins in the sign-off timing
+   * - 32
+     - An enable taken a cycle early from a register clocks the memory a
+       cycle late and loses accesses; a wider enable breaks the rule that
+       the memory is clocked exactly when it is used.
+     - major
+     - Every memory gate takes the memory's own enable, of the same cycle
+       as its address. No early enable is used, since timing did not call
+       for one.
+     - The clock gating check (missing and extra edges apart) and setup at
+       SS of the gates' enable pins
+   * - 33
+     - The flip-flops behind a bank gate arrive late by the gate's subtree
+       when only the gate outputs are balanced, and hold then fails on the
+       paths into the queue and on scan hops.
+     - major
+     - The tree builder balances the flip-flops behind each gate with the
+       other registers of the clock.
+     - ``scripts/clock_skew.tcl`` over every register sink at SS, TT and
+       FF, and hold at FF in both modes
+   * - 34
+     - Taps made after the build load balanced nets, and a tap aimed at
+       the mean of every register misses the memory's own registers at the
+       fast corner.
+     - major
+     - As in release 1.3: only nets driven by tree buffers are tapped, the
+       mean is measured again before each tap, in two rounds, and the
+       pins are reported at SS and FF.
+     - The clock tree stage's report of each memory pin and the memory
+       rows of ``scripts/clock_skew.tcl`` at three corners
+   * - 35
+     - With a gate of its own on each clock pin, a register file's read
+       and write clocks can stand apart, and a read of the word being
+       written would then depend on their order.
+     - major
+     - The two gates of a register file share their feed and delay
+       buffers and stand side by side. A read of the word being written in
+       the same cycle never happens, which the wrapper's assertion checks.
+     - The clock tree stage's report (``rclk`` and ``wclk`` of each bank)
+       and the wrapper's ``read_during_write`` assertion in ``make
+       assertions``
+   * - 36
+     - Balancing the memory pins as in release 1.3 leaves the hold cells at
+       the memory inputs as they were.
+     - major
+     - Memories whose input paths had 300 ps of setup slack or more get a
+       lead of 40 ps over their registers' mean; the FSE tables and the
+       input buffer, on tight paths, get none. The rule stands in the
+       specification.
+     - The census's hold cells ending at memory inputs, and setup at SS at
+       the memory pins
+   * - 37
+     - With the test enable on ``scan_en`` the memories are clocked in
+       shift, and without a guard the chains' data writes them.
+     - major
+     - The test enable stays ``scan_en``, as the clock gate rule of the
+       plan has it for every gate. The memories' enables are held low by
+       ``scan_en`` inside the wrappers, so a memory is neither read nor
+       written in shift. The reviewer's alternative, gates closed in shift,
+       was not taken.
+     - The scan shift simulation of the final netlist
+       (``scripts/scan_shift.sh``), which checks in every shift cycle that
+       no memory's enable pins are high, and its planted fault
+       (``scan_shift_memory_enabled`` in the sign-off faults check). The
+       bench never drives ``scan_en``.
+   * - 38
+     - The kit's smallest gate drives a memory pin of 25 fF over several
+       microns, and the clock slew at the memory breaks the limit.
+     - major
+     - Memory gates take ``ICGx4``, the drive of release 1.3's memory
+       clock buffer. A delay cell never drives more than 6 fF.
+     - Slew in the sign-off electrical check, and the worst slew against
+       release 1.2's 237.5 ps
+   * - 39
+     - The workload power counts each memory twice, once in its Liberty
+       view and once in the limits' estimate, so broken gates can hide
+       inside the target.
+     - minor
+     - The census reports the Liberty power of each memory clock pin and
+       the toggle rate at each pin against its enable share, apart from the
+       limits' fixed estimates.
+     - The census of release 1.4 (``runs/census_1_4.rst``)
+   * - 40
+     - The saving rests on the macro views charging every clock edge, and
+       the gates' own cost is left out.
+     - minor
+     - The census subtracts each new gate's cost and says that the
+       memories' figures come from their views.
+     - The census of release 1.4
+   * - 41
+     - The IR drop target of 2.20% has no measured step behind it, because
+       the trial's hot spot may have moved.
+     - minor
+     - The gates and delay buffers stand 5 and 10 um out from the
+       memory's edge, and the worst instance of the drop is read again.
+     - The sign-off IR drop check of the whole run
+   * - 42
+     - A check that compares a gate's output with its own enable tests the
+       cell model and misses wrong wiring, swapped gates and late enables.
+     - major
+     - The clock gating check compares each memory's clock pin with the
+       macro's own enable pin and each bank clock with the load condition
+       from the unit's signals, counts every edge, reports missing and
+       extra edges apart and requires every gate to be found. A planted
+       fault must fail it.
+     - ``make assertions`` and its planted faults in the sign-off faults
+       check
+   * - 43
+     - Open points (enable before or after the write guard, the reach of
+       the taps, the cell count's basis) are settled differently by RTL,
+       flow and checks.
+     - minor
+     - The gate takes the enable ahead of the guard; the reach is that of
+       release 1.3; the cell count is of placed cells without fill, as in
+       the census.
+     - The specification and the census

@@ -606,8 +606,49 @@ an abort command, in which every unit drops the frame. In functional mode
   offset builder, the match length builder and the sequence decoder no
   earlier than the unit before them in that order.
 
+From release 1.4 each memory and three register banks have gates of their
+own, also instances of ``clock_gate`` with ``scan_en`` as test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Functional enable
+   * - ``u_<memory>.u_clock_gate``
+     - the clock pin of each single-port memory
+     - the memory's enable
+   * - ``u_window_bank<n>.u_clock_gate_read``, ``u_clock_gate_write``
+     - the read and the write clock of each register file
+     - the read enable, the write enable
+   * - ``u_sequence_queue.g_entry[k].u_clock_gate_entry``
+     - queue entry k (52 flip-flops, 16 entries)
+     - a push into entry k, core reset
+   * - ``u_sequence_executor.g_literal_slot[i].u_clock_gate_literal_slot``
+     - literal slot i (64 flip-flops, 4 slots)
+     - a literal word written into slot i, core reset
+   * - ``u_sequence_executor.g_pair_slot[i].u_clock_gate_pair_slot``
+     - window pair slot i (128 flip-flops, 3 slots)
+     - a window read returning into slot i, core reset
+
+A memory's clock therefore has a rising edge at a ``clk`` edge exactly when
+the memory's enable (for a register file, the enable of that port) was high
+in the cycle before, which is when the memory samples it. The memories'
+enables come from their port logic in the same cycle as the address, as in
+release 1.3, and no enable is taken a cycle early. A memory's gate has no
+reset term, because a memory holds no state that reset defines, and its
+enable is low while the core domain is in reset. A register bank behind a
+gate has no hold multiplexer: it loads at every edge of its gated clock, so
+its clock has an edge exactly in the cycles in which it loads, and while the
+core domain is in reset, when it loads values that nothing reads. Reset here
+is the asserted synchronous reset of the core domain, the output of its
+synchronizer, which reaches the gates as an ordinary timed path.
+
 With ``scan_en`` high every gate is open, so in scan shift every gated clock
-follows ``scan_clk``.
+follows ``scan_clk``. A memory is then clocked by ``scan_clk``, and its
+enables are held low by ``scan_en`` inside its wrapper, so that the chains'
+data reaches no memory and a memory is neither read nor written in shift.
+Its contents and read data hold through a shift.
 
 A clock mux in each domain (``u_clock_mux_core``, ``u_clock_mux_lite``)
 selects ``scan_clk`` when ``test_mode`` is 1.
@@ -653,21 +694,55 @@ leaves that wire untimed and repair would size them down.
 Each tree is built from its mux with a skew bound of 40 ps and a slew aim of
 50 ps at the slow corner. Buffers at the ``lite_clk`` root bring the mean
 arrival at its registers to within 8 ps of that of ``clk`` on the layout's
-estimates, after the memories are tapped. The memories'
-clock pins are left out of the build, because the tree builder would give
-them a tree of their own. Each memory's clock pins on one clock net are then
-fed through one buffer beside the memory from the tree net, within 80 um of
-it, whose arrival brings the pins closest to the mean arrival of the clock's
-registers at the slow corner. The reach doubles, up to 320 um, while no net
-within it arrives late enough. The aim is 10 ps and the limit 20 ps. Where
-even the latest net within reach leaves the pins early, up to three more
-buffers follow in series. The mean moves a little with each tap, so the
-memories are balanced twice. The memories' Liberty gives no insertion delay
-of their own, so none is counted.
+estimates, after the memories are tapped. The tree builder builds a tree below every
+gate of a unit or a register bank and balances the flip-flops behind it with
+the other registers of the clock.
+
+The memories' clock gates are left out of the build, because the tree
+builder would put the memories on a tree of their own. Each gate drives its
+memory's clock pin alone, takes the kit's ``ICGx4`` for the pin's 25 fF, and
+stands 5 um out from the memory's edge beside the pin, the two gates of a
+register file side by side. After the build, each memory's gates are fed
+from the tree net, within 80 um, whose arrival brings the memory's clock
+pins closest to their aim at the slow corner. The reach doubles, up to
+320 um, while no net within it arrives late enough. The aim is the mean
+arrival of the clock's registers, less the memory's lead below, within
+10 ps, and the limit 20 ps. Where even the latest net within reach leaves
+the pins early, up to three delay buffers go ahead of the gates, 10 um and
+more out from the memory's edge. The two gates of a register file share
+their feed and their delay buffers, so its read and write clock pins arrive
+together. The mean moves a little with each tap, so the memories are
+balanced twice. The memories' Liberty gives no insertion delay of their own,
+so none is counted. The gates, and the delay buffers that switch in every
+cycle, stand away from the memory's edge because release 1.3's memory clock
+buffer and delay buffer one site from a memory's edge made its worst static
+drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Lead
+     - Reason
+   * - ``u_huffman_table0``, ``u_huffman_table1``, ``u_literal_buffer``,
+       ``u_window_bank0``, ``u_window_bank1``
+     - 40 ps
+     - Their input paths kept 323 ps of setup slack or more at the slow
+       corner in release 1.3, and their inputs need 66 ps of hold at the
+       fast corner (50 ps in the memories' Liberty, 8 ps of uncertainty and
+       the 8 ps hold margin), which a flip-flop's clock-to-output and wire
+       cover only in part
+   * - ``u_input_buffer``, ``u_fse_table_ll``, ``u_fse_table_ml``,
+       ``u_fse_table_of``
+     - none
+     - Their input paths kept 87 to 141 ps of setup slack at the slow
+       corner in release 1.3, and the FSE tables lie on the fixed loops
 
 Hold is repaired to a margin of 8 ps over the 8 ps hold uncertainty of the
 constraints, with the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
-no other step may use. On release 1.2 the flow's extracted hold slack
+no other step may use. A delay cell drives at most 6 fF, so a larger load
+(two memory inputs of 5 fF each, say) moves behind a buffer after each
+repair. On release 1.2 the flow's extracted hold slack
 exceeded the sign-off timing's by at most 7.1 ps at the fast corner on the
 endpoints within 30 ps of the limit, and the margin is that figure rounded up.
 
