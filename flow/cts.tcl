@@ -476,6 +476,104 @@ if {$flow_revision >= 1.4} {
     }
 }
 
+# port registers against the mean
+# From release 1.4 each leaf buffer that clocks mostly the input stream's port registers is fed from the tree
+# net, within reach, that brings them closest to the mean arrival of the clock's registers at the slow
+# corner, never later than the tolerance. Only nets that feed buffers alone are taken, so no other leaf
+# gains a level and no loop forms.
+proc sinks_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [lindex [pin_arrival $pin] 1]}] }
+    return [expr {$total / [llength $pins]}]
+}
+proc port_register_miss {reached target} {
+    global port_register_tolerance
+    set miss [expr {abs($reached - $target)}]
+    return [expr {$reached - $target > $port_register_tolerance ? 1000.0 + $miss : $miss}]
+}
+if {[llength $port_registers]} {
+    estimate_parasitics -placement
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set match 0
+        foreach prefix $port_registers {
+            if {[string match "$prefix*" $name]} { set match 1 }
+        }
+        if {!$match} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        dict incr leaves [[$clock_pin getNet] getName]
+    }
+    dict for {net_name count} $leaves {
+        set net [$block findNet $net_name]
+        set sinks {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {2 * $count < [llength $sinks] || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            puts "clock tree: $net_name keeps its feed, with $count port registers of [llength $sinks] sinks"
+            continue
+        }
+        set feed [$driver findITerm A]
+        set feed_name "[$driver getName]/A"
+        # the root of the branch: up through the tree's buffers to the clock mux
+        set root [$feed getNet]
+        while {1} {
+            set up ""
+            foreach iterm [$root getITerms] {
+                if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set up [[[$iterm getInst] findITerm A] getNet]
+                }
+            }
+            if {$up eq "" || $up eq "NULL"} break
+            set root $up
+        }
+        set target [mean_clock_arrival [lindex [pin_arrival [lindex $sinks 0]] 0] slow]
+        set reached [sinks_arrival $sinks]
+        set start $reached
+        set best [list [$feed getNet] $reached]
+        if {$reached - $target > $port_register_tolerance} {
+            lassign [$driver getLocation] x y
+            set added [expr {$reached - [lindex [pin_arrival $feed_name] 1]}]
+            set candidates {}
+            foreach entry [branch_nets $root $x $y [expr {$memory_clock_reach * $dbu}]] {
+                lassign $entry branch load_pin distance
+                set buffers_only 1
+                foreach iterm [$branch getITerms] {
+                    if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                        set buffers_only 0
+                    }
+                }
+                if {!$buffers_only} continue
+                set estimate [expr {[lindex [pin_arrival $load_pin] 1] + $added + 0.3 * $distance}]
+                lappend candidates [list $branch $estimate]
+            }
+            # a late landing counts as a miss beyond any early one
+            set ranked [lsort -real -index 0 [lmap entry $candidates { list [expr {abs([lindex $entry 1] - $target)}] {*}$entry }]]
+            set best_miss [port_register_miss $reached $target]
+            foreach entry [lrange $ranked 0 5] {
+                lassign $entry miss branch estimate
+                move_feed [list $feed] $branch
+                set reached [sinks_arrival $sinks]
+                if {[port_register_miss $reached $target] < $best_miss} {
+                    set best [list $branch $reached]
+                    set best_miss [port_register_miss $reached $target]
+                }
+                if {abs($reached - $target) <= $port_register_tolerance} break
+            }
+            move_feed [list $feed] [lindex $best 0]
+        }
+        puts [format "clock tree: %s (%d port registers of %d sinks) on %s, %.1f ps at the slow corner, was %.1f, against the registers' mean %.1f" \
+            $net_name $count [llength $sinks] [[lindex $best 0] getName] [lindex $best 1] $start $target]
+    }
+}
+
 if {$flow_revision >= 1.3} {
     estimate_parasitics -placement
     balance_lite_clock

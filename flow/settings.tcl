@@ -97,6 +97,13 @@ set memory_delay_distance 10.0
 # inputs need at the fast corner (50 ps in the memories' Liberty, 8 ps of uncertainty, 8 ps of margin).
 set memory_clock_lead [expr {$flow_revision >= 1.4 ? {u_huffman_table0 40 u_huffman_table1 40 u_literal_buffer 40
     u_window_bank0 40 u_window_bank1 40} : {}}]
+# The port budgets count from the register nearest the mean arrival of the clock's registers, so a register
+# that captures an input port and is clocked later than that mean needs hold cells at its D pin at the fast
+# corner. From release 1.4 the leaf buffers of the input stream's port registers (256 data and 32 keep
+# flip-flops) are fed from the tree net that brings them closest to the mean at the slow corner, within
+# this many ps, and no later.
+set port_registers [expr {$flow_revision >= 1.4 ? {u_input_stream.beat_data u_input_stream.beat_keep} : {}}]
+set port_register_tolerance 5
 
 # timing repair, in ps
 set setup_margin 30
