@@ -738,6 +738,15 @@ drop.
      - Their input paths kept 87 to 141 ps of setup slack at the slow
        corner in release 1.3, and the FSE tables lie on the fixed loops
 
+The port budgets count from the register nearest the mean arrival of the
+clock's registers, so a register that captures an input port and is clocked
+later than that mean needs delay at its D pin at the fast corner. From
+release 1.4 each leaf buffer of the input stream's port registers
+(``beat_data``, 256 flip-flops, and ``beat_keep``, 32) is fed, after the
+memories are tapped, from the tree net within 80 um that brings its
+flip-flops closest to the mean at the slow corner, and no more than 5 ps
+after it; only nets that feed buffers alone are taken.
+
 Hold is repaired to a margin of 8 ps over the 8 ps hold uncertainty of the
 constraints, with the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which
 no other step may use. A delay cell drives at most 6 fF, so a larger load
