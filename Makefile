@@ -373,7 +373,8 @@ $(TOP).png: $(TOP).odb scripts/picture.tcl
 	DEF=$(TOP).def IMAGE=$@ RESOLUTION=0.4 openroad -no_init -exit scripts/picture.tcl > $(TOP)_picture.log 2>&1
 # the clock nets alone, and the nets that end at a scan input or the lockup latch alone
 $(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png: $(PNR_DIR)/%.png: $(TOP).odb scripts/picture.tcl
-	DEF=$(TOP).def IMAGE=$@ RESOLUTION=0.25 HIDE="M7 V6" NETS=$(if $(filter clock_tree,$*),clock,scan) \
+	DEF=$(TOP).def IMAGE=$@ RESOLUTION=0.25 NETS=$(if $(filter clock_tree,$*),clock,scan) \
+		$(if $(filter clock_tree,$*),MARK="ICG*" HIDE="V6",HIDE="M7 V6") \
 		openroad -no_init -exit scripts/picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1
 $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
 	DEF=$(PNR_DIR)/patch.def IMAGE=$@ RESOLUTION=0.03 HIDE="M6 M7 V5 V6" AREA="$(PATCH_AREA)" \
