@@ -1,6 +1,6 @@
-# Setup at the slow corner at the enable pin of every clock gate, the worst of those paths in full, and the
-# worst hold paths at the fast corner in both modes, from the routed layout and its SPEF. INPUT, SPEF and
-# TECH_DIR as for scripts/clock_skew.tcl. Used for the layout and sign-off records of release 1.4.
+# Setup at the slow corner at the enable pin of every clock gate, and the worst three of those paths in full,
+# from the routed layout and its SPEF. INPUT, SPEF and TECH_DIR as for scripts/clock_skew.tcl. Used for the
+# layout and sign-off records of release 1.4; hold paths come from the sign-off command's reports.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_dir $::env(TECH_DIR)
 set macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64}
@@ -64,12 +64,3 @@ foreach entry [lrange $gates 0 2] {
     report_checks -path_delay max -scenes slow -to [get_pins [lindex $entry 1]] -format full_clock_expanded -digits 1
 }
 
-foreach mode {func shift} {
-    if {$mode eq "shift"} {
-        set_mode shift
-        read_sdc constraints/shift.sdc
-        set_propagated_clock [all_clocks]
-    }
-    puts "worst hold paths at the fast corner ($mode)"
-    report_checks -path_delay min -scenes fast -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded -digits 1
-}
