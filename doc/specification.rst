@@ -265,6 +265,15 @@ simulation model for the register file, so the project writes its own. Every
 macro view is characterized at the typical corner only, and sign-off derates
 them by 10%.
 
+From release 1.4 each wrapper clocks its memory through a clock gate of its
+own (one for each clock of a register file), enabled by the memory's access
+enable, so that a memory's clock has an edge only in the cycles in which it
+is read or written, and read data then holds until the next access. In scan
+shift the gate is open and the wrapper holds the memory's enables low, so
+that no memory is read or written (Clocks, resets and modes, section Clock
+gates and clock muxes). A memory's timing at its pins is unchanged: its
+enable, address and data arrive in the same cycle as before.
+
 Literal buffer regions
 ~~~~~~~~~~~~~~~~~~~~~~
 
