@@ -195,7 +195,7 @@ module sequence_executor
   logic [2:0] literal_tail;
   logic [1:0] literal_pop;
   logic literal_push;
-  logic [63:0] literal_slot [LITERAL_SLOTS];
+  logic [LITERAL_SLOTS-1:0][63:0] literal_slot;
 
   assign read_request = fetch_active
                      && stream_open[fetch_stream]
@@ -268,7 +268,7 @@ module sequence_executor
   logic [1:0] pair_head;
   logic [1:0] pair_tail;
   logic [1:0] pair_pop;
-  logic [127:0] pair_slot [PAIR_SLOTS];
+  logic [PAIR_SLOTS-1:0][127:0] pair_slot;
 
   assign window_read_enable = record_valid[0]
                            && 4'(pair_count) + 4'(pair_inflight) < 4'(PAIR_SLOTS)
@@ -725,7 +725,8 @@ module sequence_executor
     end
   end
 
-  // a gate for each slot opens for a push into it, in place of a hold multiplexer
+  // a gate for each slot opens for a push into it, in place of a hold multiplexer; each slot is a register
+  // of its own block, so that no tool reads the slots as a memory
   for (genvar i = 0; i < LITERAL_SLOTS; i++) begin : g_literal_slot
     logic slot_clk;
 
@@ -736,9 +737,13 @@ module sequence_executor
       .gated_clk   (slot_clk)
     );
 
+    logic [63:0] slot;
+
     always_ff @(posedge slot_clk) begin
-      literal_slot[i] <= read_data;
+      slot <= read_data;
     end
+
+    assign literal_slot[i] = slot;
   end
 
   // window pairs, also a ring
@@ -770,9 +775,13 @@ module sequence_executor
       .gated_clk   (slot_clk)
     );
 
+    logic [127:0] slot;
+
     always_ff @(posedge slot_clk) begin
-      pair_slot[i] <= {window_read_data1, window_read_data0};
+      slot <= {window_read_data1, window_read_data0};
     end
+
+    assign pair_slot[i] = slot;
   end
 
   // chunk data

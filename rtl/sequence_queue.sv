@@ -21,7 +21,7 @@ module sequence_queue (
 
   localparam int DEPTH = 16;
 
-  logic [51:0] entries [DEPTH];
+  logic [DEPTH-1:0][51:0] entries;
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [4:0]  occupancy;
@@ -31,7 +31,8 @@ module sequence_queue (
   assign push = push_valid && push_ready;
   assign pop = pop_valid && pop_ready;
 
-  // Each entry has a clock gate that opens for a push into it, in place of a hold multiplexer.
+  // Each entry has a clock gate that opens for a push into it, in place of a hold multiplexer. The entries
+  // are registers of their own blocks, so that no tool reads them as a memory.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic entry_clk;
 
@@ -42,9 +43,13 @@ module sequence_queue (
       .gated_clk   (entry_clk)
     );
 
+    logic [51:0] entry;
+
     always_ff @(posedge entry_clk) begin
-      entries[k] <= {push_last, push_offset, push_match_length, push_literal_length};
+      entry <= {push_last, push_offset, push_match_length, push_literal_length};
     end
+
+    assign entries[k] = entry;
   end
 
   assign {pop_last, pop_offset, pop_match_length, pop_literal_length} = entries[read_pointer];
