@@ -228,6 +228,10 @@ def print_table(title, header, rows):
                         for index, (value, width) in enumerate(zip(row, widths))))
 
 
+GATED_BANKS = {"entries": ("g_entry", "entry"), "literal_slot": ("g_literal_slot", "slot"),
+               "pair_slot": ("g_pair_slot", "slot")}
+
+
 def unit_of(name):
     match = re.match(r"(g_\w+\[\d+\]\.u_\w+|u_\w+)\.", name)
     return match.group(1) if match else "top level"
@@ -391,6 +395,11 @@ def unit_tables(cells, classes, power, internal, pins_of_net, net_of_pin, activi
         unit, register, index = match.groups()
         members = [name for name, (label, _) in classes.items() if label in registers and bank_of(name) == (unit, register)
                    and (index is None or re.match(rf"{re.escape(unit)}\.{register}\[{index}\]", name))]
+        # from release 1.4 each gated entry or slot is a register of its own generate block
+        if not members and register in GATED_BANKS and index is not None:
+            block, own = GATED_BANKS[register]
+            members = [name for name, (label, _) in classes.items() if label in registers
+                       and re.match(rf"{re.escape(unit)}\.{block}\[{index}\]\.{own}(\[|\$|$)", name)]
         if not members:
             fail(f"no flops of {bank_name}")
         flop_watts = sum(power[name] for name in members)
