@@ -579,8 +579,28 @@ if {$flow_revision >= 1.3} {
     balance_lite_clock
 }
 
+# From release 1.4 each clock mux's select inverter goes to the row above its mux, since it drives the mux's
+# A2 pin alone: the placer had put both inverters near the pins, and the tree builder moves the muxes to the
+# middle of their sinks, which left an INVx1 driving some 80 um of wire, the worst slew of release 1.3's
+# layout and of release 1.4's first. The select is constant in each mode, so no timing changes by it.
+set select_inverters {}
+if {$flow_revision >= 1.4} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach mux {u_clock_mux_core.u_mux u_clock_mux_lite.u_mux} {
+        set inverter [$block findInst [string map {.u_mux .u_select_inverter} $mux]]
+        lassign [[$block findInst $mux] getLocation] x y
+        $inverter setPlacementStatus PLACED
+        $inverter setLocation $x [expr {$y + $row_height}]
+        lappend select_inverters $inverter
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
+foreach inverter $select_inverters {
+    $inverter setPlacementStatus FIRM
+    puts "clock tree: [$inverter getName] at [lmap coordinate [$inverter getLocation] {expr {$coordinate / 1000.0}}]"
+}
 if {$flow_revision >= 1.3} {
     foreach mux {u_clock_mux_core.u_mux u_clock_mux_lite.u_mux} {
         [$block findInst $mux] setPlacementStatus FIRM
