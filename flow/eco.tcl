@@ -47,8 +47,10 @@ foreach port [all_inputs] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
-# Sign-off extracts on its own and read slews up to 6.3% above these on the slowest pins.
-set slew_margin 7
+# Sign-off extracts on its own and read slews up to 6.3% above these on the slowest pins. From release 1.4
+# the repair aims at release 1.2's worst slew at sign-off, 237.5 ps, less those 6.3%: 30% below the 320 ps
+# limit, so that a net the placement repair left slow, such as a long scan_en branch, is mended here.
+set slew_margin [expr {$flow_revision >= 1.4 ? 30 : 7}]
 if {[sta::max_slew_check_slack_limit] >= $slew_margin / 100.0
     && [sta::max_capacitance_check_slack_limit] >= 0
     && [sta::max_fanout_check_slack_limit] >= 0 && !$hold_needed && !$setup_needed} {
