@@ -398,7 +398,7 @@ signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(P
 	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/scan_shift.sh $(PNR_DIR)/final.v $(CHAIN_LIST) \
 		|| status=1; \
 	scripts/x_check.sh || status=1; \
-	$(if $(filter 1.1,$(RELEASE)),,python3 scripts/check_irq_register.py --clock lite_clk $(PNR_DIR)/final.v || status=1;) \
+	$(if $(filter 1.1,$(RELEASE)),,python3 scripts/check_irq_register.py --clock lite_clk $(addprefix --lef ,$(MACRO_LEF)) $(PNR_DIR)/final.v || status=1;) \
 	$(MAKE) --no-print-directory check-lef || status=1; \
 	$(MAKE) --no-print-directory check-model || status=1; \
 	exit $$status
@@ -482,7 +482,12 @@ assertions:
 	scripts/bench_assertions.sh
 
 # the checks that run at every landing
-ci: cases-check function assertions x-check flow-ci early
+ci: cases-check function assertions x-check irq-samples flow-ci early
+
+# samples of the irq register check, each with the verdict it must give
+.PHONY: irq-samples
+irq-samples:
+	sh tests/irq_register/run.sh
 
 clean:
 	rm -rf $(BUILD) $(TECH_DIR)

@@ -11,7 +11,11 @@ pin, which is followed through every input of a gate but only the CLK pin of a c
 clock multiplexer therefore shows both its clocks and its select, and the check does not tell which
 clock the functional mode selects.
 
-Usage: check_irq_register.py [--clock PORT] NETLIST [PORT]  (PORT defaults to irq)
+A net that reaches a pin of a cell other than ASAP7's (a memory) can't be read unless a LEF file given
+with --lef names that cell as a MACRO with the pin's DIRECTION: an OUTPUT pin then drives the net, an
+INPUT pin does not, and any other direction or a missing pin can't be checked.
+
+Usage: check_irq_register.py [--clock PORT] [--lef FILE]... NETLIST [PORT]  (PORT defaults to irq)
 Exit status: 0 pass, 1 fail, 2 when the netlist or the arguments can't be read.
 """
 import re
@@ -273,8 +277,37 @@ class Netlist:
         self.module["instances"].append((name, cell, pins))
 
 
+def read_lef_pins(path):
+    """Pin directions of every MACRO in a LEF file, as {macro: {pin: direction}}."""
+    with open(path) as handle:
+        text = handle.read()
+    macros, macro, pin = {}, None, None
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] == "MACRO" and len(words) == 2 and macro is None:
+            macro = words[1]
+            macros.setdefault(macro, {})
+        elif macro and words[0] == "PIN" and len(words) == 2 and pin is None:
+            pin = words[1]
+        elif macro and pin and words[:1] == ["DIRECTION"]:
+            if len(words) < 2:
+                raise ParseError(f"{path} line {number}: DIRECTION without a value")
+            macros[macro][pin] = words[1].upper()
+        elif words[0] == "END" and len(words) == 2:
+            if pin and words[1] == pin:
+                pin = None
+            elif macro and words[1] == macro and pin is None:
+                macro = None
+    if macro or pin:
+        raise ParseError(f"{path}: MACRO {macro} or PIN {pin} is not closed")
+    return macros
+
+
 class Design:
-    def __init__(self, netlist):
+    def __init__(self, netlist, macro_pins=None):
+        self.macro_pins = macro_pins or {}
         used = {cell for module in netlist.modules.values() for _, cell, _ in module["instances"]}
         tops = [name for name in netlist.modules if name not in used]
         if len(tops) != 1:
@@ -328,6 +361,14 @@ class Design:
                  if direction != "output" and self.root(port) == net]
         found += [("constant", value, "") for value in self.constants.get(net, [])]
         for name, cell, pin in self.on_net.get(net, []):
+            if cell in self.macro_pins:
+                direction = self.macro_pins[cell].get(pin)
+                if direction not in ("INPUT", "OUTPUT"):
+                    state = f"direction {direction}" if direction else "no such pin in the LEF"
+                    raise ParseError(f"net {bit} reaches pin {pin} of {name} ({cell}), {state}")
+                if direction == "OUTPUT":
+                    found.append((name, cell, pin))
+                continue
             if not ASAP7_CELL.fullmatch(cell):
                 raise ParseError(f"net {bit} reaches pin {pin} of {name} ({cell}), whose pin directions are not known")
             if pin in OUTPUT_PINS:
@@ -412,16 +453,23 @@ def check(design, port, clock):
 
 def main():
     args = sys.argv[1:]
-    clock = None
-    if args[:1] == ["--clock"] and len(args) >= 2:
-        clock, args = args[1], args[2:]
+    clock, lefs = None, []
+    while args[:1] in (["--clock"], ["--lef"]) and len(args) >= 2:
+        if args[0] == "--clock":
+            clock = args[1]
+        else:
+            lefs.append(args[1])
+        args = args[2:]
     if len(args) not in (1, 2) or args[0].startswith("-"):
         print(__doc__, file=sys.stderr)
         sys.exit(2)
     path, port = args[0], (args[1] if len(args) == 2 else "irq")
     label = f"{port} register"
     try:
-        design = Design(Netlist(path))
+        macro_pins = {}
+        for lef in lefs:
+            macro_pins.update(read_lef_pins(lef))
+        design = Design(Netlist(path), macro_pins)
         chain, problem = check(design, port, clock)
     except (ParseError, OSError, UnicodeDecodeError) as error:
         print(f"{label}: can't check {path}: {error}")

@@ -169,7 +169,7 @@ needs = ["build/pnr/final.v"]
 [[fault]]
 name = "irq_register_from_gate"
 build = "python3 tests/faults/irq_from_gate.py build/pnr/final.v"
-command = "python3 scripts/check_irq_register.py --clock lite_clk build/pnr/final.v"
+command = "python3 scripts/check_irq_register.py --clock lite_clk --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef build/pnr/final.v"
 says = "is neither a flip-flop nor a buffer or inverter"
 needs = ["build/pnr/final.v"]
 
