@@ -690,15 +690,27 @@ chains.
 Clock trees
 ~~~~~~~~~~~
 
-The two clock muxes stand side by side on the lowest row, midway between
-the ``clk`` pin and the ``scan_clk`` pin on the south edge (at x = 191 um),
-so that both trees start at one point and ``scan_clk`` reaches both roots at
-one point. Every input is timed against a register near the mean arrival,
-with no credit for the clock path that the two share, so the path from a
-clock pin to the muxes, which no register shares, is kept short and equal in
-both modes. The port buffer and any inverter on the ``scan_clk`` wire take
+The flow places the two clock muxes side by side on the lowest row, midway
+between the ``clk`` pin and the ``scan_clk`` pin on the south edge (at
+x = 191 um), before the trees are built. The tree builder then moves each
+mux, as a placed cell that drives its clock's net, to the middle of its
+sinks, and the layout holds it there: in release 1.4 the ``clk`` mux stands
+at (122.0, 74.5) um and the ``lite_clk`` mux at (52.2, 8.9) um (in release
+1.3 at (134.6, 75.3) and (53.0, 9.7)). The path from each clock pin to its
+mux, which no register shares, is timed in both modes with the port budgets
+counted from the registers' mean arrival. A trial layout that held both
+muxes at the edge through the tree build took about 1,100 more hold cells,
+above all in shift mode, and was not taken (record Release 1.4 layout
+runs). The port buffer and any inverter on the ``scan_clk`` wire take
 strong sizes and keep them through later repair, because functional mode
 leaves that wire untimed and repair would size them down.
+
+From release 1.4 each mux's select inverter (``u_select_inverter``, the
+only load of its output, the mux's ``A2`` pin) is placed on the row above
+its mux once the tree is built, and held there. The placer had left both
+near the pins, some 80 um from the moved muxes, where the ``INVx1`` gave
+the block's worst slew in release 1.3 and in the first layout of release
+1.4. The select is constant in each mode, so this changes no timed path.
 
 Each tree is built from its mux with a skew bound of 40 ps and a slew aim of
 50 ps at the slow corner. Buffers at the ``lite_clk`` root bring the mean
