@@ -252,3 +252,66 @@ area without fill, taps or macros.
      - 0
      - 80,988 cells in the final netlist, 1,895 hold cells (4,501)
      - ``closure_1_3.rst``, ``census_1_3.rst``, ``signoff_1_3.rst``
+   * - gates-A (memory gates 5 um out, delay buffers 10 um out, 40 ps leads, delay cells at most 6 fF; 1040e07)
+     - new layout from synthesis, two ECO sessions; sign-off slack, electrical, power, ir and clocks on their own out folder
+     - +65.0 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - n/a
+     - 78,506 placed cells without fill, 1,964 hold cells
+     - ``closure_1_4.rst``
+   * - gates-B (port register leaves fed at the registers' mean; a16208b)
+     - new layout from synthesis, two ECO sessions; first whole sign-off run stopped at its ``rtl`` error
+     - +77.2 (sign-off; +70.7 in the flow)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - n/a
+     - 78,213 placed cells without fill, 1,674 hold cells
+     - ``closure_1_4.rst``
+   * - gates-C (gated banks as registers of their own generate blocks; b10a3f3, rebuilt by a30f371 and 19d8b0e)
+     - new layout from synthesis, two ECO sessions; whole sign-off run of 19d8b0e failed on ``faults`` alone
+     - +90.7 (sign-off; +70.1 in the flow)
+     - 0
+     - +6.2 (sign-off, shift at FF)
+     - 0
+     - 0
+     - 78,364 placed cells without fill, 1,503 hold cells; worst slew 278.4 ps
+     - ``closure_1_4.rst``
+   * - gates-D (muxes held on the edge through the tree build; trial, not committed)
+     - two ECO sessions
+     - +69.8 (flow, after the ECO stage)
+     - 0
+     - +10.5 (flow)
+     - 0
+     - n/a
+     - 2,387 hold cells by name (1,283 in gates-C); not taken
+     - ``closure_1_4.rst``
+   * - gates-E (select inverters beside the muxes; 5c047ec, trial)
+     - two ECO sessions; sign-off slack and electrical on their own out folder
+     - +81.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - n/a
+     - worst slew 249.9 ps
+     - ``closure_1_4.rst``
+   * - gates-F (ECO slew repair 30% below the limit; c584d34, trial)
+     - two ECO sessions; sign-off slack and electrical on their own out folder
+     - +81.0 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - n/a
+     - worst slew 217.8 ps
+     - ``closure_1_4.rst``
+   * - release-1.4 (memory and register bank clock gates, gates tapped at their aims with 40 ps leads, select inverters beside the muxes, ECO slew repair; f964ec4)
+     - new layout from synthesis, two ECO sessions, GDS and views; release 1.3 rebuilt byte for byte; whole sign-off run and release run
+     - +81.0 (sign-off; +71.8 in the flow)
+     - 0
+     - +9.7 (sign-off, both modes at FF)
+     - 0
+     - 0
+     - 78,187 placed cells without fill, 1,216 hold cells (1,895); 44.42 mW (62.85)
+     - ``closure_1_4.rst``, ``census_1_4.rst``, ``signoff_1_4.rst``
