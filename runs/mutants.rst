@@ -136,3 +136,60 @@ Release 1.3 changes no source, testbench or case, so the draw is release
 of release 1.3) gave the same count and the same five survivors (5, 7, 12,
 13 and 32), with 2 more proved equivalent and 1 set aside; the control draw
 caught 17 of 20. The row stays in ``signoff/pending`` at 25 of 30.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the four SRAM wrappers, the sequence queue, the
+sequence executor and the top level, so the draw follows the new sources.
+
+The first sources of release 1.4 (commit db38fd2) wrote each queue entry
+and each executor literal and pair slot as an element of an unpacked array,
+under a gated clock of its own. The sign-off command's mutants check, run
+alone with its own out folder (``--only mutants -j 6``), caught 24 of 30
+(80%) and 15 of 20 control mutants. Its prover tried no survivor for
+equivalence, because it could not model the three arrays, which the RTL
+reading left as memories with many write clocks (``$mem_v2``); the first
+whole run of that commit failed its ``rtl`` check on the same cells
+(``closure_1_4.rst``). Commit b10a3f3 holds each entry and slot in a
+register of its own generate block, read through a packed array, with the
+same function and gates. The bench, the assertions with the clock gating
+check and the four-state reset check passed on it, and ``make function``
+(``--only lock,design,bench,coverage,mutants -j 8``) then gave:
+
+.. code-block:: text
+
+   all:     26 of 30 caught (87%; bar 85%), 3 more proved equivalent
+   control: 17 of 20 caught (85%; bar 70%), 1 more proved equivalent,
+            1 set aside by the command's rule and drawn again
+
+The three proved equivalent are the ones that the first draw had left as
+survivors with a reason: 2 (the OF table builder's ``header_pending``
+cleared again when already clear), 4 (bit 0 of ``literals_type`` flipped in
+the cycle of a failure) and 27 (``state == RUN`` stuck at 1 in the load of
+the executor's error code). The survivors are 5, 7, 12 and 32, each with
+its reason from earlier releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason
+   * - 5
+     - Stream 3 never needs more literal-buffer words than the others, and
+       the mutant's extra fetch waits for a written count that never comes.
+   * - 7
+     - The initial-state bit enters only at accuracy logs of 13 and more,
+       which are rejected.
+   * - 12
+     - ``frame_abort`` inverted in an FSE gate's enable opens the gate in
+       idle cycles, which changes power only and is seen only inside the
+       design. The project's clock gating check catches it: planted in a
+       copy, ``scripts/bench_assertions.sh`` failed all 12 runs ("an edge
+       on the gated clock of the literal length table builder ... no frame
+       in flight").
+   * - 32
+     - Output ready after byte 2,048, which the executor never offers.
+
+The mutant bar is met, so its row left ``signoff/pending`` (commit
+a30f371). The whole run's count is in ``signoff_1_4.rst``.
