@@ -776,6 +776,13 @@ repair. On release 1.2 the flow's extracted hold slack
 exceeded the sign-off timing's by at most 7.1 ps at the fast corner on the
 endpoints within 30 ps of the limit, and the margin is that figure rounded up.
 
+From release 1.4 the ECO stage, on the routed layout, repairs every pin whose
+slew is over 70% of the Liberty limit of 320 ps (224 ps), with the case
+analysis of ``test_mode`` and ``scan_en`` lifted, so that nets that the
+constraints hold constant are repaired too: sign-off reads slews without
+it, and its extraction had read slews up to 6.3% above the flow's. The aim
+is release 1.2's worst slew, 237.5 ps, less that 6.3%.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -1065,4 +1072,8 @@ limits, 96,000 cells, stays as it is. From release 1.1 the layout also holds
 which the placed count of its whole run includes. Release 1.3 places 80,988 cells,
 fill, taps and macros aside and the spare cells included, 2,831 fewer than
 release 1.2, most of them hold cells (record Whole sign-off run of release
-1.3).
+1.3). Release 1.4 places 78,187, 2,801 fewer than release 1.3: 71,062
+synthesized cells against 73,655 (the gated banks have no hold
+multiplexers), 55,095 logic cells from synthesis in the layout against
+58,921, and 1,216 hold cells against 1,895 (record Whole sign-off run of
+release 1.4).
