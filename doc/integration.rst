@@ -151,7 +151,9 @@ Release 1.2 was a metal-only change of release 1.1 that took five spare
 cells of group 02 for the ``irq`` register and the ID value
 (``runs/patch_1_2.rst``). Release 1.3 is a new full-mask layout of the same
 sources, in which those functions are ordinary logic, so all 756 spare cells
-are free again in their groups, each on its tie net.
+are free again in their groups, each on its tie net. Release 1.4 is a new
+full-mask layout with the clock gates, and keeps the same 756 spare cells
+free in the same groups and places.
 
 Power
 -----
@@ -181,17 +183,23 @@ and the requirements share the chip's limit out between the levels, so the
 chip's budget must give this block 3% and hold its own drop to the rest.
 
 The power and drop figures are those of the whole sign-off run of release
-1.3, commit 12506d5, from a clean checkout (record Whole sign-off run of
-release 1.3), and they are estimates, because the SRAM views are
+1.4, commit f964ec4, from a clean checkout (record Whole sign-off run of
+release 1.4), and they are estimates, because the SRAM views are
 characterized at the typical corner only. In that run the block drew
-62.85 mW in the workload run at the typical corner, 50.4 mW of it in the
-macros, which makes about 2.0 W for 32 copies running the workload at once.
-The worst rail dropped 19.1 mV (2.73%) in sign-off's analysis, 1.9 mV below
-the limit, and 17.9 mV (2.56%) in the project's own grid script, which sets
-every net to 0.1 transitions a cycle. The worst point lies at the end of a
-row beside a memory (224.6, 34.0 um), where that memory's clock buffers
-stand; release 1.2 dropped 15.4 mV (2.20%) at the same point with one
-buffer there.
+44.42 mW in the workload run at the typical corner, 33.66 mW of it in the
+macros, 2.80 mW in the clock tree and 6.31 mW in the registers, which makes
+about 1.4 W for 32 copies running the workload at once (release 1.3:
+62.85 mW, about 2.0 W). Release 1.4 clocks each memory only in the cycles in
+which it is read or written, and the memories' views charge their clock
+power at every edge, so the saving rests on that property of the views;
+the workload keeps the memories' enables high in 8.8% to 64.3% of its
+cycles, and a workload that uses them more draws more. The worst rail
+dropped 11.2 mV (1.61%) in sign-off's analysis, 9.8 mV below the limit, and
+17.6 mV (2.52%) in the project's own grid script, which sets every net to
+0.1 transitions a cycle. Sign-off's worst point lies at the end of a row
+beside a memory (224.2, 35.1 um), as in releases 1.2 and 1.3, which dropped
+15.4 and 19.1 mV there; that memory's clock gate now stands 5 um from its
+edge.
 
 Clocks
 ------
@@ -228,8 +236,10 @@ coincident at its pins. Inside the block, buffers at the root of the
 clock's mean arrival, which is what the port budgets assume. The two clock
 muxes stand side by side on the south edge, midway between the ``clk`` and
 ``scan_clk`` pins, and the memories' clock pins are balanced with the
-registers of their clock. The insertion delay from each clock pin to the
-registers of release 1.3, with its extraction, is given below as the mean
+registers of their clock, or clocked 40 ps ahead of them where the
+memory's inputs have setup slack to spare (Specification, Clock trees). The
+insertion delay from each clock pin to the registers of release 1.4, with
+its extraction, is given below as the mean
 over the registers and the spread between the earliest and the latest
 (``scripts/clock_skew.tcl``, late arrivals with the constraints' derates).
 
@@ -243,43 +253,71 @@ over the registers and the spread between the earliest and the latest
      - FF (ps)
    * - ``func``
      - ``clk``
-     - 276.4 (260.8 to 295.2)
-     - 203.7 (192.6 to 218.0)
-     - 164.5 (151.6 to 179.2)
+     - 298.6 (276.4 to 315.9)
+     - 219.4 (199.4 to 233.3)
+     - 176.6 (157.2 to 188.8)
    * - ``func``
      - ``lite_clk``
-     - 287.4 (284.1 to 289.1)
-     - 210.8 (208.5 to 212.5)
-     - 167.2 (164.7 to 168.9)
+     - 305.0 (303.7 to 306.7)
+     - 223.7 (222.6 to 225.2)
+     - 176.9 (175.8 to 178.4)
    * - ``shift``
      - ``scan_clk``
-     - 376.5 (360.7 to 395.1)
-     - 275.5 (264.4 to 289.7)
-     - 219.8 (206.9 to 234.6)
+     - 412.8 (390.5 to 430.0)
+     - 301.4 (281.3 to 315.3)
+     - 240.5 (221.2 to 252.8)
 
-Every memory clock pin is within 11.0 ps of the mean of its clock's
-registers at SS, and within 8.7 ps at FF. The chip's tree must deliver
-``clk`` and ``lite_clk`` with these insertion delays in view, and in test
-mode ``scan_clk`` about 100 ps later than ``clk`` at SS, because its wire
-from the pin to the muxes is longer. The figures are those of the whole
-sign-off run of release 1.3, commit 12506d5 (record Whole sign-off run of
-release 1.3).
+The memory clock pins, through their gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``u_fse_table_ll``, ``u_fse_table_ml``, ``u_fse_table_of``,
+       ``u_input_buffer`` (no lead)
+     - 291.4 to 297.7
+     - 207.1 to 213.7
+     - 160.4 to 168.9
+   * - ``u_huffman_table0``, ``u_huffman_table1``, ``u_literal_buffer``,
+       ``u_window_bank0``, ``u_window_bank1`` (40 ps lead)
+     - 258.2 to 275.4
+     - 183.2 to 199.9
+     - 140.1 to 158.5
+
+At SS every memory clock pin lies within 16.8 ps of its aim, the mean of
+its clock's registers less its lead. The chip's tree must deliver ``clk``
+and ``lite_clk`` with these insertion delays in view, and in test mode
+``scan_clk`` about 114 ps later than ``clk`` at SS, because its wire from
+the pin to the muxes is longer. The figures are those of the whole sign-off
+run of release 1.4, commit f964ec4 (record Whole sign-off run of release
+1.4); release 1.3's were 18 to 36 ps shorter at SS (``clk`` 276.4 ps,
+``lite_clk`` 287.4 ps, ``scan_clk`` 376.5 ps).
 
 Any skew between the two clock pins adds to the crossing paths inside the
 block, and hold sets the bound. On release 1.1's layout, static timing in
 ``func`` with its extraction gave the crossings 9.4 ps of hold slack at the
 fast corner if ``lite_clk`` arrived late and 39.5 ps if it arrived early,
 with setup slack above 250 ps at either corner. These two slacks were not
-measured again on release 1.3's layout, where the mean arrival of
-``lite_clk`` is 11.0 ps after that of ``clk`` at SS and the skew between the
-registers of crossing paths lies between -18.1 and +10.4 ps at SS
+measured again on release 1.4's layout, where the mean arrival of
+``lite_clk`` is 6.4 ps after that of ``clk`` at SS and the skew between the
+registers of crossing paths lies between -28.3 and +17.5 ps at SS
 (``scripts/clock_skew.tcl``). The chip must deliver the two rising edges to
 the pins with as little skew as it can, and should aim at none.
 
 Each unit that can idle has a clock gate of the kit's ``ICGx1`` cell, whose
 test enable is ``scan_en``, so every gate is open during a scan shift. Its
 functional enable is ORed with its domain's reset, so gated registers take
-their reset values. A clock mux in each domain, an AO22 gate because the kit
+their reset values. From release 1.4 each memory's clock pin has a gate of
+its own, an ``ICGx4`` enabled by that memory's access enable, and the
+sequence queue's entries and the executor's literal and window pair slots
+are gated by their load conditions (Specification, Clock gates and clock
+muxes). In scan shift the memories' gates are open, as every gate is, and
+the memories are write-protected: their enables are held low while
+``scan_en`` is high. A test that reads a memory after a shift sees the
+contents it had before the shift. A clock mux in each domain, an AO22 gate because the kit
 has no mux cell, selects ``scan_clk`` when ``test_mode`` is 1. The muxes have
 no glitch protection, so ``test_mode`` must change only while ``clk``,
 ``lite_clk`` and ``scan_clk`` are low.
@@ -339,7 +377,7 @@ Test mode and scan
 Every flip-flop except the four stages of the two reset synchronizers is on
 one of eight scan chains, 13,042 flip-flops in all, the ``irq`` register
 included. Chains 3 and 7 have 1,631 stages and the others 1,630, as the
-floorplan check counts them on release 1.3's layout. Chain 0 holds the 289
+floorplan check counts them on release 1.4's layout. Chain 0 holds the 289
 ``lite_clk`` flip-flops first and then ``clk`` flip-flops, and chains 1 to 7
 hold ``clk`` flip-flops only. Between stage 288, the last ``lite_clk`` stage,
 and stage 289 of chain 0 stands the lockup latch ``scan_lockup`` (the kit's
@@ -519,18 +557,20 @@ Known limits
   by 10% at both corners, so the memories' timing arcs, the models' arcs
   through them, the power and the IR drop are estimates.
 - The memories have no layout in the kit and are empty cells in the GDS.
-- The block has 80,988 placed cells in the whole run of release 1.3
-  (commit 12506d5), fill, taps and macros aside and the 756 spare cells
-  included (83,819 in releases 1.1 and 1.2), against the first
-  estimate of 48,000 placed instances (Specification, section Size). The
-  outline follows the measured cell count.
-- The block is not signed off. The whole sign-off run of release 1.3,
-  commit 12506d5, ended open on the mutant bar alone (25 of 30 caught;
-  record Whole sign-off run of release 1.3), and a release run cannot pass
-  while an item is open.
-- The timing models are within 4.6 ps of flat timing at every port, the
-  largest difference at the hold of ``s_axil_arvalid`` at the fast corner
-  (record Whole sign-off run of release 1.3).
+- The block has 78,187 placed cells in the whole run of release 1.4
+  (commit f964ec4), fill, taps and macros aside and the 756 spare cells
+  included (80,988 in release 1.3, 83,819 in releases 1.1 and 1.2), against
+  the first estimate of 48,000 placed instances (Specification, section
+  Size). The outline follows the measured cell count.
+- The block is signed off: the whole sign-off run of release 1.4, commit
+  f964ec4, and the release run on the same build both passed with nothing
+  pending (record Whole sign-off run of release 1.4). The sign-off's DRC runs
+  the kit's deck on samples of the die's windows of about 10 um; the windows
+  run on release 1.4's layout are in the record DRC windows of release 1.4,
+  and the rest of the die was not run.
+- The timing models are within 5.8 ps of flat timing at every port, the
+  largest difference at the setup of ``s_axil_awvalid`` at the slow corner,
+  on the pessimistic side (record Whole sign-off run of release 1.4).
 - Since release 1.2, ``irq`` falls one ``lite_clk`` cycle later than in
   release 1.1 at the first cycle of a reset (Interface, section Behaviour).
 - The monitor's supply wires share the corridor's 49 M5 tracks with its
