@@ -162,7 +162,8 @@ see the pin because case analysis holds the select constant in both modes
 and the timer gives a constant net no slew; sign-off reads it.
 
 Run D held the muxes at the edge, as the Specification had said, and took
-about 1,100 more hold cells, most of them in shift mode, so the muxes stay
+about 1,100 more hold cells (2,387 against 1,283 by name; its ECO stage
+added 451 of them in shift mode, run C's none), so the muxes stay
 where the tree builder puts them and the Specification now says so. Run E
 places each select inverter on the row above its mux once the tree is
 built; the next worst pin, 249.9 ps, was the input of a buffer on a long
