@@ -701,8 +701,8 @@ mux, which no register shares, is timed in both modes with the port budgets
 counted from the registers' mean arrival. A trial layout that held both
 muxes at the edge through the tree build took about 1,100 more hold cells
 (2,387 against 1,283 in the layout it started from), and was not taken
-(record Release 1.4 layout
-runs). The port buffer and any inverter on the ``scan_clk`` wire take
+(record Release 1.4 layout runs). The port buffer and any inverter on the
+``scan_clk`` wire take
 strong sizes and keep them through later repair, because functional mode
 leaves that wire untimed and repair would size them down.
 
