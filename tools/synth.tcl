@@ -27,7 +27,9 @@ set sources [split [string trim [read $handle]] \n]
 close $handle
 read_rtl -top zstd_decoder {*}$sources
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# the functional constraints of the release being built
+set sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/zstd_decoder.v
