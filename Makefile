@@ -14,23 +14,29 @@ PNR_DIR = $(BUILD)/pnr
 STAMP_DIR = $(BUILD)/stamps
 RTL_LIST ?= $(BUILD)/rtl.f
 
-# Release 1.4 is a full-mask revision built from the current sources with flow revision 1.4. Release 1.3,
-# also full-mask, is built from the sources of 1.3, of which the units that 1.4 changed keep a copy under
-# rtl/release_1_3, with flow revision 1.3. Release 1.2 is a metal-only change of release 1.1: its base
-# layers are built from the sources of 1.1, of which the register bank keeps a copy under rtl/release_1_1,
-# with flow revision 1.1, and the patch stage maps the changes of the sources of 1.3 onto the spare cells.
-# RELEASE=1.1 builds release 1.1 itself.
-RELEASE ?= 1.4
+# Release 1.5 is a full-mask revision built from the current sources with flow revision 1.5. Release 1.4,
+# also full-mask, is built from the sources of 1.4, of which the units that 1.5 changed keep a copy under
+# rtl/release_1_4, with flow revision 1.4 and the constraints of 1.4 (constraints/release_1_4). Release 1.3
+# is built from the sources of 1.3, of which the units that 1.4 changed keep a copy under rtl/release_1_3,
+# with flow revision 1.3. Release 1.2 is a metal-only change of release 1.1: its base layers are built from
+# the sources of 1.1, of which the register bank keeps a copy under rtl/release_1_1, with flow revision 1.1,
+# and the patch stage maps the changes of the sources of 1.3 onto the spare cells. RELEASE=1.1 builds
+# release 1.1 itself. Releases 1.1 to 1.4 take the functional constraints of 1.4.
+RELEASE ?= 1.5
 BASE_RTL_LIST = $(BUILD)/rtl_base.f
 BASE_RTL_KEPT = register_bank
 RTL_1_3_LIST = $(BUILD)/rtl_1_3.f
 RTL_1_3_KEPT = sram_256x64 sram_256x128 sram_256x32 sram_128x64_1r1w sequence_queue sequence_executor zstd_decoder
+RTL_1_4_LIST = $(BUILD)/rtl_1_4.f
+RTL_1_4_KEPT = fse_table_builder header_parser
 NEW_SYNTH_DIR = $(BUILD)/synth_1_2
-SYNTH_RTL_LIST = $(if $(filter 1.4,$(RELEASE)),$(RTL_LIST),$(if $(filter 1.3,$(RELEASE)),$(RTL_1_3_LIST),$(BASE_RTL_LIST)))
-export FLOW_REVISION = $(if $(filter 1.4 1.3,$(RELEASE)),$(RELEASE),1.1)
+SYNTH_RTL_LIST = $(if $(filter 1.5,$(RELEASE)),$(RTL_LIST),$(if $(filter 1.4,$(RELEASE)),$(RTL_1_4_LIST),$(if $(filter 1.3,$(RELEASE)),$(RTL_1_3_LIST),$(BASE_RTL_LIST))))
+export FLOW_REVISION = $(if $(filter 1.5 1.4 1.3,$(RELEASE)),$(RELEASE),1.1)
+export FUNC_SDC = $(if $(filter 1.5,$(RELEASE)),constraints/func.sdc,constraints/release_1_4/func.sdc)
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 
-# the stage that is signed off: the routed and repaired layout of releases 1.4, 1.3 and 1.1, or the patch
-# of 1.2
+# the stage that is signed off: the routed and repaired layout of releases 1.5, 1.4, 1.3 and 1.1, or the
+# patch of 1.2
 TOP = $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch,$(PNR_DIR)/eco)
 CHAIN_LIST = $(PNR_DIR)/$(if $(filter 1.1,$(RELEASE)),global_place,$(if $(filter 1.2,$(RELEASE)),patch,cts_func))_chains.tsv
 PATCH_SPARES_ENV = $(if $(filter 1.2,$(RELEASE)),PATCH_SPARES=$(PNR_DIR)/patch_spares.tsv)
@@ -56,10 +62,12 @@ endef
 $(BUILD)/rtl.f: design.json
 	@mkdir -p $(dir $@)
 	tclsh scripts/design_files.tcl design.json > $@
-$(RTL_1_3_LIST): $(BUILD)/rtl.f Makefile
-	sed $(foreach unit,$(RTL_1_3_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_3/$(unit).sv#') $< > $@
+$(RTL_1_4_LIST): $(BUILD)/rtl.f Makefile
+	sed $(foreach unit,$(RTL_1_4_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_4/$(unit).sv#') $< > $@
+$(RTL_1_3_LIST): $(RTL_1_4_LIST) Makefile
+	sed $(foreach unit,$(RTL_1_3_KEPT),-e 's#^rtl/\(release_1_4/\)\{0,1\}$(unit)\.sv$$#rtl/release_1_3/$(unit).sv#') $< > $@
 $(BASE_RTL_LIST): $(RTL_1_3_LIST) Makefile
-	sed $(foreach unit,$(BASE_RTL_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_1/$(unit).sv#') $< > $@
+	sed $(foreach unit,$(BASE_RTL_KEPT),-e 's#^rtl/\(release_1_[34]/\)\{0,1\}$(unit)\.sv$$#rtl/release_1_1/$(unit).sv#') $< > $@
 
 # technology
 $(STAMP_DIR)/tech.sum: flow/tech.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
@@ -70,7 +78,7 @@ $(TECH_DIR)/tech.lef: $(STAMP_DIR)/tech.sum
 tech: $(TECH_DIR)/tech.lef
 
 # synthesis
-$(STAMP_DIR)/synth.sum: tools/synth.tcl constraints/func.sdc $(SYNTH_RTL_LIST) FORCE
+$(STAMP_DIR)/synth.sum: tools/synth.tcl $(FUNC_SDC) $(SYNTH_RTL_LIST) FORCE
 	@mkdir -p $(dir $@)
 	@cat $(filter-out FORCE,$^) $$(cat $(SYNTH_RTL_LIST)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -84,7 +92,7 @@ synth: $(SYNTH_DIR)/zstd_decoder.v
 
 # synthesis of the sources of release 1.3, which the patch stage of release 1.2 maps onto the spare cells and
 # which its sign-off equivalence check compares with the patched netlist
-$(STAMP_DIR)/synth_1_2.sum: tools/synth.tcl constraints/func.sdc $(RTL_1_3_LIST) FORCE
+$(STAMP_DIR)/synth_1_2.sum: tools/synth.tcl $(FUNC_SDC) $(RTL_1_3_LIST) FORCE
 	@mkdir -p $(dir $@)
 	@cat $(filter-out FORCE,$^) $$(cat $(RTL_1_3_LIST)) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -95,7 +103,7 @@ $(NEW_SYNTH_DIR)/zstd_decoder.v: $(STAMP_DIR)/synth_1_2.sum
 synth-1.2: $(NEW_SYNTH_DIR)/zstd_decoder.v
 
 # floorplan, pins in index order, scan flops, spare cells and power grid
-LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc $(STAMP_DIR)/tech.sum $(STAMP_DIR)/revision.txt
+LAYOUT_COMMON = flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(STAMP_DIR)/tech.sum $(STAMP_DIR)/revision.txt
 $(STAMP_DIR)/revision.txt: FORCE
 	@mkdir -p $(dir $@)
 	@echo $(FLOW_REVISION) > $@.new
@@ -105,7 +113,7 @@ $(STAMP_DIR)/floorplan.sum: $(SYNTH_DIR)/zstd_decoder.v flow/floorplan.tcl flow/
 	$(stamp)
 $(PNR_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sum $(TECH_DIR)/tech.lef
 	@mkdir -p $(PNR_DIR)
-	NETLIST=$(SYNTH_DIR)/zstd_decoder.v SDC=constraints/func.sdc STAGE=$(PNR_DIR)/floorplan \
+	NETLIST=$(SYNTH_DIR)/zstd_decoder.v SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/floorplan \
 		$(LAYOUT) flow/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/floorplan.log
 floorplan: $(PNR_DIR)/floorplan.odb
@@ -115,7 +123,7 @@ $(STAMP_DIR)/global_place.sum: $(PNR_DIR)/floorplan.odb flow/global_place.tcl fl
 		flow/stage_checks.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/global_place.odb: $(STAMP_DIR)/global_place.sum
-	INPUT=$(PNR_DIR)/floorplan SDC=constraints/func.sdc STAGE=$(PNR_DIR)/global_place \
+	INPUT=$(PNR_DIR)/floorplan SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/global_place \
 		$(LAYOUT) flow/global_place.tcl > $(PNR_DIR)/global_place.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/global_place.log
 global_place: $(PNR_DIR)/global_place.odb
@@ -124,7 +132,7 @@ global_place: $(PNR_DIR)/global_place.odb
 $(STAMP_DIR)/place.sum: $(PNR_DIR)/global_place.odb flow/place.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/place.odb: $(STAMP_DIR)/place.sum
-	INPUT=$(PNR_DIR)/global_place SDC=constraints/func.sdc STAGE=$(PNR_DIR)/place \
+	INPUT=$(PNR_DIR)/global_place SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/place \
 		$(LAYOUT) flow/place.tcl > $(PNR_DIR)/place.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/place.log
 	INPUT=$(PNR_DIR)/place $(LAYOUT) $(ROUTABILITY) > $(PNR_DIR)/routability.log 2>&1
@@ -137,7 +145,7 @@ $(STAMP_DIR)/cts.sum: $(PNR_DIR)/place.odb flow/cts.tcl flow/shift_hold.tcl flow
 		constraints/shift.sdc $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
-	INPUT=$(PNR_DIR)/place SDC=constraints/func.sdc STAGE=$(PNR_DIR)/cts_func CHAINS=$(PNR_DIR)/global_place_chains.tsv \
+	INPUT=$(PNR_DIR)/place SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/cts_func CHAINS=$(PNR_DIR)/global_place_chains.tsv \
 		$(LAYOUT) flow/cts.tcl > $(PNR_DIR)/cts.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/cts.log
 	INPUT=$(PNR_DIR)/cts_func SDC=constraints/shift.sdc STAGE=$(PNR_DIR)/cts \
@@ -149,7 +157,7 @@ cts: $(PNR_DIR)/cts.odb
 $(STAMP_DIR)/global_route.sum: $(PNR_DIR)/cts.odb flow/global_route.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/global_route.odb: $(STAMP_DIR)/global_route.sum
-	INPUT=$(PNR_DIR)/cts SDC=constraints/func.sdc STAGE=$(PNR_DIR)/global_route \
+	INPUT=$(PNR_DIR)/cts SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/global_route \
 		$(LAYOUT) flow/global_route.tcl > $(PNR_DIR)/global_route.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/global_route.log
 global_route: $(PNR_DIR)/global_route.odb
@@ -158,7 +166,7 @@ global_route: $(PNR_DIR)/global_route.odb
 $(STAMP_DIR)/route.sum: $(PNR_DIR)/global_route.odb flow/route.tcl $(ROUTE_RULES) $(ROUTE_CHECK) $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/route.odb: $(STAMP_DIR)/route.sum
-	INPUT=$(PNR_DIR)/global_route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/route \
+	INPUT=$(PNR_DIR)/global_route SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/route \
 		$(LAYOUT) flow/route.tcl > $(PNR_DIR)/route.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/route.log
 	INPUT=$(PNR_DIR)/route $(LAYOUT) $(ROUTE_CHECK) > $(PNR_DIR)/route_check.log 2>&1 \
@@ -171,7 +179,7 @@ $(STAMP_DIR)/eco.sum: $(PNR_DIR)/route.odb flow/eco.tcl flow/reports.tcl constra
 		$(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
-	INPUT=$(PNR_DIR)/route SDC=constraints/func.sdc STAGE=$(PNR_DIR)/eco_func \
+	INPUT=$(PNR_DIR)/route SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/eco_func \
 		$(LAYOUT) flow/eco.tcl > $(PNR_DIR)/eco_func.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/eco_func.log
 	INPUT=$(PNR_DIR)/eco_func $(LAYOUT) $(ROUTE_CHECK) > $(PNR_DIR)/eco_func_check.log 2>&1 \
@@ -195,7 +203,7 @@ $(PNR_DIR)/patch.odb: $(STAMP_DIR)/patch.sum
 		$(PNR_DIR)/floorplan_spare_cells.tsv $(PNR_DIR)/patch_plan.tsv > $(PNR_DIR)/patch_plan.log 2>&1 \
 		|| { tail -5 $(PNR_DIR)/patch_plan.log; exit 1; }
 	@grep '^eco_plan' $(PNR_DIR)/patch_plan.log
-	INPUT=$(PNR_DIR)/eco SDC=constraints/func.sdc STAGE=$(PNR_DIR)/patch PLAN=$(PNR_DIR)/patch_plan.tsv \
+	INPUT=$(PNR_DIR)/eco SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/patch PLAN=$(PNR_DIR)/patch_plan.tsv \
 		SPARES=$(PNR_DIR)/floorplan_spare_cells.tsv CHAINS=$(PNR_DIR)/global_place_chains.tsv \
 		$(LAYOUT) flow/patch.tcl > $(PNR_DIR)/patch.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/patch.log
@@ -208,7 +216,7 @@ patch: $(PNR_DIR)/patch.odb
 $(STAMP_DIR)/final.sum: $(TOP).odb flow/final.tcl flow/reports.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(PNR_DIR)/final.v: $(STAMP_DIR)/final.sum
-	INPUT=$(TOP) SDC=constraints/func.sdc STAGE=$(PNR_DIR)/final \
+	INPUT=$(TOP) SDC=$(FUNC_SDC) STAGE=$(PNR_DIR)/final \
 		$(LAYOUT) flow/final.tcl > $(PNR_DIR)/final.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(PNR_DIR)/final.log
 final: $(PNR_DIR)/final.v
@@ -259,7 +267,9 @@ $(VIEWS_DIR)/zstd_decoder.lef $(VIEWS_DIR)/zstd_decoder_lvs.v &: $(TOP).odb flow
 		|| { tail -3 $(VIEWS_WORK)/abstract.log; exit 1; }
 
 # constraints of a mode for its models, without the driving cells
-$(VIEWS_WORK)/model_%.sdc: constraints/%.sdc | $(VIEWS_WORK)
+$(VIEWS_WORK)/model_func.sdc: $(FUNC_SDC) | $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS_WORK)/model_shift.sdc: constraints/shift.sdc | $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
 # timing model and stand-alone constraints of a mode and a corner (zstd_decoder_MODE_CORNER)
@@ -269,8 +279,8 @@ $(VIEWS_DIR)/zstd_decoder_%.lib: $(TOP).odb $(VIEWS_DIR)/zstd_decoder.spef \
 		CORNER=$(call view_corner,$*) VIEW=$(basename $@) $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$*_model.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(VIEWS_WORK)/$*_model.log
 $(VIEWS_DIR)/zstd_decoder_%.sdc: $(TOP).odb $(VIEWS_DIR)/zstd_decoder.spef \
-		$(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) flow/handoff_sdc.tcl flow/setup.tcl
-	INPUT=$(TOP) SPEF=$(VIEWS_DIR)/zstd_decoder.spef SDC=constraints/$(call view_mode,$*).sdc \
+		$(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode))) flow/handoff_sdc.tcl flow/setup.tcl
+	INPUT=$(TOP) SPEF=$(VIEWS_DIR)/zstd_decoder.spef SDC=$(call mode_sdc,$(call view_mode,$*)) \
 		CORNER=$(call view_corner,$*) WORK=$(VIEWS_WORK)/$* VIEW=$(basename $@) \
 		$(LAYOUT) flow/handoff_sdc.tcl > $(VIEWS_WORK)/$*_sdc.log 2>&1
 	$(LAYOUT_LOG_CHECK) $(VIEWS_WORK)/$*_sdc.log
@@ -345,7 +355,8 @@ check-model: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/zstd_decoder_$(set).lib $(V
 	for set in $(VIEW_SETS); do \
 		mode=$${set%_*}; corner=$${set#*_}; \
 		STEP=flat MODE=$$mode CORNER=$$corner INPUT=$(TOP) SPEF=$(VIEWS_DIR)/zstd_decoder.spef \
-			SDC=constraints/$$mode.sdc SLACKS=$(VIEWS_WORK)/$${set}_flat.tsv \
+			SDC=$$(if [ $$mode = func ]; then echo $(FUNC_SDC); else echo constraints/$$mode.sdc; fi) \
+			SLACKS=$(VIEWS_WORK)/$${set}_flat.tsv \
 			$(LAYOUT) scripts/check_timing_model.tcl > $(VIEWS_WORK)/$${set}_flat.log 2>&1 \
 			|| { tail -3 $(VIEWS_WORK)/$${set}_flat.log; status=1; continue; }; \
 		STEP=model MODE=$$mode CORNER=$$corner MODEL=$(VIEWS_DIR)/zstd_decoder_$$set.lib \
@@ -386,7 +397,8 @@ $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
 # takes the folder as a variable.
 signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch_area.png) $(BUILD)/pin_table.rst \
 		$(if $(filter 1.3,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.2-layout) \
-		$(if $(filter 1.4,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.3-layout)
+		$(if $(filter 1.4,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.3-layout) \
+		$(if $(filter 1.5,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.4-layout)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
@@ -403,9 +415,9 @@ signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(P
 	$(MAKE) --no-print-directory check-model || status=1; \
 	exit $$status
 
-# Releases 1.1 to 1.3 as they were signed off, with their GDS and hand-off views, each in a build folder of
-# its own. Release 1.4 keeps the pins and outline of 1.3, and sign-off compares them with 1.3's layout.
-.PHONY: release-1.1 release-1.2 release-1.2-layout release-1.3 release-1.3-layout
+# Releases 1.1 to 1.4 as they were signed off, with their GDS and hand-off views, each in a build folder of
+# its own. Release 1.5 keeps the pins and outline of 1.4, and sign-off compares them with 1.4's layout.
+.PHONY: release-1.1 release-1.2 release-1.2-layout release-1.3 release-1.3-layout release-1.4 release-1.4-layout
 release-1.1:
 	$(MAKE) RELEASE=1.1 BUILD=$(BUILD)/release_1_1 TECH_DIR=$(TECH_DIR) views
 release-1.2:
@@ -416,6 +428,10 @@ release-1.3:
 	$(MAKE) RELEASE=1.3 BUILD=$(BUILD)/release_1_3 TECH_DIR=$(TECH_DIR) views
 release-1.3-layout:
 	$(MAKE) RELEASE=1.3 BUILD=$(BUILD)/release_1_3 TECH_DIR=$(TECH_DIR) eco
+release-1.4:
+	$(MAKE) RELEASE=1.4 BUILD=$(BUILD)/release_1_4 TECH_DIR=$(TECH_DIR) views
+release-1.4-layout:
+	$(MAKE) RELEASE=1.4 BUILD=$(BUILD)/release_1_4 TECH_DIR=$(TECH_DIR) eco
 
 # picture of the placed design
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb scripts/picture.tcl

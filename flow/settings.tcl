@@ -2,7 +2,7 @@
 # memory clock pins with the registers and repairs hold with delay cells. Release 1.4 taps the memories'
 # clock gates in place of their clock buffers. Releases 1.3, 1.2 and 1.1 are built as they were, the base
 # layers of 1.1 and 1.2 with revision 1.1.
-set flow_revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : 1.4}]
+set flow_revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : 1.5}]
 
 # floorplan
 set die_width 268.0
