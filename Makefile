@@ -368,6 +368,18 @@ check-model: $(foreach set,$(VIEW_SETS),$(VIEWS_DIR)/zstd_decoder_$(set).lib $(V
 	done; \
 	exit $$status
 
+# slack of the paths between clk and lite_clk against the pin skew allowance, at the slow and the fast corner
+.PHONY: crossings
+crossings: $(PNR_DIR)/final.v scripts/crossing_slack.tcl
+	status=0; \
+	for corner in slow fast; do \
+		CORNER=$$corner INPUT=$(TOP) SPEF=$(PNR_DIR)/final.spef SDC=$(FUNC_SDC) \
+			$(LAYOUT) scripts/crossing_slack.tcl > $(PNR_DIR)/crossings_$$corner.log 2>&1 || status=1; \
+		grep -E "^(crossing|clk to|lite_clk to)" $(PNR_DIR)/crossings_$$corner.log \
+			|| tail -3 $(PNR_DIR)/crossings_$$corner.log; \
+	done; \
+	exit $$status
+
 # floorplan, keep-out, corridor, pin order, spare cells, macros, chains, layers and feed points of a DEF
 floorplan_check = DEF=$(1) FEED_POINTS=$(PNR_DIR)/floorplan_feed_points.toml SPARE_CELLS=$(PNR_DIR)/floorplan_spare_cells.tsv \
 	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
@@ -407,6 +419,7 @@ signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(P
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(TOP).gds || status=1; \
 	INPUT=$(TOP) SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \
 	INPUT=$(TOP) SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/power_grid.tcl || status=1; \
+	$(if $(filter 1.5,$(RELEASE)),$(MAKE) --no-print-directory crossings || status=1;) \
 	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/scan_shift.sh $(PNR_DIR)/final.v $(CHAIN_LIST) \
 		|| status=1; \
 	scripts/x_check.sh || status=1; \

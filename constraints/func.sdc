@@ -1,14 +1,29 @@
 # core clock
 create_clock -name clk -period 1250 -waveform {0 625} [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+set clk_setup 30
+set clk_hold 8
+set_clock_uncertainty -setup $clk_setup [get_clocks clk]
+set_clock_uncertainty -hold $clk_hold [get_clocks clk]
 
 # register clock
 # lite_clk is clk divided by two outside the block, with rising edges aligned, so the two are timed as one
 # family and get no clock groups.
 create_clock -name lite_clk -period 2500 -waveform {0 1250} [get_ports lite_clk]
-set_clock_uncertainty -setup 75 [get_clocks lite_clk]
-set_clock_uncertainty -hold 8 [get_clocks lite_clk]
+set lite_clk_setup 75
+set lite_clk_hold 8
+set_clock_uncertainty -setup $lite_clk_setup [get_clocks lite_clk]
+set_clock_uncertainty -hold $lite_clk_hold [get_clocks lite_clk]
+
+# clock pin skew allowance
+# The chip may deliver lite_clk up to lite_clk_late ps after clk or up to lite_clk_early ps before it at
+# the pins. Paths between the two clocks carry the allowance on top of the capture clock's uncertainty:
+# a late lite_clk shortens the hold window into lite_clk and the setup window into clk.
+set lite_clk_late 80
+set lite_clk_early 30
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks lite_clk] -hold [expr {$lite_clk_hold + $lite_clk_late}]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks lite_clk] -setup [expr {$lite_clk_setup + $lite_clk_early}]
+set_clock_uncertainty -from [get_clocks lite_clk] -to [get_clocks clk] -hold [expr {$clk_hold + $lite_clk_early}]
+set_clock_uncertainty -from [get_clocks lite_clk] -to [get_clocks clk] -setup [expr {$clk_setup + $lite_clk_late}]
 
 # functional mode
 # test_mode 0 selects the functional clocks at both clock muxes and puts the reset synchronizers in circuit.

@@ -146,6 +146,13 @@ says = "clock scan_clk reaches no register or macro"
 needs = ["build/pnr/eco.odb", "build/pnr/final.spef"]
 
 [[fault]]
+name = "crossing_slack_allowance_raised"
+patch = "tests/faults/crossing_allowance.patch"
+command = "TECH_DIR=build/tech CORNER=fast INPUT=build/pnr/eco SPEF=build/pnr/final.spef SDC=constraints/func.sdc tests/faults/layout.sh scripts/crossing_slack.tcl"
+says = "is below the allowance of 400 ps"
+needs = ["build/pnr/eco.odb", "build/pnr/final.spef"]
+
+[[fault]]
 name = "power_grid_no_vdd_straps"
 build = "INPUT=build/pnr/eco tests/faults/layout.sh tests/faults/no_vdd_straps.tcl"
 command = "TECH_DIR=build/tech INPUT=build/pnr/eco SPEF=build/pnr/final.spef tests/faults/layout.sh scripts/power_grid.tcl"
