@@ -562,7 +562,7 @@ TEXT_ALPHABET = (list(b" etaoinshrdlucmfwypvbgkjqxz")
 
 # workload frames
 
-def reference_frame(seed, slowest=False, literal_count=700):
+def reference_frame(seed, slowest=False, literal_count=700, logs=(8, 7, 8)):
     rng = random.Random(seed)
     if slowest:
         alphabet = list(range(256))
@@ -584,7 +584,8 @@ def reference_frame(seed, slowest=False, literal_count=700):
     offsets = plan_offsets(rng, literal_lengths, match_lengths, 0, repeat_share=0.1, small_share=0.1)
     encoder = Encoder("single2")
     encoder.compressed_block(literals, list(zip(literal_lengths, match_lengths, offsets)),
-                             last=True, weights="fse", streams=4, ll_log=8, of_log=7, ml_log=8)
+                             last=True, weights="fse", streams=4, ll_log=logs[0], of_log=logs[1],
+                             ml_log=logs[2])
     return encoder.frame(), encoder
 
 
@@ -627,6 +628,13 @@ def workload_suite():
         suite.add(f"reference_{index}", frame)
         frame, _ = reference_frame(200 + index, slowest=True)
         suite.add(f"slowest_{index}", frame, flags=FLAG_SLOWEST)
+
+    # the largest tables that the format allows
+    largest = (model.SEQUENCE_KINDS["ll"][1], model.SEQUENCE_KINDS["of"][1], model.SEQUENCE_KINDS["ml"][1])
+    frame, _ = reference_frame(102, logs=largest)
+    suite.add("reference_logs_9_8_9", frame)
+    frame, _ = reference_frame(202, slowest=True, logs=largest)
+    suite.add("slowest_logs_9_8_9", frame, flags=FLAG_SLOWEST)
     return suite
 
 
