@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import copy
 import heapq
 import math
 import os
@@ -1089,6 +1090,12 @@ def errors_suite():
     execution_cases(suite, rng)
     corrupt_cases(suite, rng)
     late_fault_cases(suite)
+    section_order_cases(suite)
+    excess_across_cases(suite)
+    truncated_fault_cases(suite)
+    tree_overrun_cases(suite)
+    sequence_count_cases(suite)
+    overflow_literals_cases(suite)
     return suite
 
 
@@ -1320,6 +1327,234 @@ def late_fault_cases(suite):
     ends = [jump + 6 + sum(ends[:k + 1]) for k in range(3)] + [marks["literals_end"]]
     for stream, end in enumerate(ends):
         suite.add(f"truncated_before_stream_{stream}_last_byte", frame[:end - 1], model.ERR_TRUNCATED)
+
+
+def resized_block(frame, block, start, length, replacement):
+    """Replaces length bytes at start with replacement, inside the block whose header is at block."""
+    header = int.from_bytes(frame[block:block + 3], "little")
+    size = (header >> 3) - length + len(replacement)
+    header = (header & 7) | (size << 3)
+    return (frame[:block] + header.to_bytes(3, "little") + frame[block + 3:start] + replacement
+            + frame[start + length:])
+
+
+def with_regenerated_size(frame, position, header_bytes, size):
+    """Rewrites Regenerated_Size in a compressed literals header."""
+    value = int.from_bytes(frame[position:position + header_bytes], "little")
+    width = {0: 10, 1: 10, 2: 14, 3: 18}[(value >> 2) & 3]
+    mask = ((1 << width) - 1) << 4
+    assert size < 1 << width
+    value = (value & ~mask) | (size << 4)
+    return frame[:position] + value.to_bytes(header_bytes, "little") + frame[position + header_bytes:]
+
+
+def fixed_tree(code, tree):
+    """The code with its tree description replaced by the given bytes."""
+    replaced = copy.copy(code)
+    replaced.description = lambda *arguments: tree
+    return replaced
+
+
+def incomplete_code(code):
+    """The code with one weight raised, so that the weights no longer complete a power of two."""
+    for symbol in range(len(code.weights) - 1):
+        weights = list(code.weights)
+        if not weights[symbol]:
+            continue
+        weights[symbol] += 1
+        total = sum(1 << (weight - 1) for weight in weights[:-1] if weight)
+        rest = (1 << (model.highbit(total) + 1)) - total
+        if model.highbit(total) + 1 <= model.HUFFMAN_MAX_BITS and rest & (rest - 1):
+            changed = copy.copy(code)
+            changed.weights = weights
+            return changed
+    raise ValueError("no single weight change leaves the code incomplete")
+
+
+WEIGHTS_LOG_7 = bytes([5, 2, 0, 0, 0, 1])
+
+
+def section_order_cases(suite):
+    """Two faults in one block, the literals section's first in the bytes and the sequences section's
+    first in time."""
+    rng = random.Random(420)
+
+    # stream 0 without its end mark, reserved bit of the modes byte
+    for streams in (4, 1):
+        good = base_frame(421 if streams == 4 else 422, streams=streams)
+        frame = good.frame()
+        marks = good.marks[0]
+        if streams == 4:
+            size = int.from_bytes(frame[marks["streams"]:marks["streams"] + 2], "little")
+            last = marks["streams"] + 6 + size - 1
+        else:
+            last = marks["literals_end"] - 1
+        bad = patched(patched(frame, last, 0), marks["modes"], mask=0x03, bits=0x01)
+        suite.add(f"stream0_end_mark_zero_{streams}stream_reserved_modes", bad, model.ERR_CORRUPT)
+
+    # no sequences section header, weights table of accuracy log 7
+    literals = skewed_literals(rng, 300, TEXT_ALPHABET)
+    frequencies = {symbol: literals.count(symbol) for symbol in set(literals)}
+    code = fixed_tree(HuffmanCode(huffman_lengths(frequencies)), WEIGHTS_LOG_7)
+    for before in (0, 100):
+        encoder = Encoder("single2")
+        if before:
+            encoder.rle_block(0x61, before)
+        encoder.custom_block(literals_only(encoder, literals, streams=1, code=code), last=False)
+        encoder.rle_block(0x62, model.FRAME_BYTES - before - len(literals), last=True)
+        suite.add(f"weights_log_7_no_sequences_header_after_{before}", encoder.frame(), model.ERR_HUFFMAN)
+
+    # jump table sizes past the streams, malformed table description
+    for index, (raise_by, kind, bits) in enumerate(((1, "ll", 0x05), (40, "of", 0x04), (300, "ml", 0x05))):
+        good = base_frame(425 + index, ll_log=7, of_log=6, ml_log=7)
+        frame = good.frame()
+        marks = good.marks[0]
+        jump = marks["streams"]
+        sizes = [int.from_bytes(frame[jump + 2 * k:jump + 2 * k + 2], "little") for k in range(3)]
+        fourth = marks["literals_end"] - jump - 6 - sum(sizes)
+        raised = (sizes[2] + fourth + raise_by).to_bytes(2, "little")
+        bad = frame[:jump + 4] + raised + frame[jump + 6:]
+        bad = patched(bad, marks[kind], mask=0x0F, bits=bits)
+        suite.add(f"jump_table_past_streams_by_{raise_by}_{kind}_log_fault", bad, model.ERR_CORRUPT)
+
+    # 200 weights that leave the code incomplete, found only once they are decoded
+    literals = skewed_literals(rng, 748, list(range(201)), 0.5, required=[200])
+    literal_lengths = [1] + composition(rng, len(literals) - 1, 99)
+    match_lengths = [13] * 100
+    sequences = list(zip(literal_lengths, match_lengths,
+                         plan_offsets(rng, literal_lengths, match_lengths, 0)))
+    frequencies = {symbol: literals.count(symbol) + 1 for symbol in range(201)}
+    code = incomplete_code(HuffmanCode(huffman_lengths(frequencies)))
+    assert len(code.weights) == 201
+    for streams in (4, 1):
+        encoder = Encoder("single2")
+        encoder.compressed_block(literals, sequences, last=True, streams=streams, code=code, weights="fse",
+                                 tables={"ml": "rle"})
+        bad = patched(encoder.frame(), encoder.marks[0]["ml"], 200)
+        suite.add(f"weights_incomplete_{streams}stream_rle_ml_200", bad, model.ERR_HUFFMAN)
+        encoder = Encoder("single2")
+        encoder.compressed_block(literals, sequences, last=True, streams=streams, code=code, weights="fse",
+                                 leftover=[(0, 7)])
+        suite.add(f"weights_incomplete_{streams}stream_7_bits_left", encoder.frame(), model.ERR_HUFFMAN)
+
+
+def excess_across_cases(suite):
+    """Input past byte 2,048 inside a block that the first 2,048 bytes do not complete."""
+    rng = random.Random(430)
+    data = bytes(rng.getrandbits(8) for _ in range(model.FRAME_BYTES))
+    for first, second in ((1000, 1040), (1000, 1032), (1030, 1010)):
+        encoder = Encoder("single2")
+        encoder.raw_block(data[:first])
+        encoder.raw_block(data[first:first + second])
+        encoder.rle_block(0x5B, model.FRAME_BYTES - first - second, last=True)
+        frame = encoder.frame()
+        assert len(frame) > model.FRAME_BYTES
+        suite.add(f"excess_raw_{first}_raw_{second}_input_{len(frame)}", frame, model.ERR_EXCESS_INPUT)
+    for raw, literal_count in ((1200, 840), (1100, 940)):
+        encoder = Encoder("single2")
+        encoder.raw_block(data[:raw])
+        encoder.compressed_block(data[raw:raw + literal_count], [], literals_type="raw")
+        encoder.rle_block(0x5C, model.FRAME_BYTES - raw - literal_count, last=True)
+        frame = encoder.frame()
+        assert len(frame) > model.FRAME_BYTES
+        suite.add(f"excess_raw_{raw}_raw_literals_{literal_count}_input_{len(frame)}", frame,
+                  model.ERR_EXCESS_INPUT)
+
+
+def truncated_fault_cases(suite):
+    """A last block cut short of its Block_Size, with a fault inside the bytes that did arrive."""
+    rng = random.Random(440)
+    literals = skewed_literals(rng, 700, TEXT_ALPHABET)
+    frequencies = {symbol: literals.count(symbol) for symbol in set(literals)}
+    code = HuffmanCode(huffman_lengths(frequencies))
+    sequences = plan_block(rng, literals, 100, 1248, 100)
+    literal_lengths = [7] * 100
+    match_lengths = composition(rng, 1248, 100, 3)
+    constant_ll = list(zip(literal_lengths, match_lengths,
+                           plan_offsets(rng, literal_lengths, match_lengths, 100)))
+
+    faults = []
+    encoder = Encoder("single2")
+    encoder.rle_block(0x20, 100)
+    encoder.compressed_block(literals, sequences, last=True, code=fixed_tree(code, WEIGHTS_LOG_7))
+    faults.append(("weights_log_7", encoder.frame()))
+    encoder = Encoder("single2")
+    encoder.rle_block(0x20, 100)
+    encoder.compressed_block(literals, constant_ll, last=True, code=code, tables={"ll": "rle"})
+    faults.append(("rle_ll_40", patched(encoder.frame(), encoder.marks[-1]["ll"], 40)))
+    encoder = Encoder("single2")
+    encoder.rle_block(0x20, 100)
+    encoder.compressed_block(literals, sequences, last=True, code=code, literals_header=5)
+    faults.append(("regenerated_3100", with_regenerated_size(encoder.frame(), encoder.marks[-1]["literals"],
+                                                              5, 3100)))
+    for name, frame in faults:
+        for cut in (1, 5, 20, 40):
+            suite.add(f"truncated_{cut}_before_end_{name}", frame[:-cut], model.ERR_TRUNCATED)
+
+
+def tree_overrun_cases(suite):
+    """Tree descriptions that reach past the literals section, or start in a jump table."""
+    rng = random.Random(450)
+
+    # a tree header of 127 in a small first block
+    for streams in (4, 1):
+        literals = skewed_literals(rng, 60, TEXT_ALPHABET[:20])
+        encoder = Encoder("single2")
+        encoder.compressed_block(literals, plan_block(rng, literals, 10, 300, 0), streams=streams,
+                                 weights="fse")
+        fill_frame(encoder, rng)
+        marks = encoder.marks[0]
+        assert marks["literals_end"] - marks["tree"] < 128
+        suite.add(f"tree_header_127_{streams}stream", patched(encoder.frame(), marks["tree"], 127),
+                  model.ERR_CORRUPT)
+
+    # Treeless literals read as compressed, so the jump table starts the tree description. Stream 0's
+    # size is also the header's reach, and stream 0 follows the jump table, so the description ends
+    # inside the section and its weights are malformed.
+    for literal_count, sequence_count in ((24, 6), (200, 30), (648, 0)):
+        first = skewed_literals(rng, 400, TEXT_ALPHABET)
+        encoder = Encoder("single2")
+        encoder.compressed_block(first, plan_block(rng, first, 60, 1000, 0), extra_symbols=TEXT_ALPHABET)
+        literals = skewed_literals(rng, literal_count, TEXT_ALPHABET[:20])
+        sequences = []
+        if sequence_count:
+            sequences = plan_block(rng, literals, sequence_count, 648 - literal_count, encoder.produced)
+        encoder.compressed_block(literals, sequences, last=True, literals_type="treeless", streams=4)
+        marks = encoder.marks[1]
+        bad = patched(encoder.frame(), marks["literals"], mask=0x03, bits=model.LITERALS_COMPRESSED)
+        suite.add(f"treeless_{literal_count}_read_as_compressed", bad, model.ERR_HUFFMAN)
+
+
+def sequence_count_cases(suite):
+    """More than 2,048 sequences, with a reserved bit of the modes byte also set."""
+    for literals_type in ("huffman", "raw"):
+        good = base_frame(461 if literals_type == "huffman" else 462, literals_type=literals_type,
+                          count_bytes=2)
+        frame = patched(good.frame(), good.marks[0]["modes"], mask=0x03, bits=0x01)
+        marks = good.marks[0]
+        for name, count in (("2049", bytes([128 + (2049 >> 8), 2049 & 255])),
+                            ("32517", bytes([255]) + (32517 - 0x7F00).to_bytes(2, "little"))):
+            bad = resized_block(frame, marks["block"], marks["count"], 2, count)
+            suite.add(f"sequence_count_{name}_{literals_type}_reserved_modes", bad, model.ERR_CORRUPT)
+
+
+def overflow_literals_cases(suite):
+    """Output past 2,048 bytes in a block whose literals run out first."""
+    rng = random.Random(470)
+    literals = skewed_literals(rng, 80, TEXT_ALPHABET)
+    claims = {2000: ((330, 512, 768, 1023), (331, 600, 850, 1020), (333, 640, 900, 1030)),
+              2040: ((345, 530, 790, 1000), (360, 615, 870, 1015), (350, 700, 960, 1029))}
+    for before, sizes_by_form in claims.items():
+        for (streams, header_bytes), sizes in zip(((1, 3), (4, 3), (4, 4)), sizes_by_form):
+            encoder = Encoder("single2")
+            encoder.rle_block(0x3D, before)
+            encoder.compressed_block(literals, [(40, 30, 100)], last=True, streams=streams,
+                                     literals_header=header_bytes)
+            position = encoder.marks[-1]["literals"]
+            for size in sizes:
+                bad = with_regenerated_size(encoder.frame(), position, header_bytes, size)
+                suite.add(f"output_past_2048_after_{before}_{streams}stream_{header_bytes}byte_claims_{size}",
+                          bad, model.ERR_CORRUPT)
 
 
 def offsets_suite():
