@@ -429,6 +429,8 @@ class Frame:
         position += 3
         if block_type == 3:
             raise FrameError(ERR_BLOCK_TYPE, "reserved block type")
+        if size > FRAME_BYTES:
+            raise FrameError(ERR_CORRUPT, f"block size {size} above 2048")
 
         if block_type == BLOCK_RAW:
             self.need(position + size)
