@@ -255,8 +255,8 @@ Error codes
    * - 1
      - Magic number is not 0xFD2FB528
    * - 2
-     - A reserved bit is set (frame header descriptor bit 3, literals or
-       sequences section reserved field)
+     - A reserved bit is set (frame header descriptor bit 3, or the reserved
+       bits of the sequences section's Symbol_Compression_Modes)
    * - 3
      - Dictionary ID flag is not 0
    * - 4
@@ -409,6 +409,10 @@ leaves open.
      - 2, 3, 4
    * - Unused bit (bit 4) of the descriptor set
      - accepted
+   * - Block_Size above 2,048 (Block_Maximum_Size), for every block type,
+       found at the block header ahead of the block running past the input
+       or the output
+     - 14
    * - A block whose Block_Size runs past the end of the input, whatever its
        units report
      - 7
@@ -422,14 +426,18 @@ leaves open.
    * - Input longer than 2,048 bytes, with no earlier error in its first
        2,048 bytes
      - 8
-   * - Bytes after the last block, with fewer or more than 2,048 bytes
-       produced
+   * - Bytes after the last block, with fewer than 2,048 bytes produced
      - 8
+   * - Literals section header with several faults: a regenerated size
+       above 2,048, then treeless literals with no earlier tree, then four
+       streams with fewer than 6 literals
+     - 14, 9, 14
    * - Treeless literals with no earlier tree in the frame
      - 9
    * - Four streams with fewer than 6 literals, a jump table stream size of
        0, a regenerated size above 2,048, bytes left in a block whose
-       sequence count is 0, more than 2,048 sequences
+       sequence count is 0, more than 2,048 sequences, a sequences section
+       header that runs past the end of the block
      - 14
    * - FSE description past the end of the block, offset code above 31, RLE
        symbol out of range
