@@ -79,7 +79,8 @@ Ports
      - 2
      - out
      - clk
-     - Bit 0: the beat completes a 64-byte line. Bit 1: the frame failed
+     - Bit 0: the beat completes a 64-byte line (0 on the error beat). Bit 1:
+       the frame failed
    * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr``
      - 1, 1, 12
      - in, out, in
@@ -169,7 +170,9 @@ Writes honour ``s_axil_wstrb``.
      - STATUS
      - RO
      - 0
-     - Bit 0 ``busy``: a frame is in flight
+     - Bit 0 ``busy``: a frame is in flight, from its first input beat until
+       its last output beat and its last input beat have both been
+       transferred
    * - 0x010
      - LAST_ERROR
      - RO
@@ -225,15 +228,16 @@ Writes honour ``s_axil_wstrb``.
      - RO
      - 0
      - Cycles from the first beat to the last literal of stream 0 written
-       (first block). Frames that differ only in the symbols of streams 1
-       to 3 read the same value, under the conditions of the Specification,
-       section Stream 0 timing
+       (first block, 0 if the frame failed before it). Frames that differ
+       only in the symbols of streams 1 to 3 read the same value, under the
+       conditions of the Specification, section Stream 0 timing
    * - 0x03C
      - SEQUENCE_CYCLES
      - RO
      - 0
      - Cycles from the first beat to the last sequence retired by the
-       sequence decoder (first block)
+       sequence decoder (first block, 0 if it had none or the frame failed
+       before it)
 
 Any other offset reads 0 and answers SLVERR for reads and writes. A write to
 a read-only register is ignored and answers OKAY. Counters wrap from
@@ -242,7 +246,10 @@ increment wins, and the increment is lost. A COMMAND ``clear`` in the same
 cycle as an increment wins in the same way. A write of 1 to an IRQ_STATUS
 bit in the same cycle as the event that sets it leaves the bit set, so no
 frame end is lost. A read and a write of one register accepted in the same
-cycle return the value before the write.
+cycle return the value before the write. A write takes effect at the
+``lite_clk`` edge at which both its address and its data have been accepted,
+and a read returns the value before the edge at which its address is
+accepted.
 
 Error codes
 -----------
@@ -301,11 +308,19 @@ buffer come first). A good frame gives exactly 64 output beats, the 64th with
 A frame that fails ends its output with one beat that has ``m_axis_tlast``
 and ``m_axis_tuser[1]`` set. That beat carries the bytes produced since the
 last full beat, with zero above them, or no bytes (all zero) when there are
-none. Beats already sent stay valid output of the frame. The rest of the
-frame's input is accepted and dropped up to ``s_axis_tlast``, after which the
-next frame can start. The error code goes to LAST_ERROR, ERROR_COUNT counts
-the frame and IRQ_STATUS ``error`` is set. A good frame increments
-FRAME_COUNT and sets IRQ_STATUS ``done``.
+none. Beats already sent are not withdrawn. They can hold bytes of the
+failing block, because the engine copies a block's matches while its
+literals are still being decoded and checked. The rest of the frame's input
+is accepted and dropped up to ``s_axis_tlast``, after which the next frame
+can start. The error code goes to LAST_ERROR, ERROR_COUNT counts the frame
+and IRQ_STATUS ``error`` is set. A good frame increments FRAME_COUNT and sets
+IRQ_STATUS ``done``. A frame's end shows in the counters, LAST_ERROR,
+IRQ_STATUS and ``irq`` at one rising edge of ``lite_clk``, no later than the
+fourth after the later of its last output beat and its last input beat is
+transferred. STATUS reads ``busy`` 0 from that edge on.
+
+A frame that fails while its 64th beat is held sends that beat as the error
+beat, with its 32 bytes.
 
 Back-pressure on either stream only stalls the engine. ``m_axis_tvalid``,
 once high, stays high with stable data until the beat is taken.
