@@ -355,9 +355,11 @@ Interface chapter, section Behaviour, and in short it is this:
 
 - ``rst_n`` alone holds ``s_axis_tready`` and ``m_axis_tvalid`` low while the
   core is in reset, drops any frame in flight without an error beat, and
-  returns every unit to idle. The register bank keeps its values and does not
-  count the dropped frame. A beat may be accepted in the first ``clk`` cycle
-  after the core leaves reset, and it starts a new frame.
+  returns every unit to idle. The dropped frame's output ends without
+  ``m_axis_tlast``, so the consumer of the output stream is reset with
+  ``rst_n`` or discards the partial frame. The register bank keeps its values
+  and does not count the dropped frame. A beat may be accepted in the first
+  ``clk`` cycle after the core leaves reset, and it starts a new frame.
 - ``lite_rst_n`` alone holds every AXI4-Lite ready and valid low while the
   register bank is in reset and returns the registers to their reset values.
   A frame in flight is not disturbed, and an access whose response has not

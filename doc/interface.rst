@@ -342,11 +342,11 @@ the fall comes within the synchronizer's setup window. From that edge until
 it leaves reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low, and they
 change only just after rising edges of ``clk``. A beat transferred at an
 edge before the engine enters reset is an ordinary transfer of the frame in
-flight. Any frame in flight is dropped without an error beat. The engine
-leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and
-a beat may be accepted in the first cycle after it. The first beat accepted
-then starts a new frame. The register bank keeps its values, and the frame
-in flight is not counted.
+flight. Any frame in flight is dropped without an error beat or
+``m_axis_tlast``. The engine leaves reset at the second rising edge of
+``clk`` after ``rst_n`` rises, and a beat may be accepted in the first cycle
+after it. The first beat accepted then starts a new frame. The register
+bank keeps its values, and the frame in flight is not counted.
 
 ``lite_rst_n`` acts in the same way on the register bank, at edges of
 ``lite_clk``. From the second rising edge of ``lite_clk`` after
