@@ -50,6 +50,7 @@ module fse_table_builder
     DEFAULT_LOAD,
     DESCRIBE,
     ZERO_RUN,
+    SEEK,
     SPREAD,
     WALK,
     FINISH,
@@ -209,20 +210,8 @@ module fse_table_builder
   logic [9:0]  table_size;
   logic [8:0]  table_mask;
   logic [8:0]  spread_step;
-  logic [8:0]  spread_position;
-  logic [8:0]  high_position;
   logic [8:0]  high_threshold;
-  logic [5:0]  spread_symbol;
-  logic [9:0]  spread_left;
-  logic        spread_merge;
-  logic        spread_advance;
   logic        wide_table;
-
-  logic [1:0]  walk_phase;
-  logic [7:0]  walk_word;
-  logic        walk_upper;
-  logic [5:0]  walk_symbol [2];
-  logic [31:0] walk_other [2];
 
   assign table_size = 10'd1 << table_log;
   assign table_mask = 9'(table_size - 10'd1);
@@ -230,54 +219,144 @@ module fse_table_builder
   assign high_threshold = 9'(table_size - 10'd1 - low_total);
   assign wide_table = (WORD_BITS == 64) && (table_log == 4'd9);
 
-  logic [9:0]  spread_fetch_count;
-  logic        spread_fetch_low;
+  // less-than-one states, written as they are decoded
+  logic        low_write;
+  logic [8:0]  low_position;
+  logic [5:0]  low_symbol;
 
-  assign spread_fetch_count = count_read;
-  assign spread_fetch_low = count_read == LESS_THAN_ONE;
+  // In a 512-state table, orbit steps k and k + 256 fall on positions p and p ^ 256, so cursor 0 takes
+  // steps 0 to 255 and cursor 1 steps 256 to 511, and each step writes one whole word. The description
+  // decoder counts the non-skipped steps of the first half, and SEEK finds cursor 1's first symbol.
+  // Position 511 - j is reached at orbit step 149 (j + 1) mod 512.
+  localparam int LOW_ORBIT_STRIDE = 149;
 
+  logic [8:0]  first_half_states;
+  logic [8:0]  low_orbit_step;
+
+  logic [8:0]  spread_position;
+  logic [5:0]  cursor_symbol [2];
+  logic [9:0]  cursor_left [2];
+  logic        spread_merge;
+
+  logic [1:0]  cursor_active;
+  logic [1:0]  cursor_fetch;
+  logic        upper_cursor;
+  logic [8:0]  upper_position;
+  logic        upper_skipped;
   logic        spread_place;
-  logic [8:0]  place_position;
-  logic        place_skip;
+  logic        spread_read;
+  logic        spread_write;
+  logic [1:0]  cursor_consume;
+  logic        fetch_ahead;
+  logic        fetch_cursor;
+  logic [5:0]  fetch_symbol;
+  logic        fetch_end;
+  logic        fetch_normal;
+  logic [5:0]  lower_symbol;
+  logic [5:0]  upper_symbol;
+
+  assign cursor_active[0] = cursor_symbol[0] != symbol_total;
+  assign cursor_active[1] = wide_table && cursor_symbol[1] != symbol_total;
+  assign cursor_fetch[0] = cursor_active[0] && cursor_left[0] == 10'd0;
+  assign cursor_fetch[1] = cursor_active[1] && cursor_left[1] == 10'd0;
+
+  assign upper_cursor = !spread_position[8];
+  assign upper_position = wide_table ? {1'b1, spread_position[7:0]} : spread_position;
+  assign upper_skipped = upper_position > high_threshold;
+  assign lower_symbol = cursor_symbol[!upper_cursor];
+  assign upper_symbol = cursor_symbol[upper_cursor];
 
   always_comb begin
     spread_place = 1'b0;
-    place_position = spread_position;
-    place_skip = 1'b0;
-    if (state == SPREAD) begin
-      if (spread_left == 10'd0) begin
-        if (spread_symbol != symbol_total && spread_fetch_low) begin
-          spread_place = 1'b1;
-          place_position = high_position;
+    spread_read = 1'b0;
+    spread_write = 1'b0;
+    cursor_consume = 2'b00;
+    if (state == SPREAD && cursor_fetch == 2'b00) begin
+      if (wide_table) begin
+        if (spread_position != 9'd256) begin
+          spread_read = upper_skipped && !spread_merge;
+          spread_write = !upper_skipped || spread_merge;
+          spread_place = spread_write;
+          cursor_consume[upper_cursor] = !upper_skipped;
+          cursor_consume[!upper_cursor] = spread_write;
         end
-      end else if (spread_position > high_threshold) begin
-        place_skip = 1'b1;
-      end else begin
+      end else if (cursor_active[0]) begin
         spread_place = 1'b1;
+        spread_write = !upper_skipped;
+        cursor_consume[0] = !upper_skipped;
       end
     end
   end
 
-  // a 512-state table reads each word before writing half of it
-  assign spread_advance = !wide_table || !spread_place || spread_merge;
+  // count fetch, ahead of the last state of a cursor's symbol where the port is free
+  always_comb begin
+    fetch_ahead = 1'b0;
+    fetch_cursor = 1'b0;
+    if (cursor_fetch[0]) begin
+      fetch_cursor = 1'b0;
+    end else if (cursor_fetch[1]) begin
+      fetch_cursor = 1'b1;
+    end else if (cursor_consume[0] && cursor_left[0] == 10'd1) begin
+      fetch_ahead = 1'b1;
+      fetch_cursor = 1'b0;
+    end else if (cursor_consume[1] && cursor_left[1] == 10'd1) begin
+      fetch_ahead = 1'b1;
+      fetch_cursor = 1'b1;
+    end
+    fetch_symbol = cursor_symbol[fetch_cursor] + {5'd0, fetch_ahead};
+  end
 
-  // table entry of the walk
+  assign fetch_end = fetch_symbol == symbol_total;
+  assign fetch_normal = count_read != 10'd0 && count_read != LESS_THAN_ONE;
+
+  // walk, two reads then two writes for each pair of words
+  logic [1:0]  walk_phase;
+  logic [7:0]  walk_word;
+  logic [5:0]  walk_symbol [2];
+  logic [5:0]  walk_upper_symbol [2];
   logic        walk_slot;
+  logic        walk_write;
+
+  assign walk_slot = walk_phase[0];
+  assign walk_write = state == WALK && walk_phase[1];
+
+  // table entries of the walk
   logic [5:0]  entry_symbol;
   logic [9:0]  entry_state;
   logic [3:0]  entry_bits;
+  logic [9:0]  entry_shifted;
   logic [8:0]  entry_baseline;
   logic [31:0] entry_word;
-  logic [9:0]  entry_shifted;
 
-  assign walk_slot = walk_phase[0];
+  logic [5:0]  upper_entry_symbol;
+  logic [9:0]  upper_read;
+  logic [9:0]  upper_entry_state;
+  logic [3:0]  upper_entry_bits;
+  logic [9:0]  upper_entry_shifted;
+  logic [8:0]  upper_entry_baseline;
+  logic [31:0] upper_entry_word;
+
   assign entry_symbol = walk_symbol[walk_slot];
-  assign count_read_index = (state == WALK) ? entry_symbol : spread_symbol;
   assign entry_state = (count_read == LESS_THAN_ONE) ? 10'd1 : count_read;
   assign entry_bits = table_log - high_bit(entry_state);
   assign entry_shifted = entry_state << entry_bits;
   assign entry_baseline = 9'(entry_shifted - table_size);
   assign entry_word = {7'd0, entry_baseline, 4'd0, entry_bits, 2'd0, entry_symbol};
+
+  assign upper_entry_symbol = walk_upper_symbol[walk_slot];
+  assign upper_entry_state = (upper_read == LESS_THAN_ONE) ? 10'd1 : upper_read;
+  assign upper_entry_bits = table_log - high_bit(upper_entry_state);
+  assign upper_entry_shifted = upper_entry_state << upper_entry_bits;
+  assign upper_entry_baseline = 9'(upper_entry_shifted - table_size);
+  assign upper_entry_word = {7'd0, upper_entry_baseline, 4'd0, upper_entry_bits, 2'd0, upper_entry_symbol};
+
+  always_comb begin
+    case (state)
+      WALK: count_read_index = entry_symbol;
+      SEEK: count_read_index = cursor_symbol[1];
+      default: count_read_index = fetch_symbol;
+    endcase
+  end
 
   // count array writes
   always_comb begin
@@ -306,11 +385,43 @@ module fse_table_builder
     endcase
   end
 
+  // Upper-half counters of a 512-state table. They are loaded with the counts, the spread adds each
+  // symbol's lower-half states, and the walk then counts on from there in the same pass as the lower half.
+  if (WORD_BITS == 64) begin : g_upper
+    logic [9:0] upper_counts [SYMBOLS];
+    logic       upper_write;
+    logic [5:0] upper_index;
+    logic [5:0] upper_read_index;
+    logic [9:0] upper_value;
+
+    assign upper_read_index = (state == WALK) ? upper_entry_symbol : lower_symbol;
+    assign upper_read = upper_counts[INDEX_BITS'(upper_read_index)];
+
+    always_comb begin
+      upper_write = count_write;
+      upper_index = count_index;
+      upper_value = count_value;
+      if (state == SPREAD) begin
+        upper_write = wide_table && spread_write;
+        upper_index = lower_symbol;
+        upper_value = upper_read + 10'd1;
+      end else if (state == WALK) begin
+        upper_write = wide_table && walk_phase[1];
+        upper_index = upper_entry_symbol;
+        upper_value = upper_entry_state + 10'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (upper_write) begin
+        upper_counts[INDEX_BITS'(upper_index)] <= upper_value;
+      end
+    end
+  end else begin : g_no_upper
+    assign upper_read = 10'd0;
+  end
+
   // memory port
-  logic [31:0] scratch_word;
-
-  assign scratch_word = {26'd0, spread_symbol};
-
   always_comb begin
     table_enable = 1'b0;
     table_write = 1'b0;
@@ -326,33 +437,37 @@ module fse_table_builder
         table_write = 1'b1;
         table_write_data = WORD_BITS'({2'd0, parse_bits[5:0]});
       end
+      DEFAULT_LOAD, DESCRIBE, ZERO_RUN, SEEK: begin
+        table_enable = low_write;
+        table_write = 1'b1;
+        table_address = low_position[7:0];
+        table_write_data = WORD_BITS'({26'd0, low_symbol}) << {low_position[8], 5'd0};
+      end
       SPREAD: begin
-        if (spread_merge) begin
+        if (low_write) begin
           table_enable = 1'b1;
           table_write = 1'b1;
-          table_address = place_position[7:0];
-          if (WORD_BITS == 64) begin
-            if (place_position[8]) begin
-              table_write_data = WORD_BITS'({26'd0, spread_symbol, table_read_data[31:0]});
-            end else begin
-              table_write_data = WORD_BITS'({table_read_data[WORD_BITS-1:WORD_BITS-32], 26'd0, spread_symbol});
-            end
-          end
-        end else if (spread_place) begin
+          table_address = low_position[7:0];
+          table_write_data = WORD_BITS'({26'd0, low_symbol}) << {low_position[8], 5'd0};
+        end else if (spread_write || spread_read) begin
           table_enable = 1'b1;
-          table_write = !wide_table;
-          table_address = place_position[7:0];
-          table_write_data = WORD_BITS'(scratch_word);
+          table_write = spread_write;
+          table_address = spread_position[7:0];
+          if (!wide_table) begin
+            table_write_data = WORD_BITS'({26'd0, lower_symbol});
+          end else if (upper_skipped) begin
+            table_write_data = WORD_BITS'({table_read_data[WORD_BITS-1:WORD_BITS-32], 26'd0, lower_symbol});
+          end else begin
+            table_write_data = WORD_BITS'({26'd0, upper_symbol, 26'd0, lower_symbol});
+          end
         end
       end
       WALK: begin
         table_enable = 1'b1;
         table_write = walk_phase[1];
         table_address = walk_word + {7'd0, walk_slot};
-        if (walk_upper) begin
-          table_write_data = WORD_BITS'({entry_word, walk_other[walk_slot]});
-        end else if (WORD_BITS == 64) begin
-          table_write_data = WORD_BITS'({walk_other[walk_slot], entry_word});
+        if (wide_table) begin
+          table_write_data = WORD_BITS'({upper_entry_word, entry_word});
         end else begin
           table_write_data = WORD_BITS'(entry_word);
         end
@@ -362,15 +477,12 @@ module fse_table_builder
     endcase
   end
 
-  // walk capture, upper half in the second pass of a 512-state table
+  // walk capture
   always_ff @(posedge clk) begin
     if (state == WALK && (walk_phase == 2'd1 || walk_phase == 2'd2)) begin
-      if (walk_upper) begin
-        walk_symbol[walk_phase[1]] <= table_read_data[WORD_BITS-27:WORD_BITS-32];
-        walk_other[walk_phase[1]] <= table_read_data[31:0];
-      end else begin
-        walk_symbol[walk_phase[1]] <= table_read_data[5:0];
-        walk_other[walk_phase[1]] <= 32'(table_read_data >> 32);
+      walk_symbol[walk_phase[1]] <= table_read_data[5:0];
+      if (WORD_BITS == 64) begin
+        walk_upper_symbol[walk_phase[1]] <= table_read_data[WORD_BITS-27:WORD_BITS-32];
       end
     end
   end
@@ -428,17 +540,23 @@ module fse_table_builder
       symbol_index <= 6'd0;
       symbol_total <= 6'd0;
       low_total <= 10'd0;
+      low_write <= 1'b0;
+      low_position <= 9'd0;
+      low_symbol <= 6'd0;
+      first_half_states <= 9'd0;
+      low_orbit_step <= 9'd0;
       spread_merge <= 1'b0;
-      spread_symbol <= 6'd0;
-      spread_left <= 10'd0;
       spread_position <= 9'd0;
-      high_position <= 9'd0;
+      cursor_symbol[0] <= 6'd0;
+      cursor_symbol[1] <= 6'd0;
+      cursor_left[0] <= 10'd0;
+      cursor_left[1] <= 10'd0;
       walk_phase <= 2'd0;
       walk_word <= 8'd0;
-      walk_upper <= 1'b0;
     end else if (frame_abort) begin
       state <= IDLE;
       done <= 1'b0;
+      low_write <= 1'b0;
       request_pending <= 1'b0;
       request_outstanding <= 1'b0;
       if (state != IDLE && state != FAILED) begin
@@ -446,6 +564,7 @@ module fse_table_builder
       end
     end else begin
       done <= 1'b0;
+      low_write <= 1'b0;
       if (frame_start) begin
         table_valid <= 1'b0;
       end
@@ -495,6 +614,8 @@ module fse_table_builder
                   previous_zero <= 1'b0;
                   symbol_index <= 6'd0;
                   low_total <= 10'd0;
+                  first_half_states <= 9'd256;
+                  low_orbit_step <= 9'(LOW_ORBIT_STRIDE);
                   state <= DESCRIBE;
                 end
                 default: begin
@@ -530,6 +651,9 @@ module fse_table_builder
         DEFAULT_LOAD: begin
           if (default_count(symbol_index) == 4'd0) begin
             low_total <= low_total + 10'd1;
+            low_write <= 1'b1;
+            low_position <= high_threshold;
+            low_symbol <= symbol_index;
           end
           symbol_index <= symbol_index + 6'd1;
           if (symbol_index == 6'(DEFAULT_SYMBOLS - 1)) begin
@@ -569,6 +693,13 @@ module fse_table_builder
               threshold_log <= high_bit(remaining_next);
               if (value_decoded == 10'd0) begin
                 low_total <= low_total + 10'd1;
+                low_write <= 1'b1;
+                low_position <= high_threshold;
+                low_symbol <= symbol_index;
+                low_orbit_step <= low_orbit_step + 9'(LOW_ORBIT_STRIDE);
+                if (!low_orbit_step[8]) begin
+                  first_half_states <= first_half_states - 9'd1;
+                end
               end
               if (remaining_next <= 10'd1) begin
                 symbol_total <= symbol_index + 6'd1;
@@ -577,7 +708,7 @@ module fse_table_builder
                   state <= FAILED;
                 end else begin
                   done <= 1'b1;
-                  state <= SPREAD;
+                  state <= wide_table ? SEEK : SPREAD;
                 end
               end else if (symbol_index == 6'(SYMBOLS - 1)) begin
                 state <= FAILED;
@@ -609,30 +740,46 @@ module fse_table_builder
           end
         end
 
+        SEEK: begin
+          if (!fetch_normal) begin
+            cursor_symbol[1] <= cursor_symbol[1] + 6'd1;
+          end else if ({1'b0, first_half_states} >= count_read) begin
+            first_half_states <= first_half_states - 9'(count_read);
+            cursor_symbol[1] <= cursor_symbol[1] + 6'd1;
+          end else begin
+            cursor_left[1] <= count_read - {1'b0, first_half_states};
+            state <= SPREAD;
+          end
+        end
+
         SPREAD: begin
-          spread_merge <= wide_table && spread_place && !spread_merge;
-          if (spread_advance) begin
-            if (spread_left == 10'd0) begin
-              if (spread_symbol == symbol_total) begin
-                walk_phase <= 2'd0;
-                walk_word <= 8'd0;
-                walk_upper <= 1'b0;
-                state <= WALK;
-              end else if (spread_fetch_low) begin
-                high_position <= high_position - 9'd1;
-                spread_symbol <= spread_symbol + 6'd1;
-              end else if (spread_fetch_count == 10'd0) begin
-                spread_symbol <= spread_symbol + 6'd1;
-              end else begin
-                spread_left <= spread_fetch_count;
-              end
-            end else begin
+          if (wide_table ? spread_position == 9'd256 : !cursor_active[0]) begin
+            walk_phase <= 2'd0;
+            walk_word <= 8'd0;
+            state <= WALK;
+          end else begin
+            spread_merge <= spread_read;
+            if (spread_place) begin
               spread_position <= (spread_position + spread_step) & table_mask;
-              if (!place_skip) begin
-                spread_left <= spread_left - 10'd1;
-                if (spread_left == 10'd1) begin
-                  spread_symbol <= spread_symbol + 6'd1;
+            end
+            for (int c = 0; c < 2; c++) begin
+              if (cursor_consume[c]) begin
+                cursor_left[c] <= cursor_left[c] - 10'd1;
+                if (cursor_left[c] == 10'd1) begin
+                  cursor_symbol[c] <= cursor_symbol[c] + 6'd1;
                 end
+              end
+            end
+            if (cursor_fetch != 2'b00 || fetch_ahead) begin
+              if (fetch_end) begin
+                cursor_symbol[fetch_cursor] <= fetch_symbol;
+                cursor_left[fetch_cursor] <= 10'd0;
+              end else if (fetch_normal) begin
+                cursor_symbol[fetch_cursor] <= fetch_symbol;
+                cursor_left[fetch_cursor] <= count_read;
+              end else begin
+                cursor_symbol[fetch_cursor] <= fetch_symbol + 6'd1;
+                cursor_left[fetch_cursor] <= 10'd0;
               end
             end
           end
@@ -643,12 +790,7 @@ module fse_table_builder
           if (walk_phase == 2'd3) begin
             walk_word <= walk_word + 8'd2;
             if ({2'd0, walk_word} + 10'd2 >= (wide_table ? 10'd256 : table_size)) begin
-              if (wide_table && !walk_upper) begin
-                walk_upper <= 1'b1;
-                walk_word <= 8'd0;
-              end else begin
-                state <= FINISH;
-              end
+              state <= FINISH;
             end
           end
         end
@@ -662,12 +804,13 @@ module fse_table_builder
         end
       endcase
 
-      if (state != SPREAD) begin
+      if (state != SEEK && state != SPREAD) begin
         spread_merge <= 1'b0;
-        spread_symbol <= 6'd0;
-        spread_left <= 10'd0;
         spread_position <= 9'd0;
-        high_position <= 9'(table_size - 10'd1);
+        cursor_symbol[0] <= 6'd0;
+        cursor_symbol[1] <= 6'd0;
+        cursor_left[0] <= 10'd0;
+        cursor_left[1] <= 10'd0;
       end
     end
   end
