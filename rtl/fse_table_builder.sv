@@ -393,14 +393,28 @@ module fse_table_builder
     logic [5:0] upper_index;
     logic [5:0] upper_read_index;
     logic [9:0] upper_value;
+    logic       load_write;
+    logic [5:0] load_index;
+    logic [9:0] load_value;
+
+    // the counts are loaded a cycle late to keep the description decoder's loop short
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_write <= 1'b0;
+      end else begin
+        load_write <= count_write && state != WALK;
+      end
+      load_index <= count_index;
+      load_value <= count_value;
+    end
 
     assign upper_read_index = (state == WALK) ? upper_entry_symbol : lower_symbol;
     assign upper_read = upper_counts[INDEX_BITS'(upper_read_index)];
 
     always_comb begin
-      upper_write = count_write;
-      upper_index = count_index;
-      upper_value = count_value;
+      upper_write = load_write;
+      upper_index = load_index;
+      upper_value = load_value;
       if (state == SPREAD) begin
         upper_write = wide_table && spread_write;
         upper_index = lower_symbol;
@@ -481,9 +495,7 @@ module fse_table_builder
   always_ff @(posedge clk) begin
     if (state == WALK && (walk_phase == 2'd1 || walk_phase == 2'd2)) begin
       walk_symbol[walk_phase[1]] <= table_read_data[5:0];
-      if (WORD_BITS == 64) begin
-        walk_upper_symbol[walk_phase[1]] <= table_read_data[WORD_BITS-27:WORD_BITS-32];
-      end
+      walk_upper_symbol[walk_phase[1]] <= table_read_data[WORD_BITS-27:WORD_BITS-32];
     end
   end
 
@@ -574,6 +586,14 @@ module fse_table_builder
       end
       if (read_valid) begin
         request_outstanding <= 1'b0;
+      end
+
+      // orbit step of each less-than-one position, a cycle after its symbol is decoded
+      if (low_write) begin
+        low_orbit_step <= low_orbit_step + 9'(LOW_ORBIT_STRIDE);
+        if (!low_orbit_step[8]) begin
+          first_half_states <= first_half_states - 9'd1;
+        end
       end
 
       case (state)
@@ -696,10 +716,6 @@ module fse_table_builder
                 low_write <= 1'b1;
                 low_position <= high_threshold;
                 low_symbol <= symbol_index;
-                low_orbit_step <= low_orbit_step + 9'(LOW_ORBIT_STRIDE);
-                if (!low_orbit_step[8]) begin
-                  first_half_states <= first_half_states - 9'd1;
-                end
               end
               if (remaining_next <= 10'd1) begin
                 symbol_total <= symbol_index + 6'd1;
@@ -740,15 +756,18 @@ module fse_table_builder
           end
         end
 
+        // waits a cycle for the orbit count of a last less-than-one symbol
         SEEK: begin
-          if (!fetch_normal) begin
-            cursor_symbol[1] <= cursor_symbol[1] + 6'd1;
-          end else if ({1'b0, first_half_states} >= count_read) begin
-            first_half_states <= first_half_states - 9'(count_read);
-            cursor_symbol[1] <= cursor_symbol[1] + 6'd1;
-          end else begin
-            cursor_left[1] <= count_read - {1'b0, first_half_states};
-            state <= SPREAD;
+          if (!low_write) begin
+            if (!fetch_normal) begin
+              cursor_symbol[1] <= cursor_symbol[1] + 6'd1;
+            end else if ({1'b0, first_half_states} >= count_read) begin
+              first_half_states <= first_half_states - 9'(count_read);
+              cursor_symbol[1] <= cursor_symbol[1] + 6'd1;
+            end else begin
+              cursor_left[1] <= count_read - {1'b0, first_half_states};
+              state <= SPREAD;
+            end
           end
         end
 
