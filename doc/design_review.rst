@@ -619,3 +619,20 @@ what became of them are below.
        release 1.3; the cell count is of placed cells without fill, as in
        the census.
      - The specification and the census
+   * - 44
+     - A frame of the class with the literal length, offset and match
+       length tables transmitted at accuracy logs 9, 8 and 9 (700 literals,
+       an FSE-compressed tree description of 12 symbols, 120 sequences) ends
+       2,747 cycles after its first beat against the target of 1,500. The
+       spread of a 512-state table read each word before writing half of
+       it, two cycles a state, and the walk made a second pass for the upper
+       halves, so each such build took about 2,100 cycles.
+     - major
+     - Two spread cursors write a whole word of a 512-state table in each
+       cycle, less-than-one states are written as they are decoded, and a
+       second counter for each symbol lets one walk pass write both halves
+       of a word. A 512-state build takes 800 to 850 cycles and a 256-state
+       build 790 to 830, and such frames end within 1,430 cycles (Frame
+       schedule).
+     - ``+test=formats`` (tables at logs 9, 8 and 9, with and without
+       less-than-one states) and the latency of ``+test=workload``

@@ -109,7 +109,8 @@ Units and pipeline
    * - FSE table builders (3)
      - ``fse_table_builder``
      - Expand a predefined, RLE or transmitted distribution into a decoding
-       table at two states a cycle, or keep the table in repeat mode
+       table, spreading one state a cycle (two in a 512-state table) and
+       walking one word every two cycles, or keep the table in repeat mode
    * - Sequence decoder
      - ``sequence_decoder``
      - Reads the sequence bitstream backward, retires one sequence every two
@@ -385,15 +386,58 @@ budget in reserve.
 Off the critical path, the input buffer is full by about cycle 160, because
 the frame compresses to about 1,100 bytes (35 beats) and readers of the buffer
 delay the writer. The sequences section header sits after the literals, near
-byte 650 in the reference frame, so the FSE builds begin near cycle 80. Even
-at the largest accuracy logs that the format allows (9 for literal length and
-match length, 8 for offset) the three builds write 256 + 128 + 256 = 640 words
-and end near cycle 800. A frame of the class with few Huffman weights but the
-largest FSE tables therefore starts its sequences near cycle 800 and, at about
-three cycles for each of 120 sequences, ends near cycle 1,180, which is still
-earlier than the slowest frame. The sequence decoder retires a sequence every
-two cycles, faster than the executor uses them, so it runs ahead until the
-queue is full and never limits the frame.
+byte 650 in the reference frame, so the FSE builds begin near cycle 100. Each
+builder starts when the one before it has decoded its description, so the
+three builds overlap and the match length build ends last.
+
+A build decodes its description at one symbol a cycle, spreads the symbols
+over the states in the format's order and then walks the states in order,
+replacing each symbol with its table entry. The memory has a single port, so
+the walk reads and writes each word once, in two cycles. A table of up to 256
+states holds one state a word, and its spread writes one state a cycle. A
+512-state table holds states s and s + 256 in one word, and steps k and k +
+256 of the spread order fall on such a pair, because the step is odd. Two
+cursors, one for each half of the spread order, therefore write a whole word a
+cycle without reading it. The second cursor's first symbol is found before the
+spread, from the number of less-than-one positions among the first 256 steps,
+which is counted as the description is decoded. Less-than-one states are
+written as they are decoded, and a step of a 512-state table that meets one
+reads the word before writing it. The walk of a 512-state table keeps a second
+counter for each symbol, loaded with the symbol's count plus its states in the
+lower half, so that one pass writes both halves of each word. A cursor fetches
+the count of its next symbol with the last state of the current one, so a
+symbol change costs a cycle only where the next symbol has no states of its
+own in the spread or both cursors change symbol at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Spread cycles
+     - Walk cycles
+     - Build from its start
+   * - N states, N up to 256
+     - N, plus one for each symbol of count zero or less than one and one for
+       each less-than-one state
+     - 2N
+     - 790 to 830 at N = 256
+   * - 512 states
+     - 256, plus one for each symbol before the second cursor's first, one
+       for each symbol of count zero or less than one and one for each
+       less-than-one state
+     - 512
+     - 800 to 850
+
+With the largest accuracy logs that the format allows (9 for literal length
+and match length, 8 for offset) the builds begin near cycles 105, 140 and
+160 and end near cycles 920, 930 and 960 to 1,010. A frame of the class with
+these tables therefore starts its sequences near cycle 1,000 and, at about
+three cycles for each of 120 sequences, ends near cycle 1,360. Such frames
+end 1,363 to 1,401 cycles after their first beat with the reference frame's
+literals and 1,423 to 1,428 with the slowest frame's, which keeps about 5%
+of the budget in reserve. The sequence decoder retires a sequence every two
+cycles, faster than the executor uses them, so it runs ahead until the queue
+is full and never limits the frame.
 
 The reference frame of the class has about 128 weights and its literals
 spread evenly over the sequences. Its Huffman tables are full near cycle 470,
