@@ -104,7 +104,6 @@ module fse_table_builder
 
   logic [9:0] symbol_counts [SYMBOLS];
   logic [5:0] symbol_total;
-  logic [9:0] low_total;
 
   logic        count_write;
   logic [5:0]  count_index;
@@ -210,13 +209,12 @@ module fse_table_builder
   logic [9:0]  table_size;
   logic [8:0]  table_mask;
   logic [8:0]  spread_step;
-  logic [8:0]  high_threshold;
+  logic [8:0]  high_position;
   logic        wide_table;
 
   assign table_size = 10'd1 << table_log;
   assign table_mask = 9'(table_size - 10'd1);
   assign spread_step = 9'((table_size >> 1) + (table_size >> 3) + 10'd3);
-  assign high_threshold = 9'(table_size - 10'd1 - low_total);
   assign wide_table = (WORD_BITS == 64) && (table_log == 4'd9);
 
   // less-than-one states, written as they are decoded
@@ -248,6 +246,7 @@ module fse_table_builder
   logic        spread_write;
   logic [1:0]  cursor_consume;
   logic        fetch_ahead;
+  logic        fetch_taken;
   logic        fetch_cursor;
   logic [5:0]  fetch_symbol;
   logic        fetch_end;
@@ -262,7 +261,7 @@ module fse_table_builder
 
   assign upper_cursor = !spread_position[8];
   assign upper_position = wide_table ? {1'b1, spread_position[7:0]} : spread_position;
-  assign upper_skipped = upper_position > high_threshold;
+  assign upper_skipped = upper_position > high_position;
   assign lower_symbol = cursor_symbol[!upper_cursor];
   assign upper_symbol = cursor_symbol[upper_cursor];
 
@@ -288,23 +287,12 @@ module fse_table_builder
     end
   end
 
-  // count fetch, ahead of the last state of a cursor's symbol where the port is free
-  always_comb begin
-    fetch_ahead = 1'b0;
-    fetch_cursor = 1'b0;
-    if (cursor_fetch[0]) begin
-      fetch_cursor = 1'b0;
-    end else if (cursor_fetch[1]) begin
-      fetch_cursor = 1'b1;
-    end else if (cursor_consume[0] && cursor_left[0] == 10'd1) begin
-      fetch_ahead = 1'b1;
-      fetch_cursor = 1'b0;
-    end else if (cursor_consume[1] && cursor_left[1] == 10'd1) begin
-      fetch_ahead = 1'b1;
-      fetch_cursor = 1'b1;
-    end
-    fetch_symbol = cursor_symbol[fetch_cursor] + {5'd0, fetch_ahead};
-  end
+  // Count fetch. Where no cursor waits for a count, the next symbol's count is read for a cursor at its
+  // last state, and it is taken if that state is placed in this cycle.
+  assign fetch_ahead = cursor_fetch == 2'b00;
+  assign fetch_cursor = cursor_fetch[0] ? 1'b0 : cursor_fetch[1] ? 1'b1 : cursor_left[0] != 10'd1;
+  assign fetch_symbol = cursor_symbol[fetch_cursor] + {5'd0, fetch_ahead};
+  assign fetch_taken = !fetch_ahead || (cursor_consume[fetch_cursor] && cursor_left[fetch_cursor] == 10'd1);
 
   assign fetch_end = fetch_symbol == symbol_total;
   assign fetch_normal = count_read != 10'd0 && count_read != LESS_THAN_ONE;
@@ -411,18 +399,16 @@ module fse_table_builder
     assign upper_read_index = (state == WALK) ? upper_entry_symbol : lower_symbol;
     assign upper_read = upper_counts[INDEX_BITS'(upper_read_index)];
 
+    // a symbol of the spread's lower half is never a less-than-one symbol, so both steps count on alike
     always_comb begin
-      upper_write = load_write;
-      upper_index = load_index;
-      upper_value = load_value;
-      if (state == SPREAD) begin
-        upper_write = wide_table && spread_write;
-        upper_index = lower_symbol;
-        upper_value = upper_read + 10'd1;
-      end else if (state == WALK) begin
-        upper_write = wide_table && walk_phase[1];
-        upper_index = upper_entry_symbol;
+      if (state == SPREAD || state == WALK) begin
+        upper_write = wide_table && (state == SPREAD ? spread_write : walk_phase[1]);
+        upper_index = upper_read_index;
         upper_value = upper_entry_state + 10'd1;
+      end else begin
+        upper_write = load_write;
+        upper_index = load_index;
+        upper_value = load_value;
       end
     end
 
@@ -551,7 +537,7 @@ module fse_table_builder
       threshold_log <= 4'd0;
       symbol_index <= 6'd0;
       symbol_total <= 6'd0;
-      low_total <= 10'd0;
+      high_position <= 9'd0;
       low_write <= 1'b0;
       low_position <= 9'd0;
       low_symbol <= 6'd0;
@@ -610,7 +596,7 @@ module fse_table_builder
                   table_log <= 4'(DEFAULT_LOG);
                   accuracy_log <= 4'(DEFAULT_LOG);
                   symbol_index <= 6'd0;
-                  low_total <= 10'd0;
+                  high_position <= 9'((1 << DEFAULT_LOG) - 1);
                   state <= DEFAULT_LOAD;
                 end
                 TABLE_RLE: begin
@@ -633,7 +619,6 @@ module fse_table_builder
                   header_pending <= 1'b1;
                   previous_zero <= 1'b0;
                   symbol_index <= 6'd0;
-                  low_total <= 10'd0;
                   first_half_states <= 9'd256;
                   low_orbit_step <= 9'(LOW_ORBIT_STRIDE);
                   state <= DESCRIBE;
@@ -670,9 +655,9 @@ module fse_table_builder
 
         DEFAULT_LOAD: begin
           if (default_count(symbol_index) == 4'd0) begin
-            low_total <= low_total + 10'd1;
+            high_position <= high_position - 9'd1;
             low_write <= 1'b1;
-            low_position <= high_threshold;
+            low_position <= high_position;
             low_symbol <= symbol_index;
           end
           symbol_index <= symbol_index + 6'd1;
@@ -703,6 +688,7 @@ module fse_table_builder
               table_log <= parse_bits[3:0] + 4'd5;
               accuracy_log <= parse_bits[3:0] + 4'd5;
               remaining <= (10'd1 << (parse_bits[3:0] + 4'd5)) + 10'd1;
+              high_position <= 9'((10'd1 << (parse_bits[3:0] + 4'd5)) - 10'd1);
               threshold_log <= parse_bits[3:0] + 4'd5;
               if (parse_bits[3:0] > 4'(MAX_LOG - 5)) begin
                 state <= FAILED;
@@ -712,9 +698,9 @@ module fse_table_builder
               remaining <= remaining_next;
               threshold_log <= high_bit(remaining_next);
               if (value_decoded == 10'd0) begin
-                low_total <= low_total + 10'd1;
+                high_position <= high_position - 9'd1;
                 low_write <= 1'b1;
-                low_position <= high_threshold;
+                low_position <= high_position;
                 low_symbol <= symbol_index;
               end
               if (remaining_next <= 10'd1) begin
@@ -789,7 +775,7 @@ module fse_table_builder
                 end
               end
             end
-            if (cursor_fetch != 2'b00 || fetch_ahead) begin
+            if (fetch_taken) begin
               if (fetch_end) begin
                 cursor_symbol[fetch_cursor] <= fetch_symbol;
                 cursor_left[fetch_cursor] <= 10'd0;
