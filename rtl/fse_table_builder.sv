@@ -236,7 +236,7 @@ module fse_table_builder
   logic [9:0]  cursor_left [2];
   logic        spread_merge;
 
-  logic [1:0]  cursor_active;
+  logic        cursor_active;
   logic [1:0]  cursor_fetch;
   logic        upper_cursor;
   logic [8:0]  upper_position;
@@ -254,10 +254,12 @@ module fse_table_builder
   logic [5:0]  lower_symbol;
   logic [5:0]  upper_symbol;
 
-  assign cursor_active[0] = cursor_symbol[0] != symbol_total;
-  assign cursor_active[1] = wide_table && cursor_symbol[1] != symbol_total;
-  assign cursor_fetch[0] = cursor_active[0] && cursor_left[0] == 10'd0;
-  assign cursor_fetch[1] = cursor_active[1] && cursor_left[1] == 10'd0;
+  // a cursor past the last symbol holds CURSOR_DONE, so the fetch needs no symbol compare
+  localparam logic [9:0] CURSOR_DONE = 10'h3FF;
+
+  assign cursor_active = cursor_symbol[0] != symbol_total;
+  assign cursor_fetch[0] = cursor_left[0] == 10'd0;
+  assign cursor_fetch[1] = wide_table && cursor_left[1] == 10'd0;
 
   assign upper_cursor = !spread_position[8];
   assign upper_position = wide_table ? {1'b1, spread_position[7:0]} : spread_position;
@@ -279,7 +281,7 @@ module fse_table_builder
           cursor_consume[upper_cursor] = !upper_skipped;
           cursor_consume[!upper_cursor] = spread_write;
         end
-      end else if (cursor_active[0]) begin
+      end else if (cursor_active) begin
         spread_place = 1'b1;
         spread_write = !upper_skipped;
         cursor_consume[0] = !upper_skipped;
@@ -303,10 +305,8 @@ module fse_table_builder
   logic [5:0]  walk_symbol [2];
   logic [5:0]  walk_upper_symbol [2];
   logic        walk_slot;
-  logic        walk_write;
 
   assign walk_slot = walk_phase[0];
-  assign walk_write = state == WALK && walk_phase[1];
 
   // table entries of the walk
   logic [5:0]  entry_symbol;
@@ -758,7 +758,7 @@ module fse_table_builder
         end
 
         SPREAD: begin
-          if (wide_table ? spread_position == 9'd256 : !cursor_active[0]) begin
+          if (wide_table ? spread_position == 9'd256 : !cursor_active) begin
             walk_phase <= 2'd0;
             walk_word <= 8'd0;
             state <= WALK;
@@ -778,7 +778,7 @@ module fse_table_builder
             if (fetch_taken) begin
               if (fetch_end) begin
                 cursor_symbol[fetch_cursor] <= fetch_symbol;
-                cursor_left[fetch_cursor] <= 10'd0;
+                cursor_left[fetch_cursor] <= CURSOR_DONE;
               end else if (fetch_normal) begin
                 cursor_symbol[fetch_cursor] <= fetch_symbol;
                 cursor_left[fetch_cursor] <= count_read;
