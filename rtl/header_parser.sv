@@ -37,6 +37,7 @@ module header_parser
   output logic [11:0] literals_size,
   output logic literals_four,
   output logic [11:0] literals_start,
+  output logic [11:0] literals_end,
   output logic huffman_start,
   output logic [11:0] sequence_count,
   output logic [11:0] sequences_start,
@@ -57,13 +58,14 @@ module header_parser
   input  logic huffman_done,
   input  logic [11:0] huffman_tree_end,
   input  logic huffman_error,
+  input  logic huffman_overrun,
   input  logic [2:0] fse_error,
   input  logic [3:0] decoder_error,
-  input  logic decoder0_done,
+  input  logic [3:0] decoder_done,
   input  logic sequence_error,
   input  logic sequence_done,
+  input  logic last_sequence,
   input  logic exec_error,
-  input  logic units_busy,
   input  logic [3:0] exec_error_code,
   input  logic block_done,
   input  logic [11:0] frame_bytes,
@@ -109,6 +111,7 @@ module header_parser
     STREAM_CHECK,
     DECODERS_LAUNCH,
     BLOCK_WAIT,
+    HOLD,
     FRAME_CHECK,
     SENDING,
     FAILED
@@ -173,7 +176,6 @@ module header_parser
   logic [16:0] sequence_total;
   logic [7:0] modes_byte;
   logic [12:0] sequences_end;
-  logic [3:0] pending_error;
 
   // streams
   logic [11:0] tree_end;
@@ -237,16 +239,16 @@ module header_parser
     end
   end
 
-  // sequences section header errors wait for the literals section checks
+  // sequences section header, in the order of its fields
   logic [3:0] sequences_error;
 
   always_comb begin
-    if (modes_byte[1:0] != 2'd0) begin
-      sequences_error = ERR_RESERVED;
-    end else if (sequence_total > 17'd2048) begin
+    if (sequence_total > 17'd2048) begin
       sequences_error = ERR_CORRUPT;
     end else if (sequence_total == 17'd0 && sequences_end != {1'b0, block_end}) begin
       sequences_error = ERR_CORRUPT;
+    end else if (modes_byte[1:0] != 2'd0) begin
+      sequences_error = ERR_RESERVED;
     end else begin
       sequences_error = ERR_NONE;
     end
@@ -267,23 +269,12 @@ module header_parser
     end
   end
 
-  // errors found by the parser in the current state
+  // errors found by the parser outside the content of a block
   logic [3:0] parse_error;
-  logic stream_sizes_bad;
-
-  assign stream_sizes_bad = literals_four
-                            ? stream_size[0] == 16'd0 || stream_size[1] == 16'd0 || stream_size[2] == 16'd0
-                              || stream_begin[3] >= {5'd0, section_end}
-                            : stream_begin[0] >= {5'd0, section_end};
 
   always_comb begin
     parse_error = ERR_NONE;
     case (state)
-      FETCH_CHECK: begin
-        if (fetch_bounded && fetch_end > fetch_limit) begin
-          parse_error = ERR_CORRUPT;
-        end
-      end
       FETCH: begin
         if (fetch_ready && input_done && fetch_end > {1'b0, input_bytes}) begin
           parse_error = ERR_TRUNCATED;
@@ -328,38 +319,72 @@ module header_parser
           parse_error = ERR_CORRUPT;
         end
       end
-      LITERALS_SIZE: begin
-        if (regenerated_size > 20'd2048) begin
-          parse_error = ERR_CORRUPT;
-        end else if (literals_type == LITERALS_TREELESS && !table_valid) begin
-          parse_error = ERR_HUFFMAN;
-        end else if (literals_huffman && literals_four && regenerated_size < 20'd6) begin
-          parse_error = ERR_CORRUPT;
-        end
-      end
-      LITERALS_CHECK: begin
-        if (section_end > {1'b0, block_end}) begin
-          parse_error = ERR_CORRUPT;
-        end
-      end
-      SEQUENCES_CHECK: begin
-        if (!literals_huffman) begin
-          parse_error = sequences_error;
-        end
-      end
-      STREAM_CHECK: begin
-        if (stream_sizes_bad) begin
-          parse_error = ERR_CORRUPT;
-        end else begin
-          parse_error = pending_error;
-        end
-      end
       FRAME_CHECK: begin
         if (input_done) begin
           parse_error = frame_check_error;
         end
       end
       default: parse_error = ERR_NONE;
+    endcase
+  end
+
+  // faults of the literals section and of the sequences section header found by the parser
+  logic [3:0] literals_parse_error;
+  logic [3:0] sequences_parse_error;
+  logic fetch_over;
+  logic sequences_fetch;
+  logic tree_ready;
+  logic stream_sizes_bad;
+
+  assign fetch_over = fetch_bounded && fetch_end > fetch_limit;
+  assign sequences_fetch = fetch_return == SEQUENCES_FIRST || fetch_return == SEQUENCES_COUNT
+                           || fetch_return == SEQUENCES_HEADER;
+  assign tree_ready = literals_type == LITERALS_TREELESS || huffman_seen;
+  assign stream_sizes_bad = literals_four
+                            ? stream_size[0] == 16'd0 || stream_size[1] == 16'd0 || stream_size[2] == 16'd0
+                              || stream_begin[3] >= {5'd0, section_end}
+                            : stream_begin[0] >= {5'd0, section_end};
+
+  always_comb begin
+    literals_parse_error = ERR_NONE;
+    sequences_parse_error = ERR_NONE;
+    case (state)
+      FETCH_CHECK: begin
+        if (fetch_over && sequences_fetch) begin
+          sequences_parse_error = ERR_CORRUPT;
+        end else if (fetch_over) begin
+          literals_parse_error = ERR_CORRUPT;
+        end
+      end
+      LITERALS_SIZE: begin
+        if (regenerated_size > 20'd2048) begin
+          literals_parse_error = ERR_CORRUPT;
+        end
+      end
+      LITERALS_CHECK: begin
+        if (section_end > {1'b0, block_end}) begin
+          literals_parse_error = ERR_CORRUPT;
+        end else if (literals_type == LITERALS_TREELESS && !table_valid) begin
+          literals_parse_error = ERR_HUFFMAN;
+        end else if (literals_type == LITERALS_COMPRESSED && compressed_size == 18'd0) begin
+          literals_parse_error = ERR_CORRUPT;
+        end
+      end
+      SEQUENCES_CHECK: begin
+        sequences_parse_error = sequences_error;
+      end
+      TREE_WAIT: begin
+        if (tree_ready && literals_four && literals_size < 12'd6) begin
+          literals_parse_error = ERR_CORRUPT;
+        end
+      end
+      STREAM_CHECK: begin
+        if (stream_sizes_bad) begin
+          literals_parse_error = ERR_CORRUPT;
+        end
+      end
+      default: begin
+      end
     endcase
   end
 
@@ -377,27 +402,107 @@ module header_parser
 
   assign block_truncated = block_known && input_done && input_bytes < block_end;
 
-  // errors of other units, and the abort command
+  // each section of a block keeps the first fault found in it, the first in byte order too because its
+  // units run in that order. A fault is released once the block lies within the input and every earlier
+  // section has finished clean.
+  logic [3:0] literals_source;
+  logic [3:0] sequences_source;
+  logic [3:0] literals_fault;
+  logic [3:0] sequences_fault;
+  logic [3:0] execution_fault;
+  logic [3:0] decoders_pending;
+  logic literals_launched;
+  logic sequences_finished;
+  logic block_inside;
+  logic literals_finished;
+
+  always_comb begin
+    if (literals_parse_error != ERR_NONE) begin
+      literals_source = literals_parse_error;
+    end else if (huffman_error) begin
+      literals_source = huffman_overrun ? ERR_CORRUPT : ERR_HUFFMAN;
+    end else if (|decoder_error) begin
+      literals_source = ERR_CORRUPT;
+    end else begin
+      literals_source = ERR_NONE;
+    end
+  end
+
+  always_comb begin
+    if (sequences_parse_error != ERR_NONE) begin
+      sequences_source = sequences_parse_error;
+    end else if (|fse_error) begin
+      sequences_source = ERR_FSE;
+    end else if (sequence_error) begin
+      sequences_source = ERR_CORRUPT;
+    end else begin
+      sequences_source = ERR_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == IDLE || state == BLOCK_HEADER) begin
+      literals_fault <= ERR_NONE;
+      sequences_fault <= ERR_NONE;
+      execution_fault <= ERR_NONE;
+      decoders_pending <= 4'd0;
+      literals_launched <= 1'b0;
+      sequences_finished <= 1'b0;
+      block_inside <= 1'b0;
+    end else begin
+      if (literals_fault == ERR_NONE) begin
+        literals_fault <= literals_source;
+      end
+      if (sequences_fault == ERR_NONE) begin
+        sequences_fault <= sequences_source;
+      end
+      if (execution_fault == ERR_NONE && exec_error) begin
+        execution_fault <= exec_error_code;
+      end
+      if (decoder_start != 4'd0) begin
+        decoders_pending <= decoder_start;
+        literals_launched <= 1'b1;
+      end else begin
+        decoders_pending <= decoders_pending & ~decoder_done;
+      end
+      if (sequence_done) begin
+        sequences_finished <= 1'b1;
+      end
+      block_inside <= block_known && input_bytes >= block_end;
+    end
+  end
+
+  assign literals_finished = literals_launched && decoders_pending == 4'd0;
+
+  logic [3:0] block_error;
+
+  always_comb begin
+    block_error = ERR_NONE;
+    if (block_inside) begin
+      if (literals_fault != ERR_NONE) begin
+        block_error = literals_fault;
+      end else if (literals_finished && sequences_fault != ERR_NONE) begin
+        block_error = sequences_fault;
+      end else if (literals_finished && sequences_finished) begin
+        block_error = execution_fault;
+      end
+    end
+  end
+
+  // errors released to the frame, and the abort command
   logic abort_edge;
   logic [3:0] unit_error;
 
   assign abort_edge = abort_command && !abort_previous;
 
+  // input past 2,048 bytes turns every truncation into excess input
   always_comb begin
     if (keep_error) begin
       unit_error = ERR_KEEP;
     end else if (truncated || block_truncated) begin
-      unit_error = ERR_TRUNCATED;
-    end else if (huffman_error) begin
-      unit_error = ERR_HUFFMAN;
-    end else if (|decoder_error) begin
-      unit_error = ERR_CORRUPT;
-    end else if (|fse_error) begin
-      unit_error = ERR_FSE;
-    end else if (sequence_error) begin
-      unit_error = ERR_CORRUPT;
-    end else if (exec_error && !units_busy) begin
-      unit_error = exec_error_code;
+      unit_error = input_overflow ? ERR_EXCESS_INPUT : ERR_TRUNCATED;
+    end else if (block_error != ERR_NONE) begin
+      unit_error = block_error;
     end else if (abort_edge) begin
       unit_error = ERR_ABORTED;
     end else begin
@@ -443,6 +548,10 @@ module header_parser
       frame_error <= 1'b1;
       frame_error_code <= error_code;
       state <= FAILED;
+    end else if (literals_parse_error != ERR_NONE) begin
+      state <= HOLD;
+    end else if (sequences_parse_error != ERR_NONE) begin
+      state <= BLOCK_LAUNCH;
     end else begin
       case (state)
         IDLE: begin
@@ -456,7 +565,6 @@ module header_parser
             table_valid <= 1'b0;
             first_block <= 1'b1;
             sent_seen <= 1'b0;
-            pending_error <= ERR_NONE;
           end
         end
 
@@ -710,18 +818,15 @@ module header_parser
             of_mode <= TABLE_REPEAT;
             ml_mode <= TABLE_REPEAT;
           end
-          if (sequences_error != ERR_NONE) begin
-            pending_error <= sequences_error;
-            state <= TREE_WAIT;
-          end else begin
-            state <= BLOCK_LAUNCH;
-          end
+          state <= BLOCK_LAUNCH;
         end
 
+        // the sequences section waits for the literals section, so after a fault in its header only
+        // the literal units start
         BLOCK_LAUNCH: begin
           block_start <= 1'b1;
           block_done_seen <= 1'b0;
-          fse_start <= 1'b1;
+          fse_start <= sequences_fault == ERR_NONE;
           if (literals_huffman) begin
             state <= TREE_WAIT;
           end else begin
@@ -800,7 +905,7 @@ module header_parser
         end
 
         BLOCK_WAIT: begin
-          if (block_done || block_done_seen) begin
+          if ((block_done || block_done_seen) && literals_finished && sequences_finished) begin
             if (block_last) begin
               state <= FRAME_CHECK;
             end else begin
@@ -820,6 +925,10 @@ module header_parser
             frame_error_code <= ERR_NONE;
             state <= SENDING;
           end
+        end
+
+        HOLD: begin
+          state <= HOLD;
         end
 
         SENDING, FAILED: begin
@@ -845,7 +954,6 @@ module header_parser
       huffman_start <= 1'b0;
       fse_start <= 1'b0;
       decoder_start <= 4'd0;
-      pending_error <= ERR_NONE;
       huffman_seen <= 1'b0;
       table_valid <= 1'b0;
       first_block <= 1'b0;
@@ -950,10 +1058,10 @@ module header_parser
       if (huffman_done) begin
         huffman_value <= cycle_count;
       end
-      if (decoder0_done) begin
+      if (decoder_done[0]) begin
         stream0_value <= cycle_count;
       end
-      if (sequence_done && sequence_count != 12'd0) begin
+      if (last_sequence && sequence_count != 12'd0) begin
         sequence_value <= cycle_count;
       end
     end
@@ -991,6 +1099,7 @@ module header_parser
   assign core_busy = state != IDLE;
   assign accept_frame = state == IDLE && event_cycles == 2'd0 && control_enable;
   assign discard = state == FAILED;
+  assign literals_end = section_end[11:0];
   assign input_release = state == IDLE || state == FRAME_CHECK || state == SENDING || state == FAILED;
 
   always_comb begin

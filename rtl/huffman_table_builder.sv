@@ -7,6 +7,7 @@ module huffman_table_builder
 
   input  logic huffman_start,
   input  logic [11:0] literals_start,
+  input  logic [11:0] literals_end,
 
   output logic read_request,
   output logic [7:0] read_address,
@@ -21,6 +22,7 @@ module huffman_table_builder
   output logic huffman_done,
   output logic [11:0] huffman_tree_end,
   output logic huffman_error,
+  output logic huffman_overrun,
   output logic huffman_busy
 );
 
@@ -155,12 +157,17 @@ module huffman_table_builder
   // description header and direct weights
 
   logic [11:0] description_start;
+  logic [11:0] description_limit;
+  logic [11:0] description_end;
+  logic overrun;
   logic [7:0] direct_bytes;
   logic [7:0] weight_total;
   logic [8:0] weight_count;
   logic [11:0] tree_end_sum;
 
   assign direct_bytes = (window_bits - 8'd126) >> 1;
+  assign description_end = description_start + 12'd1 + (window_bits >= 8'd128 ? {4'd0, direct_bytes} : {4'd0, window_bits});
+  assign overrun = state == HEADER && window_ready && description_end > description_limit;
 
   // emitted weight, one a cycle
   logic emit_valid;
@@ -477,6 +484,7 @@ module huffman_table_builder
     if (!rst_n || frame_abort) begin
       state <= IDLE;
       huffman_error <= 1'b0;
+      huffman_overrun <= 1'b0;
       emit_valid <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
@@ -484,6 +492,7 @@ module huffman_table_builder
     end else if (huffman_start) begin
       state <= HEADER;
       huffman_error <= 1'b0;
+      huffman_overrun <= 1'b0;
       emit_valid <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
@@ -493,6 +502,7 @@ module huffman_table_builder
       table_write <= 1'b0;
       if (fail) begin
         huffman_error <= 1'b1;
+        huffman_overrun <= overrun;
         state <= IDLE;
       end else begin
         case (state)
@@ -629,7 +639,7 @@ module huffman_table_builder
     fail = 1'b0;
     case (state)
       HEADER:
-        fail = window_ready && (window_bits == 8'd0);
+        fail = overrun || (window_ready && (window_bits == 8'd0));
       FSE_LOG:
         fail = window_ready && (window_bits[3:1] != 3'd0);
       FSE_COUNT:
@@ -665,6 +675,7 @@ module huffman_table_builder
   always_ff @(posedge clk) begin
     if (huffman_start) begin
       description_start <= literals_start;
+      description_limit <= literals_end;
       window_top <= {literals_start, 3'd0} + 15'd8;
       limit_word <= {1'b0, literals_start[10:3]};
       backward <= 1'b0;
@@ -674,12 +685,11 @@ module huffman_table_builder
         HEADER: begin
           if (window_ready) begin
             window_top <= window_top + 15'd8;
+            tree_end_sum <= description_end;
             if (window_bits >= 8'd128) begin
               weight_total <= window_bits - 8'd127;
-              tree_end_sum <= description_start + 12'd1 + {4'd0, direct_bytes};
               limit_word <= 9'((description_start + {4'd0, direct_bytes}) >> 3);
             end else begin
-              tree_end_sum <= description_start + 12'd1 + {4'd0, window_bits};
               limit_word <= 9'((description_start + {4'd0, window_bits}) >> 3);
               stream_last <= description_start + {4'd0, window_bits};
             end

@@ -135,6 +135,7 @@ module zstd_decoder
   logic [11:0] literals_size;
   logic        literals_four;
   logic [11:0] literals_start;
+  logic [11:0] literals_end;
   logic        huffman_start;
   logic [11:0] sequence_count;
   logic [11:0] sequences_start;
@@ -222,6 +223,7 @@ module zstd_decoder
   logic        huffman_done;
   logic [11:0] huffman_tree_end;
   logic        huffman_error;
+  logic        huffman_overrun;
   logic        huffman_busy;
   logic [3:0]  decoder_done;
   logic [3:0]  decoder_error;
@@ -241,11 +243,6 @@ module zstd_decoder
   logic        block_done;
   logic [11:0] frame_bytes;
   logic        exec_busy;
-
-  // an execution error waits for the block's decoders, whose errors come earlier in the frame
-  logic units_busy;
-
-  assign units_busy = huffman_busy || (|decoder_busy) || (|fse_busy) || sequence_busy;
 
   header_parser u_header_parser (
     .clk                   (core_clk),
@@ -276,6 +273,7 @@ module zstd_decoder
     .literals_size         (literals_size),
     .literals_four         (literals_four),
     .literals_start        (literals_start),
+    .literals_end          (literals_end),
     .huffman_start         (huffman_start),
     .sequence_count        (sequence_count),
     .sequences_start       (sequences_start),
@@ -292,13 +290,14 @@ module zstd_decoder
     .huffman_done          (huffman_done),
     .huffman_tree_end      (huffman_tree_end),
     .huffman_error         (huffman_error),
+    .huffman_overrun       (huffman_overrun),
     .fse_error             (fse_error),
     .decoder_error         (decoder_error),
-    .decoder0_done         (decoder_done[0]),
+    .decoder_done          (decoder_done),
     .sequence_error        (sequence_error),
-    .sequence_done         (last_sequence),
+    .sequence_done         (sequence_done),
+    .last_sequence         (last_sequence),
     .exec_error            (exec_error),
-    .units_busy            (units_busy),
     .exec_error_code       (exec_error_code),
     .block_done            (block_done),
     .frame_bytes           (frame_bytes),
@@ -334,6 +333,7 @@ module zstd_decoder
     .frame_abort      (frame_abort),
     .huffman_start    (huffman_start),
     .literals_start   (literals_start),
+    .literals_end     (literals_end),
     .read_request     (read_request[READER_HUFFMAN]),
     .read_address     (read_address[READER_HUFFMAN]),
     .read_grant       (read_grant[READER_HUFFMAN]),
@@ -345,6 +345,7 @@ module zstd_decoder
     .huffman_done     (huffman_done),
     .huffman_tree_end (huffman_tree_end),
     .huffman_error    (huffman_error),
+    .huffman_overrun  (huffman_overrun),
     .huffman_busy     (huffman_busy)
   );
 
