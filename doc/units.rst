@@ -61,9 +61,53 @@ The header parser is also the frame controller. It owns the error register.
    * - ``unit_error``
      - 1 per unit
      - each unit
-     - Level or pulse. The header parser latches the first one, maps it to a
-       code (Huffman builder 9, FSE builders 10, literal decoders and
-       sequence decoder 14, executor ``exec_error_code``) and aborts
+     - Level or pulse. The header parser maps it to a code (Huffman builder
+       9, or 14 with ``huffman_overrun``, FSE builders 10, literal decoders
+       and sequence decoder 14, executor ``exec_error_code``) and keeps it
+       as described below
+
+Error order. The header parser reports the first error in the order of the
+bytes. It finds the errors of the frame header, of each block header and of
+the frame's end in that order itself, and each ends the frame at once. A bad
+``tkeep`` (15), a truncation and an abort (13) also end it at once. A
+truncation is reported as 7, or as 8 when the input is longer than 2,048
+bytes, because the first 2,048 bytes then decide the code.
+
+Inside a block each fault goes to the slot of its section, and each slot
+keeps its first fault. The units of one slot start one after another in the
+order of their bytes, so the first fault in time is also the first in byte
+order. The slots are registers and are cleared at each block header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Faults
+     - Finished when
+   * - Literals
+     - Literals header and section size, Huffman table builder, jump table
+       and stream sizes, literal decoders
+     - Every literal decoder started for the block has given
+       ``decoder_done``
+   * - Sequences
+     - Sequences section header, FSE table builders, sequence decoder
+     - The sequence decoder has pushed the block's final queue entry
+   * - Execution
+     - Executor
+     - No later slot waits for it
+
+A slot's fault is released once the block lies within the input
+(``input_bytes`` at least ``block_end``) and every earlier slot has finished
+without a fault. A block that the input ends inside gives 7 instead, whatever
+its slots hold. After a fault in the sequences section header the literal
+units still start but ``fse_start`` is not given, so that a fault of the
+literals section can still come first. The parser goes on to the next block
+only after ``block_done`` and once both earlier slots have finished.
+
+A raw or compressed block with a Block_Size above 2,048 cannot fit in the
+buffer and fails like any block that runs past byte 2,048 (7, or 8). An RLE
+block of more than 2,048 bytes is not started and gives 12 once its byte is
+in the input.
 
 Input stream and input buffer
 -----------------------------
@@ -187,6 +231,9 @@ The block descriptor is stable from ``block_start`` until the next
      - 12
      - Byte address of the raw literals, the RLE byte, or the Huffman tree
        description
+   * - ``literals_end``
+     - 12
+     - Byte address one past the literals section
    * - ``huffman_start``
      - 1
      - Pulse, Huffman builder reads its description at ``literals_start``
@@ -224,11 +271,13 @@ itself, at ``huffman_tree_end``.
 Huffman table builder
 ---------------------
 
-Inputs ``huffman_start``, ``literals_start``. Outputs ``huffman_done``
-(pulse), ``huffman_tree_end`` (12, byte address after the tree description,
-stable after done), ``huffman_error`` and ``huffman_busy``. It writes the
-same word to both tables: ``table_write`` (1), ``table_address`` (8),
-``table_data`` (128).
+Inputs ``huffman_start``, ``literals_start``, ``literals_end``. Outputs
+``huffman_done`` (pulse), ``huffman_tree_end`` (12, byte address after the
+tree description, stable after done), ``huffman_error``, ``huffman_overrun``
+and ``huffman_busy``. A tree description that runs past ``literals_end``
+raises ``huffman_error`` with ``huffman_overrun`` once its header byte is
+read, and nothing past that byte is read. It writes the same word to both
+tables: ``table_write`` (1), ``table_address`` (8), ``table_data`` (128).
 
 Table format. The tables always have 2,048 entries, indexed by the next 11
 bits of the stream (the most significant bit first, as the bits are read
