@@ -167,7 +167,9 @@ module huffman_table_builder
 
   assign direct_bytes = (window_bits - 8'd126) >> 1;
   assign description_end = description_start + 12'd1 + (window_bits >= 8'd128 ? {4'd0, direct_bytes} : {4'd0, window_bits});
-  assign overrun = state == HEADER && window_ready && description_end > description_limit;
+
+  // the size check waits a cycle for the registered end, and no word past the header is asked for before it
+  assign overrun = (state == DIRECT || state == FSE_LOG) && tree_end_sum > description_limit;
 
   // emitted weight, one a cycle
   logic emit_valid;
@@ -639,7 +641,7 @@ module huffman_table_builder
     fail = 1'b0;
     case (state)
       HEADER:
-        fail = overrun || (window_ready && (window_bits == 8'd0));
+        fail = window_ready && (window_bits == 8'd0);
       FSE_LOG:
         fail = window_ready && (window_bits[3:1] != 3'd0);
       FSE_COUNT:
@@ -666,6 +668,9 @@ module huffman_table_builder
         fail = 1'b0;
     endcase
     if (emit_valid && emit_weight > 4'd11) begin
+      fail = 1'b1;
+    end
+    if (overrun) begin
       fail = 1'b1;
     end
   end
