@@ -7,6 +7,7 @@ module huffman_table_builder
 
   input  logic huffman_start,
   input  logic [11:0] literals_start,
+  input  logic [11:0] literals_end,
 
   output logic read_request,
   output logic [7:0] read_address,
@@ -21,6 +22,7 @@ module huffman_table_builder
   output logic huffman_done,
   output logic [11:0] huffman_tree_end,
   output logic huffman_error,
+  output logic huffman_overrun,
   output logic huffman_busy
 );
 
@@ -155,12 +157,19 @@ module huffman_table_builder
   // description header and direct weights
 
   logic [11:0] description_start;
+  logic [11:0] description_limit;
+  logic [11:0] description_end;
+  logic overrun;
   logic [7:0] direct_bytes;
   logic [7:0] weight_total;
   logic [8:0] weight_count;
   logic [11:0] tree_end_sum;
 
   assign direct_bytes = (window_bits - 8'd126) >> 1;
+  assign description_end = description_start + 12'd1 + (window_bits >= 8'd128 ? {4'd0, direct_bytes} : {4'd0, window_bits});
+
+  // the size check waits a cycle for the registered end, and no word past the header is asked for before it
+  assign overrun = (state == DIRECT || state == FSE_LOG) && tree_end_sum > description_limit;
 
   // emitted weight, one a cycle
   logic emit_valid;
@@ -477,6 +486,7 @@ module huffman_table_builder
     if (!rst_n || frame_abort) begin
       state <= IDLE;
       huffman_error <= 1'b0;
+      huffman_overrun <= 1'b0;
       emit_valid <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
@@ -484,6 +494,7 @@ module huffman_table_builder
     end else if (huffman_start) begin
       state <= HEADER;
       huffman_error <= 1'b0;
+      huffman_overrun <= 1'b0;
       emit_valid <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
@@ -493,6 +504,7 @@ module huffman_table_builder
       table_write <= 1'b0;
       if (fail) begin
         huffman_error <= 1'b1;
+        huffman_overrun <= overrun;
         state <= IDLE;
       end else begin
         case (state)
@@ -658,6 +670,9 @@ module huffman_table_builder
     if (emit_valid && emit_weight > 4'd11) begin
       fail = 1'b1;
     end
+    if (overrun) begin
+      fail = 1'b1;
+    end
   end
 
   // window position and description fields
@@ -665,6 +680,7 @@ module huffman_table_builder
   always_ff @(posedge clk) begin
     if (huffman_start) begin
       description_start <= literals_start;
+      description_limit <= literals_end;
       window_top <= {literals_start, 3'd0} + 15'd8;
       limit_word <= {1'b0, literals_start[10:3]};
       backward <= 1'b0;
@@ -674,12 +690,11 @@ module huffman_table_builder
         HEADER: begin
           if (window_ready) begin
             window_top <= window_top + 15'd8;
+            tree_end_sum <= description_end;
             if (window_bits >= 8'd128) begin
               weight_total <= window_bits - 8'd127;
-              tree_end_sum <= description_start + 12'd1 + {4'd0, direct_bytes};
               limit_word <= 9'((description_start + {4'd0, direct_bytes}) >> 3);
             end else begin
-              tree_end_sum <= description_start + 12'd1 + {4'd0, window_bits};
               limit_word <= 9'((description_start + {4'd0, window_bits}) >> 3);
               stream_last <= description_start + {4'd0, window_bits};
             end
