@@ -169,7 +169,6 @@ module header_parser
   // block and section fields
   logic [11:0] content_start;
   logic [11:0] block_size;
-  logic block_oversize;
   logic [1:0] block_type;
   logic [19:0] regenerated_size;
   logic [17:0] compressed_size;
@@ -316,6 +315,8 @@ module header_parser
       BLOCK_HEADER: begin
         if (block_header[2:1] == 2'd3) begin
           parse_error = ERR_BLOCK_TYPE;
+        end else if (block_header[23:3] > 21'd2048) begin
+          parse_error = ERR_CORRUPT;
         end
       end
       FRAME_CHECK: begin
@@ -458,19 +459,13 @@ module header_parser
       if (execution_fault == ERR_NONE && exec_error) begin
         execution_fault <= exec_error_code;
       end
-
-      // an RLE block of more than 2,048 bytes always overflows the output, and is not started
-      if (state == BLOCK_CHECK && block_type == BLOCK_RLE && block_oversize) begin
-        execution_fault <= ERR_OUTPUT_OVERFLOW;
-      end
-      // a held block starts no more units, so its sections count as finished
-      if (decoder_start != 4'd0 || state == HOLD) begin
+      if (decoder_start != 4'd0) begin
         decoders_pending <= decoder_start;
         literals_launched <= 1'b1;
       end else begin
         decoders_pending <= decoders_pending & ~decoder_done;
       end
-      if (sequence_done || state == HOLD) begin
+      if (sequence_done) begin
         sequences_finished <= 1'b1;
       end
       block_inside <= block_known && input_bytes >= block_end;
@@ -650,7 +645,6 @@ module header_parser
           block_last <= block_header[0];
           block_type <= block_header[2:1];
           block_size <= block_header[14:3];
-          block_oversize <= block_header[23:3] > 21'd2048;
           content_start <= cursor + 12'd3;
           state <= BLOCK_CHECK;
         end
@@ -661,11 +655,8 @@ module header_parser
           end else begin
             block_end <= content_start + block_size;
           end
-          if (({1'b0, content_start} + (block_type == BLOCK_RLE ? 13'd1 : {1'b0, block_size})) > BUFFER_END
-              || (block_oversize && block_type != BLOCK_RLE)) begin
+          if (({1'b0, content_start} + (block_type == BLOCK_RLE ? 13'd1 : {1'b0, block_size})) > BUFFER_END) begin
             state <= BEYOND;
-          end else if (block_oversize) begin
-            state <= HOLD;
           end else if (block_type == BLOCK_COMPRESSED) begin
             cursor <= content_start;
             need <= 4'd1;
