@@ -104,10 +104,8 @@ units still start but ``fse_start`` is not given, so that a fault of the
 literals section can still come first. The parser goes on to the next block
 only after ``block_done`` and once both earlier slots have finished.
 
-A raw or compressed block with a Block_Size above 2,048 cannot fit in the
-buffer and fails like any block that runs past byte 2,048 (7, or 8). An RLE
-block of more than 2,048 bytes is not started and gives 12 once its byte is
-in the input.
+A Block_Size above 2,048 is found at the block header and gives 14 for every
+block type, ahead of the block running past the input or the output.
 
 Input stream and input buffer
 -----------------------------
