@@ -1096,6 +1096,7 @@ def errors_suite():
     tree_overrun_cases(suite)
     sequence_count_cases(suite)
     overflow_literals_cases(suite)
+    low_probability_cases(suite)
     return suite
 
 
@@ -1555,6 +1556,55 @@ def overflow_literals_cases(suite):
                 bad = with_regenerated_size(encoder.frame(), position, header_bytes, size)
                 suite.add(f"output_past_2048_after_{before}_{streams}stream_{header_bytes}byte_claims_{size}",
                           bad, model.ERR_CORRUPT)
+
+
+PREDEFINED_TABLES = {"ll": "predefined", "of": "predefined", "ml": "predefined"}
+
+
+def low_probability_cases(suite):
+    """Codes of the predefined tables' less-than-one states, first decoded or reached by an update."""
+    rng = random.Random(480)
+    literals = skewed_literals(rng, 120, TEXT_ALPHABET)
+    lead = [(20, 30, 7), (25, 40, 11)]
+
+    # match lengths from 1,027 run the output past 2,048, after 1,000 bytes for code 46
+    for code in range(46, 53):
+        for extra in (0, (1 << model.ML_BITS[code]) - 1):
+            length = model.ML_BASELINE[code] + extra
+            for place, sequences in (("first", [(10, length, 3)]), ("third", lead + [(10, length, 3)])):
+                encoder = Encoder("single2")
+                if code == 46:
+                    encoder.rle_block(0x45, 1000)
+                encoder.compressed_block(literals, sequences, last=True, repeat_codes=False,
+                                         tables=PREDEFINED_TABLES)
+                suite.add(f"predefined_ml_{code}_{length}_{place}", encoder.frame(),
+                          model.ERR_OUTPUT_OVERFLOW)
+
+    # literal lengths from 8,192 exceed the literals section
+    for code in range(32, 36):
+        length = model.LL_BASELINE[code] + (1 << model.LL_BITS[code]) - 1
+        for place, sequences in (("first", [(length, 20, 3)]), ("third", lead + [(length, 20, 3)])):
+            encoder = Encoder("single2")
+            encoder.compressed_block(literals, sequences, last=True, repeat_codes=False,
+                                     tables=PREDEFINED_TABLES)
+            suite.add(f"predefined_ll_{code}_{place}", encoder.frame(), model.ERR_CORRUPT)
+
+    # offsets from 2**24 - 3 reach before the frame
+    for code in range(24, 29):
+        offset = (1 << code) + code - 3
+        for place, sequences in (("first", [(10, 20, offset)]), ("third", lead + [(10, 20, offset)])):
+            encoder = Encoder("single2")
+            encoder.compressed_block(literals, sequences, last=True, repeat_codes=False,
+                                     tables=PREDEFINED_TABLES)
+            suite.add(f"predefined_of_{code}_{place}", encoder.frame(), model.ERR_OFFSET)
+
+    # predefined tables again after a block with tables of its own
+    encoder = Encoder("single2")
+    first = skewed_literals(rng, 400, TEXT_ALPHABET)
+    encoder.compressed_block(first, plan_block(rng, first, 60, 600, 0))
+    encoder.compressed_block(literals, lead + [(10, model.ML_BASELINE[52], 3)], last=True,
+                             repeat_codes=False, tables=PREDEFINED_TABLES)
+    suite.add("predefined_ml_52_second_block", encoder.frame(), model.ERR_OUTPUT_OVERFLOW)
 
 
 def offsets_suite():
