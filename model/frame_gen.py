@@ -1097,6 +1097,7 @@ def errors_suite():
     sequence_count_cases(suite)
     overflow_literals_cases(suite)
     low_probability_cases(suite)
+    block_size_cases(suite)
     return suite
 
 
@@ -1605,6 +1606,29 @@ def low_probability_cases(suite):
     encoder.compressed_block(literals, lead + [(10, model.ML_BASELINE[52], 3)], last=True,
                              repeat_codes=False, tables=PREDEFINED_TABLES)
     suite.add("predefined_ml_52_second_block", encoder.frame(), model.ERR_OUTPUT_OVERFLOW)
+
+
+def block_size_cases(suite):
+    """Block_Size above 2,048 for every block type, as the first block and after 1,000 bytes."""
+    rng = random.Random(490)
+    data = bytes(rng.getrandbits(8) for _ in range(64))
+    bodies = {model.BLOCK_RAW: data, model.BLOCK_RLE: data[:1],
+              model.BLOCK_COMPRESSED: bytes([model.LITERALS_RAW | (24 << 3)]) + data[:24] + b"\x00"}
+    names = {model.BLOCK_RAW: "raw", model.BLOCK_RLE: "rle", model.BLOCK_COMPRESSED: "compressed"}
+    for block_type, body in bodies.items():
+        for size in (2049, (1 << 21) - 1):
+            for before in (0, 1000):
+                encoder = Encoder("single2")
+                if before:
+                    encoder.rle_block(0x41, before)
+                encoder.parts.append(block_header(True, block_type, size) + body)
+                suite.add(f"block_size_{size}_{names[block_type]}_after_{before}", encoder.frame(),
+                          model.ERR_CORRUPT)
+
+    # the whole raw block arrives, so the input runs past 2,048 bytes
+    encoder = Encoder("single2")
+    encoder.raw_block(bytes(rng.getrandbits(8) for _ in range(2049)), last=True)
+    suite.add("block_size_2049_raw_complete", encoder.frame(), model.ERR_CORRUPT)
 
 
 def offsets_suite():
