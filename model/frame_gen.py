@@ -1098,6 +1098,7 @@ def errors_suite():
     overflow_literals_cases(suite)
     low_probability_cases(suite)
     block_size_cases(suite)
+    treeless_overrun_cases(suite)
     return suite
 
 
@@ -1629,6 +1630,21 @@ def block_size_cases(suite):
     encoder = Encoder("single2")
     encoder.raw_block(bytes(rng.getrandbits(8) for _ in range(2049)), last=True)
     suite.add("block_size_2049_raw_complete", encoder.frame(), model.ERR_CORRUPT)
+
+
+def treeless_overrun_cases(suite):
+    """Treeless literals with no earlier tree, whose Compressed_Size runs past the block."""
+    for size_format, header_bytes in ((0, 3), (1, 3), (2, 4), (3, 5)):
+        width = {0: 10, 1: 10, 2: 14, 3: 18}[size_format]
+        for before in (0, 500):
+            encoder = Encoder("single2")
+            if before:
+                encoder.rle_block(0x42, before)
+            value = model.LITERALS_TREELESS | (size_format << 2) | (300 << 4) | (200 << (4 + width))
+            body = value.to_bytes(header_bytes, "little") + bytes(range(1, 101)) + b"\x00"
+            encoder.custom_block(body)
+            suite.add(f"treeless_size_past_block_{header_bytes}byte_format_{size_format}_after_{before}",
+                      encoder.frame(), model.ERR_CORRUPT)
 
 
 def offsets_suite():
