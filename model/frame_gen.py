@@ -1099,6 +1099,7 @@ def errors_suite():
     low_probability_cases(suite)
     block_size_cases(suite)
     treeless_overrun_cases(suite)
+    literals_header_cases(suite)
     return suite
 
 
@@ -1645,6 +1646,45 @@ def treeless_overrun_cases(suite):
             encoder.custom_block(body)
             suite.add(f"treeless_size_past_block_{header_bytes}byte_format_{size_format}_after_{before}",
                       encoder.frame(), model.ERR_CORRUPT)
+
+
+def with_compressed_size(frame, position, header_bytes, size):
+    """Rewrites Compressed_Size in a compressed literals header."""
+    value = int.from_bytes(frame[position:position + header_bytes], "little")
+    width = {0: 10, 1: 10, 2: 14, 3: 18}[(value >> 2) & 3]
+    shift = 4 + width
+    assert size < 1 << width
+    value = (value & ((1 << shift) - 1)) | (size << shift)
+    return frame[:position] + value.to_bytes(header_bytes, "little") + frame[position + header_bytes:]
+
+
+def literals_header_cases(suite):
+    rng = random.Random(500)
+
+    # Compressed_Size of 0
+    for streams, header_bytes in ((1, 3), (4, 3), (4, 4), (4, 5)):
+        good = base_frame(501, streams=streams, literals_header=header_bytes)
+        position = good.marks[0]["literals"]
+        bad = with_compressed_size(good.frame(), position, header_bytes, 0)
+        suite.add(f"compressed_literals_size_0_{streams}stream_{header_bytes}byte", bad, model.ERR_CORRUPT)
+
+    # four streams with 1 to 5 literals after a good tree
+    literals = skewed_literals(rng, 8, TEXT_ALPHABET[:6])
+    for header_bytes in (3, 4):
+        encoder = Encoder("single2")
+        encoder.rle_block(0x43, 600)
+        encoder.compressed_block(literals, [], streams=4, literals_header=header_bytes)
+        encoder.rle_block(0x44, model.FRAME_BYTES - 608, last=True)
+        position = encoder.marks[0]["literals"]
+        for size in range(1, 6):
+            bad = with_regenerated_size(encoder.frame(), position, header_bytes, size)
+            suite.add(f"four_streams_{size}_literals_{header_bytes}byte", bad, model.ERR_CORRUPT)
+
+    # Compressed_Size above 2,048 in the five-byte form
+    good = base_frame(502, literals_header=5)
+    for size in (2049, 4096, (1 << 18) - 1):
+        bad = with_compressed_size(good.frame(), good.marks[0]["literals"], 5, size)
+        suite.add(f"compressed_literals_size_{size}_5byte", bad, model.ERR_CORRUPT)
 
 
 def offsets_suite():
