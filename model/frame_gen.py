@@ -1100,6 +1100,7 @@ def errors_suite():
     block_size_cases(suite)
     treeless_overrun_cases(suite)
     literals_header_cases(suite)
+    plain_truncation_cases(suite)
     return suite
 
 
@@ -1685,6 +1686,32 @@ def literals_header_cases(suite):
     for size in (2049, 4096, (1 << 18) - 1):
         bad = with_compressed_size(good.frame(), good.marks[0]["literals"], 5, size)
         suite.add(f"compressed_literals_size_{size}_5byte", bad, model.ERR_CORRUPT)
+
+
+def plain_truncation_cases(suite):
+    """Input that ends inside a block ending before byte 2,048, with the fault past the cut."""
+    good = base_frame(510)
+    frame = good.frame()
+    marks = good.marks[0]
+    assert marks["end"] < model.FRAME_BYTES
+    faults = {"bitstream_end_mark_zero": patched(frame, marks["end"] - 1, 0),
+              "ml_log_10": patched(frame, marks["ml"], mask=0x0F, bits=0x05)}
+    jump = marks["streams"]
+    faults["jump_table_past_section"] = patched(frame, jump + 1, 0x7F)
+    for name, bad in faults.items():
+        position = {"bitstream_end_mark_zero": marks["end"] - 1, "ml_log_10": marks["ml"],
+                    "jump_table_past_section": jump + 1}[name]
+        for cut in (1, 16):
+            suite.add(f"plain_truncation_{cut}_before_{name}", bad[:position + 1 - cut], model.ERR_TRUNCATED)
+
+    # the cut in the first of two blocks, the fault in the second
+    two = two_block_frame(511)
+    frame = two.frame()
+    second = two.marks[1]
+    bad = patched(frame, second["end"] - 1, 0)
+    first_end = two.marks[0]["end"]
+    for cut in (1, 100):
+        suite.add(f"plain_truncation_first_block_{cut}_before_end", bad[:first_end - cut], model.ERR_TRUNCATED)
 
 
 def offsets_suite():
