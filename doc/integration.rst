@@ -229,8 +229,54 @@ every path between them lies inside the block and is timed within one
 signal that crosses follows the two-cycle rule of the Specification, section
 Clock crossing.
 
-The block is timed with the rising edges of ``clk`` and ``lite_clk``
-coincident at its pins. Inside the block, buffers at the root of the
+The chip must deliver the two clocks within a pin skew allowance at every
+corner: ``lite_clk`` may reach its pin up to 80 ps after ``clk`` reaches its
+own, or up to 30 ps before. A divide-by-two ``DFFHQNx1_ASAP7_75t_R``
+clocked from the net that drives the ``clk`` pin, and driving the
+``lite_clk`` pin itself, lags ``clk`` by 34 ps at FF, 46 ps at TT and 71 ps
+at SS (the kit's Liberty, with a sharp clock edge and no load), which the
+allowance covers. A buffer after the divider must be matched by one of the
+same kind on the way to the ``clk`` pin, because a ``BUFx4_ASAP7_75t_R``
+alone adds 19 to 45 ps. The constraints carry the allowance as inter-clock
+uncertainty on the paths between the two clocks, on top of the capture
+clock's own uncertainty, so the hold repair, the sign-off and the
+stand-alone SDCs of the hand-off keep it. The timing models have port arcs
+only, so the chip's own timing does not see these paths, and the allowance
+is the only condition on them. The crossing paths of release 1.5 keep it
+with these margins (``make crossings``, worst slack without the allowance
+less the allowance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - Allowance (ps)
+     - Margin at SS (ps)
+     - Margin at FF (ps)
+   * - ``clk`` to ``lite_clk`` (201 endpoints)
+     - hold
+     - 80 (late)
+     - 121.2
+     - 25.3
+   * - ``clk`` to ``lite_clk``
+     - setup
+     - 30 (early)
+     - 112.9
+     - 319.5
+   * - ``lite_clk`` to ``clk`` (1,556 endpoints)
+     - hold
+     - 30 (early)
+     - 132.8
+     - 30.0
+   * - ``lite_clk`` to ``clk``
+     - setup
+     - 80 (late)
+     - 136.5
+     - 356.0
+
+Apart from the allowance, the block is timed with the rising edges of
+``clk`` and ``lite_clk`` coincident at its pins. Inside the block, buffers at the root of the
 ``lite_clk`` tree bring the mean arrival at its registers near that of
 ``clk``, and every register on a port path is clocked within 30 ps of its
 clock's mean arrival, which is what the port budgets assume. The two clock

@@ -544,8 +544,9 @@ Clock crossing
 arrive at the block with every other rising edge of ``clk``. Either of the two
 phases can occur. The two clocks are timed together as synchronous clocks,
 with no clock groups and no synchronizers between them. Every crossing path is
-timed as an ordinary path within one ``clk`` period, and the two-cycle rule
-below makes the sampling independent of the phase.
+timed as an ordinary path within one ``clk`` period, with the chip's pin skew
+allowance (Integration, section Clocks) as inter-clock uncertainty, and the
+two-cycle rule below makes the sampling independent of the phase.
 
 Because either ``clk`` edge can be the one that coincides with a ``lite_clk``
 edge, the crossing follows these rules:
