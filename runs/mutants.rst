@@ -193,3 +193,54 @@ its reason from earlier releases:
 
 The mutant bar is met, so its row left ``signoff/pending`` (commit
 a30f371). The whole run's count is in ``signoff_1_4.rst``.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the FSE table builder, the header parser, the Huffman
+table builder and the top level, so the draw moved. ``signoff run --only
+lock,design,bench,coverage,mutants -j 6`` on the sources of commit 43625a0,
+with the errors suite of 126 frames, gave:
+
+.. code-block:: text
+
+   all:     26 of 30 caught (87%; bar 85%), 3 more proved equivalent
+   control: 16 of 20 caught (80%; bar 70%), 3 more proved equivalent,
+            1 set aside by the command's rule and drawn again
+
+Survivor 29 is release 1.4's 32 under a new number. Survivor 97 of the
+control draw, in the match length table builder, changes only the symbols
+written for the less-than-one states of the predefined table (match length
+codes 46 to 52), which no frame of the suites decoded. The errors suite
+gained frames that decode every less-than-one code of the three predefined
+tables (commit e304a33), and the mutant's own testbench binary of that run,
+given the new suite, failed the errors run at its first such frame
+("LAST_ERROR after errors[126] reads 0000000e, expected 0000000c"), while
+the same binary without a mutant passed. The other survivors, with the
+reason that reading the RTL gives (none of these was proved):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Reason
+   * - 5, 7, 12
+     - As in release 1.4, above.
+   * - 29
+     - Output ready after byte 2,048, which the executor never offers
+       (release 1.4's 32).
+   * - 99 (control)
+     - ``!flush`` stuck at 1 in the executor's ``block_done`` matters only
+       when an abort meets the executor's drain, and the header parser has
+       then already failed the frame.
+   * - 103 (control)
+     - Decoder 1's ``read_valid`` inverted in its ``fetch_outstanding``
+       delays that flag by one cycle. The decoder takes its data on
+       ``read_valid`` itself, so only a cycle-exact check of decoder 1
+       would see it; the mutant's errors run passed.
+   * - 113 (control)
+     - ``block_done_seen`` held at 0 in the cycle of a failure is read only
+       in the block-wait state, and the next frame's block launch clears it
+       first; the mutant's errors run passed.
+
+The whole run's count, with the final suites, is in ``signoff_1_5.rst``.

@@ -315,3 +315,21 @@ area without fill, taps or macros.
      - 0
      - 78,187 placed cells without fill, 1,216 hold cells (1,895); 44.42 mW (62.85)
      - ``closure_1_4.rst``, ``census_1_4.rst``, ``signoff_1_4.rst``
+   * - 1.5-A (release 1.4's sources with the clock pin skew allowance; 65d20cc)
+     - new layout from synthesis, two ECO sessions
+     - +70.2 (flow)
+     - 0
+     - +9.0 (flow, FF)
+     - 0
+     - 0
+     - 1,730 hold cells; crossing hold at FF 17.2 ps above the 80 ps allowance
+     - ``closure_1_5.rst``
+   * - release-1.5 (one-pass FSE table builders, error order, clock pin skew allowance; ec38c13)
+     - new layout from synthesis, two ECO sessions, GDS and views; release 1.4 rebuilt byte for byte; whole sign-off run and release run
+     - +78.0 (sign-off; +69.6 in the flow)
+     - 0
+     - +7.6 (sign-off, ``shift`` at FF)
+     - 0
+     - 0
+     - 82,503 placed cells without fill, 1,191 hold cells (1,216); 45.71 mW on six workload frames
+     - ``closure_1_5.rst``, ``signoff_1_5.rst``
