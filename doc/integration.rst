@@ -152,8 +152,9 @@ cells of group 02 for the ``irq`` register and the ID value
 (``runs/patch_1_2.rst``). Release 1.3 is a new full-mask layout of the same
 sources, in which those functions are ordinary logic, so all 756 spare cells
 are free again in their groups, each on its tie net. Release 1.4 is a new
-full-mask layout with the clock gates, and keeps the same 756 spare cells
-free in the same groups and places.
+full-mask layout with the clock gates, and release 1.5 one with the new FSE
+table builders and error order. Both keep the same 756 spare cells free in
+the same groups and places.
 
 Power
 -----
@@ -183,23 +184,18 @@ and the requirements share the chip's limit out between the levels, so the
 chip's budget must give this block 3% and hold its own drop to the rest.
 
 The power and drop figures are those of the whole sign-off run of release
-1.4, commit f964ec4, from a clean checkout (record Whole sign-off run of
-release 1.4), and they are estimates, because the SRAM views are
+1.5, commit ec38c13, from a clean checkout (record Whole sign-off run of
+release 1.5), and they are estimates, because the SRAM views are
 characterized at the typical corner only. In that run the block drew
-44.42 mW in the workload run at the typical corner, 33.66 mW of it in the
-macros, 2.80 mW in the clock tree and 6.31 mW in the registers, which makes
-about 1.4 W for 32 copies running the workload at once (release 1.3:
-62.85 mW, about 2.0 W). Release 1.4 clocks each memory only in the cycles in
-which it is read or written, and the memories' views charge their clock
-power at every edge, so the saving rests on that property of the views;
-the workload keeps the memories' enables high in 8.8% to 64.3% of its
-cycles, and a workload that uses them more draws more. The worst rail
-dropped 11.2 mV (1.61%) in sign-off's analysis, 9.8 mV below the limit, and
-17.6 mV (2.52%) in the project's own grid script, which sets every net to
-0.1 transitions a cycle. Sign-off's worst point lies at the end of a row
-beside a memory (224.2, 35.1 um), as in releases 1.2 and 1.3, which dropped
-15.4 and 19.1 mV there; that memory's clock gate now stands 5 um from its
-edge.
+45.71 mW in the workload run at the typical corner, 34.04 mW of it in the
+macros, 2.92 mW in the clock tree and 6.93 mW in the registers, which makes
+about 1.5 W for 32 copies running the workload at once. Each memory is
+clocked only in the cycles in which it is read or written, and the
+memories' views charge their clock power at every edge, so the figure rests
+on that property of the views, and a workload that uses the memories more
+draws more. The worst rail dropped 10.1 mV (1.44%, VDD) in sign-off's
+analysis, 10.9 mV below the limit, and 16.3 mV (2.33%) in the project's own
+grid script, which sets every net to 0.1 transitions a cycle.
 
 Clocks
 ------
@@ -284,7 +280,7 @@ muxes stand side by side on the south edge, midway between the ``clk`` and
 ``scan_clk`` pins, and the memories' clock pins are balanced with the
 registers of their clock, or clocked 40 ps ahead of them where the
 memory's inputs have setup slack to spare (Specification, Clock trees). The
-insertion delay from each clock pin to the registers of release 1.4, with
+insertion delay from each clock pin to the registers of release 1.5, with
 its extraction, is given below as the mean
 over the registers and the spread between the earliest and the latest
 (``scripts/clock_skew.tcl``, late arrivals with the constraints' derates).
@@ -299,19 +295,19 @@ over the registers and the spread between the earliest and the latest
      - FF (ps)
    * - ``func``
      - ``clk``
-     - 298.6 (276.4 to 315.9)
-     - 219.4 (199.4 to 233.3)
-     - 176.6 (157.2 to 188.8)
+     - 293.5 (281.8 to 313.2)
+     - 217.1 (205.9 to 230.8)
+     - 175.6 (164.3 to 187.1)
    * - ``func``
      - ``lite_clk``
-     - 305.0 (303.7 to 306.7)
-     - 223.7 (222.6 to 225.2)
-     - 176.9 (175.8 to 178.4)
+     - 306.6 (305.5 to 308.0)
+     - 224.8 (223.7 to 226.3)
+     - 177.7 (176.5 to 179.3)
    * - ``shift``
      - ``scan_clk``
-     - 412.8 (390.5 to 430.0)
-     - 301.4 (281.3 to 315.3)
-     - 240.5 (221.2 to 252.8)
+     - 380.2 (368.3 to 399.7)
+     - 281.6 (270.2 to 295.1)
+     - 226.5 (215.2 to 238.1)
 
 The memory clock pins, through their gates:
 
@@ -324,34 +320,26 @@ The memory clock pins, through their gates:
      - FF (ps)
    * - ``u_fse_table_ll``, ``u_fse_table_ml``, ``u_fse_table_of``,
        ``u_input_buffer`` (no lead)
-     - 291.4 to 297.7
-     - 207.1 to 213.7
-     - 160.4 to 168.9
+     - 278.1 to 294.6
+     - 200.4 to 211.3
+     - 157.5 to 165.8
    * - ``u_huffman_table0``, ``u_huffman_table1``, ``u_literal_buffer``,
        ``u_window_bank0``, ``u_window_bank1`` (40 ps lead)
-     - 258.2 to 275.4
-     - 183.2 to 199.9
-     - 140.1 to 158.5
+     - 247.5 to 279.9
+     - 181.1 to 202.2
+     - 143.5 to 159.4
 
-At SS every memory clock pin lies within 16.8 ps of its aim, the mean of
-its clock's registers less its lead. The chip's tree must deliver ``clk``
-and ``lite_clk`` with these insertion delays in view, and in test mode
-``scan_clk`` about 114 ps later than ``clk`` at SS, because its wire from
-the pin to the muxes is longer. The figures are those of the whole sign-off
-run of release 1.4, commit f964ec4 (record Whole sign-off run of release
-1.4); release 1.3's were 18 to 36 ps shorter at SS (``clk`` 276.4 ps,
-``lite_clk`` 287.4 ps, ``scan_clk`` 376.5 ps).
-
-Any skew between the two clock pins adds to the crossing paths inside the
-block, and hold sets the bound. On release 1.1's layout, static timing in
-``func`` with its extraction gave the crossings 9.4 ps of hold slack at the
-fast corner if ``lite_clk`` arrived late and 39.5 ps if it arrived early,
-with setup slack above 250 ps at either corner. These two slacks were not
-measured again on release 1.4's layout, where the mean arrival of
-``lite_clk`` is 6.4 ps after that of ``clk`` at SS and the skew between the
-registers of crossing paths lies between -28.3 and +17.5 ps at SS
-(``scripts/clock_skew.tcl``). The chip must deliver the two rising edges to
-the pins with as little skew as it can, and should aim at none.
+At SS every memory clock pin lies within 15.5 ps of its aim, the mean of
+its clock's registers less its lead, but ``u_literal_buffer``'s, which lies
+26.4 ps after it. The chip's tree must deliver ``clk`` and ``lite_clk``
+with these insertion delays in view, and in test mode ``scan_clk`` about
+87 ps later than ``clk`` at SS, because its wire from the pin to the muxes
+is longer. The figures are those of the whole sign-off run of release 1.5,
+commit ec38c13 (record Whole sign-off run of release 1.5). Inside the
+block, the mean arrival of ``lite_clk`` at its registers is 13.1 ps after
+that of ``clk`` at SS, and the skew between the registers of crossing
+paths lies between -23.2 and +19.9 ps at SS (``scripts/clock_skew.tcl``),
+which the block's own timing holds beside the pin skew allowance.
 
 Each unit that can idle has a clock gate of the kit's ``ICGx1`` cell, whose
 test enable is ``scan_en``, so every gate is open during a scan shift. Its
@@ -423,9 +411,9 @@ Test mode and scan
 ------------------
 
 Every flip-flop except the four stages of the two reset synchronizers is on
-one of eight scan chains, 13,042 flip-flops in all, the ``irq`` register
-included. Chains 3 and 7 have 1,631 stages and the others 1,630, as the
-floorplan check counts them on release 1.4's layout. Chain 0 holds the 289
+one of eight scan chains, 13,936 flip-flops in all, the ``irq`` register
+included. Every chain has 1,742 stages, as the floorplan check counts them
+on release 1.5's layout. Chain 0 holds the 289
 ``lite_clk`` flip-flops first and then ``clk`` flip-flops, and chains 1 to 7
 hold ``clk`` flip-flops only. Between stage 288, the last ``lite_clk`` stage,
 and stage 289 of chain 0 stands the lockup latch ``scan_lockup`` (the kit's
@@ -456,7 +444,7 @@ the chains.
      - 0
    * - ``scan_clk``
      - unused
-     - 1,631 pulses to load and unload every chain
+     - 1,742 pulses to load and unload every chain
      - one pulse
    * - ``rst_n``, ``lite_rst_n``
      - as the chip's resets
@@ -605,26 +593,29 @@ Known limits
   by 10% at both corners, so the memories' timing arcs, the models' arcs
   through them, the power and the IR drop are estimates.
 - The memories have no layout in the kit and are empty cells in the GDS.
-- The block has 78,187 placed cells in the whole run of release 1.4
-  (commit f964ec4), fill, taps and macros aside and the 756 spare cells
-  included (80,988 in release 1.3, 83,819 in releases 1.1 and 1.2), against
+- The block has 82,503 placed cells in the whole run of release 1.5
+  (commit ec38c13), fill, taps and macros aside and the 756 spare cells
+  included (78,187 in release 1.4, 80,988 in release 1.3, 83,819 in
+  releases 1.1 and 1.2), against
   the first estimate of 48,000 placed instances (Specification, section
   Size). The outline follows the measured cell count.
-- The block is signed off: the whole sign-off run of release 1.4, commit
-  f964ec4, and the release run on the same build both passed with nothing
-  pending (record Whole sign-off run of release 1.4). The sign-off's DRC runs
-  the kit's deck on samples of the die's windows of about 10 um; the windows
-  run on release 1.4's layout are in the record DRC windows of release 1.4,
-  and the rest of the die was not run.
-- The timing models are within 5.8 ps of flat timing at every port, the
-  largest difference at the setup of ``s_axil_awvalid`` at the slow corner,
-  on the pessimistic side (record Whole sign-off run of release 1.4).
+- The block is signed off: the whole sign-off run of release 1.5, commit
+  ec38c13, and the release run on the same build both passed with nothing
+  pending (record Whole sign-off run of release 1.5). The sign-off's DRC runs
+  the kit's deck on samples of the die's windows of about 10 um; 76 of the
+  378 windows were run on release 1.5's layout, and the rest of the die was
+  not run.
+- The timing models are within 7.1 ps of flat timing at every port, the
+  largest difference at the setup of ``s_axil_rready`` at the slow corner,
+  on the pessimistic side (record Whole sign-off run of release 1.5).
 - Since release 1.2, ``irq`` falls one ``lite_clk`` cycle later than in
   release 1.1 at the first cycle of a reset (Interface, section Behaviour).
 - The monitor's supply wires share the corridor's 49 M5 tracks with its
   signals, and their drop, about 44 ohm a rail at 16 tracks, is the chip's
   (Outline, keep-out and corridor).
-- The skew allowed between the ``clk`` and ``lite_clk`` pins is small (Clocks).
+- The ``clk`` and ``lite_clk`` pins must stay within the pin skew
+  allowance, which a divider with an unmatched buffer after it exceeds at
+  SS (Clocks).
 - ``rst_n`` and ``lite_rst_n`` must be timed on the netlist, not with the
   timing models (Port timing).
 - Scan capture runs at the scan clock's 100 MHz only, and the memories have

@@ -739,9 +739,9 @@ The flow places the two clock muxes side by side on the lowest row, midway
 between the ``clk`` pin and the ``scan_clk`` pin on the south edge (at
 x = 191 um), before the trees are built. The tree builder then moves each
 mux, as a placed cell that drives its clock's net, to the middle of its
-sinks, and the layout holds it there: in release 1.4 the ``clk`` mux stands
-at (122.0, 74.5) um and the ``lite_clk`` mux at (52.2, 8.9) um (in release
-1.3 at (134.6, 75.3) and (53.0, 9.7)). The path from each clock pin to its
+sinks, and the layout holds it there: in release 1.5 the ``clk`` mux stands
+at (134.6, 69.4) um and the ``lite_clk`` mux at (46.8, 10.0) um (in release
+1.4 at (122.0, 74.5) and (52.2, 8.9)). The path from each clock pin to its
 mux, which no register shares, is timed in both modes with the port budgets
 counted from the registers' mean arrival. A trial layout that held both
 muxes at the edge through the tree build took about 1,100 more hold cells
@@ -839,7 +839,7 @@ At that crossing a lockup latch (``scan_lockup``, the kit's ``DLLx1``,
 transparent while its clock is low) is clocked from the leaf of the last
 ``lite_clk`` stage. It holds that stage's bit for half a ``scan_clk`` period,
 so the first ``clk`` stage cannot take the new bit in the same edge, however
-the two trees are skewed. The latch is not a stage: a shift of 1,631 pulses
+the two trees are skewed. The latch is not a stage: a shift of 1,742 pulses
 loads and unloads every chain.
 
 After global placement the flip-flops of each clock are put in serpentine
@@ -1122,4 +1122,8 @@ release 1.2, most of them hold cells (record Whole sign-off run of release
 synthesized cells against 73,655 (the gated banks have no hold
 multiplexers), 55,095 logic cells from synthesis in the layout against
 58,921, and 1,216 hold cells against 1,895 (record Whole sign-off run of
-release 1.4).
+release 1.4). Release 1.5 places 82,503, 4,316 more than release 1.4:
+75,347 synthesized cells against 71,062, most of the difference in the
+second counter arrays of the literal length and match length table
+builders (Frame schedule), and 1,191 hold cells (record Whole sign-off run
+of release 1.5).
