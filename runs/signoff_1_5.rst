@@ -14,7 +14,7 @@ build is byte for byte that of its whole run (``69d8866d4584ee79...``).
 The same build then went through ``signoff run signoff/zstd_decoder.toml
 --release -j 12 --out build/signoff/release`` (65 min), which ended
 ``SIGNOFF PASS zstd_decoder: 32 passed; not applicable: antenna, levels``,
-its ``record`` check comparing the 16 recorded figures with this run's.
+its ``record`` check passing 16 of 16 items against ``runs/signoff.csv``.
 
 Verdict
 -------
