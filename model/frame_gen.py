@@ -430,6 +430,10 @@ class Encoder:
                 frequencies = [0] * (largest + 1)
                 for symbol in symbols:
                     frequencies[symbol] += 1
+                # symbols that no sequence uses but the distribution still counts
+                for symbol in options.get("unused", {}).get(kind, ()):
+                    if not frequencies[symbol]:
+                        frequencies[symbol] = 1
                 counts = normalize(frequencies, accuracy_log, options.get("low_probability", False))
                 descriptions += write_distribution(counts, accuracy_log)
                 self.tables[kind] = (model.build_decode_table(counts, accuracy_log), accuracy_log)
@@ -563,7 +567,7 @@ TEXT_ALPHABET = (list(b" etaoinshrdlucmfwypvbgkjqxz")
 
 # workload frames
 
-def reference_frame(seed, slowest=False, literal_count=700, logs=(8, 7, 8)):
+def reference_frame(seed, slowest=False, literal_count=700, logs=(8, 7, 8), unused=(0, 0)):
     rng = random.Random(seed)
     if slowest:
         alphabet = list(range(256))
@@ -583,10 +587,15 @@ def reference_frame(seed, slowest=False, literal_count=700, logs=(8, 7, 8)):
             literal_lengths[literal_lengths.index(max(literal_lengths))] -= 1
     match_lengths = spread_composition(rng, 2048 - literal_count, 120, 3, 50)
     offsets = plan_offsets(rng, literal_lengths, match_lengths, 0, repeat_share=0.1, small_share=0.1)
+    # counts for symbols that no sequence uses, up to each table's largest code
+    spare = {}
+    if unused[1]:
+        for kind in ("ll", "of", "ml"):
+            spare[kind] = rng.sample(range(model.SEQUENCE_KINDS[kind][0] + 1), rng.randint(*unused))
     encoder = Encoder("single2")
     encoder.compressed_block(literals, list(zip(literal_lengths, match_lengths, offsets)),
                              last=True, weights="fse", streams=4, ll_log=logs[0], of_log=logs[1],
-                             ml_log=logs[2])
+                             ml_log=logs[2], unused=spare)
     return encoder.frame(), encoder
 
 
