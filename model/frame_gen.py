@@ -1109,6 +1109,7 @@ def errors_suite():
     block_size_cases(suite)
     treeless_overrun_cases(suite)
     literals_header_cases(suite)
+    header_order_cases(suite)
     plain_truncation_cases(suite)
     return suite
 
@@ -1655,7 +1656,34 @@ def treeless_overrun_cases(suite):
             body = value.to_bytes(header_bytes, "little") + bytes(range(1, 101)) + b"\x00"
             encoder.custom_block(body)
             suite.add(f"treeless_size_past_block_{header_bytes}byte_format_{size_format}_after_{before}",
-                      encoder.frame(), model.ERR_CORRUPT)
+                      encoder.frame(), model.ERR_HUFFMAN)
+
+
+def header_order_cases(suite):
+    """Two faults in one literals section, found in the order of the header's fields."""
+
+    # four streams with 1 to 5 literals, then a malformed tree description
+    trees = {"weights_log_7": WEIGHTS_LOG_7, "direct_weights_3_0": bytes([0x81, 0x30])}
+    streams = bytes([1, 0, 1, 0, 1, 0]) + bytes([0x80] * 4)
+    for tree_name, tree in trees.items():
+        for size in range(1, 6):
+            compressed = len(tree) + len(streams)
+            value = model.LITERALS_COMPRESSED | (1 << 2) | (size << 4) | (compressed << 14)
+            encoder = Encoder("single2")
+            encoder.custom_block(value.to_bytes(3, "little") + tree + streams + b"\x00", last=False)
+            encoder.rle_block(0x46, model.FRAME_BYTES - size, last=True)
+            suite.add(f"four_streams_{size}_literals_{tree_name}", encoder.frame(), model.ERR_CORRUPT)
+
+    # treeless literals with no earlier tree, Compressed_Size 1 to 40 bytes past the block
+    payload = bytes(range(1, 41))
+    for streams, size_format in ((1, 0), (4, 1)):
+        for over in (1, 2, 7, 20, 40):
+            compressed = len(payload) + 1 + over
+            value = model.LITERALS_TREELESS | (size_format << 2) | (100 << 4) | (compressed << 14)
+            encoder = Encoder("single2")
+            encoder.custom_block(value.to_bytes(3, "little") + payload + b"\x00", last=False)
+            encoder.rle_block(0x47, model.FRAME_BYTES - 100, last=True)
+            suite.add(f"treeless_{streams}stream_size_{over}_past_block", encoder.frame(), model.ERR_HUFFMAN)
 
 
 def with_compressed_size(frame, position, header_bytes, size):

@@ -503,17 +503,21 @@ class Frame:
             self.trace.append(f"literals rle {regenerated}")
             return bytes([data[position]]) * regenerated, position + 1
 
+        # header faults in the order of their fields, ahead of the tree
+        if literals_type == LITERALS_TREELESS and self.huffman is None:
+            raise FrameError(ERR_HUFFMAN, "treeless literals with no earlier tree")
+        if streams == 4 and regenerated < 6:
+            raise FrameError(ERR_CORRUPT, "four streams with fewer than 6 literals")
         section_end = position + compressed
         if section_end > end:
             raise FrameError(ERR_CORRUPT, "compressed literals past the block")
+
         if literals_type == LITERALS_COMPRESSED:
             table, max_bits, tree_size, describe = read_huffman_tree(data, position, section_end)
             self.huffman = (table, max_bits)
             position += tree_size
             kind = "compressed " + describe
         else:
-            if self.huffman is None:
-                raise FrameError(ERR_HUFFMAN, "treeless literals with no earlier tree")
             table, max_bits = self.huffman
             kind = "treeless"
 
@@ -522,8 +526,6 @@ class Frame:
                 raise FrameError(ERR_CORRUPT, "empty Huffman stream")
             literals = huffman_stream(data[position:section_end], table, max_bits, regenerated)
         else:
-            if regenerated < 6:
-                raise FrameError(ERR_CORRUPT, "four streams with fewer than 6 literals")
             if position + 6 > section_end:
                 raise FrameError(ERR_CORRUPT, "jump table past the literals section")
             sizes = [int.from_bytes(data[position + 2 * k:position + 2 * k + 2], "little")
