@@ -43,7 +43,7 @@ def backward_stream(fields):
 
 # fse tables
 
-def normalize(frequencies, accuracy_log, low_probability=False):
+def normalize(frequencies, accuracy_log, low_probability=False, low_symbols=()):
     size = 1 << accuracy_log
     total = sum(frequencies)
     counts = [0] * len(frequencies)
@@ -51,7 +51,7 @@ def normalize(frequencies, accuracy_log, low_probability=False):
         if not frequency:
             continue
         share = frequency * size / total
-        if low_probability and frequency == 1:
+        if (low_probability and frequency == 1) or symbol in low_symbols:
             counts[symbol] = -1
         else:
             counts[symbol] = max(1, int(share + 0.5))
@@ -431,10 +431,12 @@ class Encoder:
                 for symbol in symbols:
                     frequencies[symbol] += 1
                 # symbols that no sequence uses but the distribution still counts
-                for symbol in options.get("unused", {}).get(kind, ()):
-                    if not frequencies[symbol]:
-                        frequencies[symbol] = 1
-                counts = normalize(frequencies, accuracy_log, options.get("low_probability", False))
+                spare = [symbol for symbol in options.get("unused", {}).get(kind, ()) if not frequencies[symbol]]
+                for symbol in spare:
+                    frequencies[symbol] = 1
+                low_symbols = spare if options.get("low_unused") else ()
+                counts = normalize(frequencies, accuracy_log, options.get("low_probability", False),
+                                   low_symbols)
                 descriptions += write_distribution(counts, accuracy_log)
                 self.tables[kind] = (model.build_decode_table(counts, accuracy_log), accuracy_log)
                 number = model.TABLE_COMPRESSED
@@ -567,7 +569,8 @@ TEXT_ALPHABET = (list(b" etaoinshrdlucmfwypvbgkjqxz")
 
 # workload frames
 
-def reference_frame(seed, slowest=False, literal_count=700, logs=(8, 7, 8), unused=(0, 0)):
+def reference_frame(seed, slowest=False, literal_count=700, logs=(8, 7, 8), unused=(0, 0),
+                    low_unused=False):
     rng = random.Random(seed)
     if slowest:
         alphabet = list(range(256))
@@ -595,7 +598,7 @@ def reference_frame(seed, slowest=False, literal_count=700, logs=(8, 7, 8), unus
     encoder = Encoder("single2")
     encoder.compressed_block(literals, list(zip(literal_lengths, match_lengths, offsets)),
                              last=True, weights="fse", streams=4, ll_log=logs[0], of_log=logs[1],
-                             ml_log=logs[2], unused=spare)
+                             ml_log=logs[2], unused=spare, low_unused=low_unused)
     return encoder.frame(), encoder
 
 
@@ -645,6 +648,12 @@ def workload_suite():
     suite.add("reference_logs_9_8_9", frame)
     frame, _ = reference_frame(202, slowest=True, logs=largest)
     suite.add("slowest_logs_9_8_9", frame, flags=FLAG_SLOWEST)
+
+    # tables that also count codes that no sequence uses, as 1 or as less than one
+    frame, _ = reference_frame(302, slowest=True, logs=largest, unused=(10, 30))
+    suite.add("slowest_logs_9_8_9_unused_codes", frame, flags=FLAG_SLOWEST)
+    frame, _ = reference_frame(310, slowest=True, logs=largest, unused=(10, 30), low_unused=True)
+    suite.add("slowest_logs_9_8_9_unused_codes_less_than_one", frame, flags=FLAG_SLOWEST)
     return suite
 
 
