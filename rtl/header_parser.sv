@@ -333,13 +333,11 @@ module header_parser
   logic [3:0] sequences_parse_error;
   logic fetch_over;
   logic sequences_fetch;
-  logic tree_ready;
   logic stream_sizes_bad;
 
   assign fetch_over = fetch_bounded && fetch_end > fetch_limit;
   assign sequences_fetch = fetch_return == SEQUENCES_FIRST || fetch_return == SEQUENCES_COUNT
                            || fetch_return == SEQUENCES_HEADER;
-  assign tree_ready = literals_type == LITERALS_TREELESS || huffman_seen;
   assign stream_sizes_bad = literals_four
                             ? stream_size[0] == 16'd0 || stream_size[1] == 16'd0 || stream_size[2] == 16'd0
                               || stream_begin[3] >= {5'd0, section_end}
@@ -359,24 +357,21 @@ module header_parser
       LITERALS_SIZE: begin
         if (regenerated_size > 20'd2048) begin
           literals_parse_error = ERR_CORRUPT;
+        end else if (literals_type == LITERALS_TREELESS && !table_valid) begin
+          literals_parse_error = ERR_HUFFMAN;
+        end else if (literals_four && regenerated_size < 20'd6) begin
+          literals_parse_error = ERR_CORRUPT;
         end
       end
       LITERALS_CHECK: begin
         if (section_end > {1'b0, block_end}) begin
           literals_parse_error = ERR_CORRUPT;
-        end else if (literals_type == LITERALS_TREELESS && !table_valid) begin
-          literals_parse_error = ERR_HUFFMAN;
         end else if (literals_type == LITERALS_COMPRESSED && compressed_size == 18'd0) begin
           literals_parse_error = ERR_CORRUPT;
         end
       end
       SEQUENCES_CHECK: begin
         sequences_parse_error = sequences_error;
-      end
-      TREE_WAIT: begin
-        if (tree_ready && literals_four && literals_size < 12'd6) begin
-          literals_parse_error = ERR_CORRUPT;
-        end
       end
       STREAM_CHECK: begin
         if (stream_sizes_bad) begin
