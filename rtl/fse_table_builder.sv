@@ -50,6 +50,7 @@ module fse_table_builder
     DEFAULT_LOAD,
     DESCRIBE,
     ZERO_RUN,
+    PREPARE,
     SEEK,
     SPREAD,
     WALK,
@@ -103,6 +104,8 @@ module fse_table_builder
   localparam logic [9:0] LESS_THAN_ONE = 10'h3FF;
 
   logic [9:0] symbol_counts [SYMBOLS];
+  logic [SYMBOLS-1:0] count_valid;
+  logic [SYMBOLS-1:0] normal_symbols;
   logic [5:0] symbol_total;
 
   logic        count_write;
@@ -117,7 +120,32 @@ module fse_table_builder
     end
   end
 
-  assign count_read = symbol_counts[INDEX_BITS'(count_read_index)];
+  // a symbol of a zero run is never written, so its count reads as zero
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == IDLE) begin
+      count_valid <= '0;
+      normal_symbols <= '0;
+    end else if (count_write && state != WALK) begin
+      count_valid[INDEX_BITS'(count_index)] <= 1'b1;
+      normal_symbols[INDEX_BITS'(count_index)] <= count_value != 10'd0 && count_value != LESS_THAN_ONE;
+    end
+  end
+
+  assign count_read = count_valid[INDEX_BITS'(count_read_index)] ? symbol_counts[INDEX_BITS'(count_read_index)]
+                                                                  : 10'd0;
+
+  // first symbol at or after a given one that has states in the spread, or symbol_total
+  function automatic logic [5:0] next_normal(input logic [SYMBOLS-1:0] normal, input logic [6:0] first,
+                                             input logic [5:0] total);
+    logic [5:0] found;
+    found = total;
+    for (int i = SYMBOLS - 1; i >= 0; i--) begin
+      if (normal[i] && 7'(i) >= first) begin
+        found = 6'(i);
+      end
+    end
+    return found;
+  endfunction
 
   // description bit reader, least significant bit first
   logic [95:0]  parse_bits;
@@ -152,9 +180,7 @@ module fse_table_builder
   logic [3:0]  threshold_log;
   logic [5:0]  symbol_index;
   logic        header_pending;
-  logic        previous_zero;
-  logic [1:0]  zeros_left;
-  logic        flag_pending;
+  logic [6:0]  zeros_end;
 
   logic [10:0] threshold;
   logic [10:0] small_limit;
@@ -184,6 +210,8 @@ module fse_table_builder
     end
   end
 
+  assign zeros_end = {1'b0, symbol_index} + {5'd0, parse_bits[1:0]};
+
   // parse step and bits used
   always_comb begin
     parse_used = 4'd0;
@@ -198,7 +226,7 @@ module fse_table_builder
         end else begin
           parse_used = threshold_log + 4'd1;
         end
-      end else if (state == ZERO_RUN && flag_pending) begin
+      end else if (state == ZERO_RUN) begin
         parse_step = 1'b1;
         parse_used = 4'd2;
       end
@@ -233,6 +261,8 @@ module fse_table_builder
 
   logic [8:0]  spread_position;
   logic [5:0]  cursor_symbol [2];
+  logic [5:0]  cursor_next [2];
+  logic [5:0]  cursor_following [2];
   logic [9:0]  cursor_left [2];
   logic        spread_merge;
 
@@ -250,7 +280,6 @@ module fse_table_builder
   logic        fetch_cursor;
   logic [5:0]  fetch_symbol;
   logic        fetch_end;
-  logic        fetch_normal;
   logic [5:0]  lower_symbol;
   logic [5:0]  upper_symbol;
 
@@ -293,20 +322,31 @@ module fse_table_builder
   // last state, and it is taken if that state is placed in this cycle.
   assign fetch_ahead = cursor_fetch == 2'b00;
   assign fetch_cursor = cursor_fetch[0] ? 1'b0 : cursor_fetch[1] ? 1'b1 : cursor_left[0] != 10'd1;
-  assign fetch_symbol = cursor_symbol[fetch_cursor] + {5'd0, fetch_ahead};
+  assign fetch_symbol = cursor_next[fetch_cursor];
   assign fetch_taken = !fetch_ahead || (cursor_consume[fetch_cursor] && cursor_left[fetch_cursor] == 10'd1);
 
   assign fetch_end = fetch_symbol == symbol_total;
-  assign fetch_normal = count_read != 10'd0 && count_read != LESS_THAN_ONE;
 
-  // walk, two reads then two writes for each pair of words
+  for (genvar c = 0; c < 2; c++) begin : g_following
+    assign cursor_following[c] = next_normal(normal_symbols, {1'b0, cursor_next[c]} + 7'd1, symbol_total);
+  end
+
+  // The spread leaves the symbols of table word w at address w - 2, so that the walk writes word w in the
+  // same cycle as it reads the symbols of word w + 2 from the same address, which returns the old data.
+  // Two reads of addresses 254 and 255 start it.
+  localparam logic [7:0] SPREAD_OFFSET = 8'd2;
+
   logic [1:0]  walk_phase;
+  logic        walk_writing;
   logic [7:0]  walk_word;
-  logic [5:0]  walk_symbol [2];
-  logic [5:0]  walk_upper_symbol [2];
-  logic        walk_slot;
+  logic [5:0]  walk_symbol;
+  logic [5:0]  walk_upper_symbol;
+  logic [7:0]  low_address;
+  logic [7:0]  spread_address;
 
-  assign walk_slot = walk_phase[0];
+  assign walk_writing = walk_phase == 2'd2;
+  assign low_address = low_position[7:0] - SPREAD_OFFSET;
+  assign spread_address = spread_position[7:0] - SPREAD_OFFSET;
 
   // table entries of the walk
   logic [5:0]  entry_symbol;
@@ -324,14 +364,14 @@ module fse_table_builder
   logic [8:0]  upper_entry_baseline;
   logic [31:0] upper_entry_word;
 
-  assign entry_symbol = walk_symbol[walk_slot];
+  assign entry_symbol = walk_symbol;
   assign entry_state = (count_read == LESS_THAN_ONE) ? 10'd1 : count_read;
   assign entry_bits = table_log - high_bit(entry_state);
   assign entry_shifted = entry_state << entry_bits;
   assign entry_baseline = 9'(entry_shifted - table_size);
   assign entry_word = {7'd0, entry_baseline, 4'd0, entry_bits, 2'd0, entry_symbol};
 
-  assign upper_entry_symbol = walk_upper_symbol[walk_slot];
+  assign upper_entry_symbol = walk_upper_symbol;
   assign upper_entry_state = (upper_read == LESS_THAN_ONE) ? 10'd1 : upper_read;
   assign upper_entry_bits = table_log - high_bit(upper_entry_state);
   assign upper_entry_shifted = upper_entry_state << upper_entry_bits;
@@ -341,7 +381,7 @@ module fse_table_builder
   always_comb begin
     case (state)
       WALK: count_read_index = entry_symbol;
-      SEEK: count_read_index = cursor_symbol[1];
+      SEEK: count_read_index = cursor_next[1];
       default: count_read_index = fetch_symbol;
     endcase
   end
@@ -360,11 +400,8 @@ module fse_table_builder
         count_write = parse_step && !header_pending;
         count_value = (value_decoded == 10'd0) ? LESS_THAN_ONE : value_decoded - 10'd1;
       end
-      ZERO_RUN: begin
-        count_write = !flag_pending && zeros_left != 2'd0 && symbol_index < 6'(SYMBOLS);
-      end
       WALK: begin
-        count_write = walk_phase[1];
+        count_write = walk_writing;
         count_index = entry_symbol;
         count_value = entry_state + 10'd1;
       end
@@ -402,7 +439,7 @@ module fse_table_builder
     // a symbol of the spread's lower half is never a less-than-one symbol, so both steps count on alike
     always_comb begin
       if (state == SPREAD || state == WALK) begin
-        upper_write = wide_table && (state == SPREAD ? spread_write : walk_phase[1]);
+        upper_write = wide_table && (state == SPREAD ? spread_write : walk_writing);
         upper_index = upper_read_index;
         upper_value = upper_entry_state + 10'd1;
       end else begin
@@ -437,22 +474,22 @@ module fse_table_builder
         table_write = 1'b1;
         table_write_data = WORD_BITS'({2'd0, parse_bits[5:0]});
       end
-      DEFAULT_LOAD, DESCRIBE, ZERO_RUN, SEEK: begin
+      DEFAULT_LOAD, DESCRIBE, ZERO_RUN, PREPARE, SEEK: begin
         table_enable = low_write;
         table_write = 1'b1;
-        table_address = low_position[7:0];
+        table_address = low_address;
         table_write_data = WORD_BITS'({26'd0, low_symbol}) << {low_position[8], 5'd0};
       end
       SPREAD: begin
         if (low_write) begin
           table_enable = 1'b1;
           table_write = 1'b1;
-          table_address = low_position[7:0];
+          table_address = low_address;
           table_write_data = WORD_BITS'({26'd0, low_symbol}) << {low_position[8], 5'd0};
         end else if (spread_write || spread_read) begin
           table_enable = 1'b1;
           table_write = spread_write;
-          table_address = spread_position[7:0];
+          table_address = spread_address;
           if (!wide_table) begin
             table_write_data = WORD_BITS'({26'd0, lower_symbol});
           end else if (upper_skipped) begin
@@ -464,8 +501,8 @@ module fse_table_builder
       end
       WALK: begin
         table_enable = 1'b1;
-        table_write = walk_phase[1];
-        table_address = walk_word + {7'd0, walk_slot};
+        table_write = walk_writing;
+        table_address = walk_writing ? walk_word : 8'd254 + {7'd0, walk_phase[0]};
         if (wide_table) begin
           table_write_data = WORD_BITS'({upper_entry_word, entry_word});
         end else begin
@@ -479,9 +516,9 @@ module fse_table_builder
 
   // walk capture
   always_ff @(posedge clk) begin
-    if (state == WALK && (walk_phase == 2'd1 || walk_phase == 2'd2)) begin
-      walk_symbol[walk_phase[1]] <= table_read_data[5:0];
-      walk_upper_symbol[walk_phase[1]] <= table_read_data[WORD_BITS-27:WORD_BITS-32];
+    if (state == WALK && walk_phase != 2'd0) begin
+      walk_symbol <= table_read_data[5:0];
+      walk_upper_symbol <= table_read_data[WORD_BITS-27:WORD_BITS-32];
     end
   end
 
@@ -530,9 +567,6 @@ module fse_table_builder
       parse_first <= 1'b0;
       parse_position <= 15'd0;
       header_pending <= 1'b0;
-      flag_pending <= 1'b0;
-      previous_zero <= 1'b0;
-      zeros_left <= 2'd0;
       remaining <= 10'd0;
       threshold_log <= 4'd0;
       symbol_index <= 6'd0;
@@ -547,6 +581,8 @@ module fse_table_builder
       spread_position <= 9'd0;
       cursor_symbol[0] <= 6'd0;
       cursor_symbol[1] <= 6'd0;
+      cursor_next[0] <= 6'd0;
+      cursor_next[1] <= 6'd0;
       cursor_left[0] <= 10'd0;
       cursor_left[1] <= 10'd0;
       walk_phase <= 2'd0;
@@ -617,7 +653,6 @@ module fse_table_builder
                   parse_word <= address[10:3];
                   parse_position <= {address, 3'b000};
                   header_pending <= 1'b1;
-                  previous_zero <= 1'b0;
                   symbol_index <= 6'd0;
                   first_half_states <= 9'd256;
                   low_orbit_step <= 9'(LOW_ORBIT_STRIDE);
@@ -663,7 +698,7 @@ module fse_table_builder
           symbol_index <= symbol_index + 6'd1;
           if (symbol_index == 6'(DEFAULT_SYMBOLS - 1)) begin
             symbol_total <= 6'(DEFAULT_SYMBOLS);
-            state <= SPREAD;
+            state <= PREPARE;
           end
         end
 
@@ -710,50 +745,44 @@ module fse_table_builder
                   state <= FAILED;
                 end else begin
                   done <= 1'b1;
-                  state <= wide_table ? SEEK : SPREAD;
+                  state <= PREPARE;
                 end
               end else if (symbol_index == 6'(SYMBOLS - 1)) begin
                 state <= FAILED;
               end else if (value_decoded == 10'd1) begin
-                flag_pending <= 1'b1;
                 state <= ZERO_RUN;
               end
             end
           end
 
-          if (state == ZERO_RUN) begin
-            if (flag_pending) begin
-              if (parse_step) begin
-                flag_pending <= 1'b0;
-                zeros_left <= parse_bits[1:0];
-                previous_zero <= parse_bits[1:0] == 2'd3;
-              end
-            end else if (zeros_left != 2'd0) begin
-              zeros_left <= zeros_left - 2'd1;
-              symbol_index <= symbol_index + 6'd1;
-              if (symbol_index >= 6'(SYMBOLS - 1)) begin
-                state <= FAILED;
-              end
-            end else if (previous_zero) begin
-              flag_pending <= 1'b1;
-            end else begin
+          // a repeat flag skips up to three symbols, whose counts read as zero, and a flag of 3 is followed
+          // by another
+          if (state == ZERO_RUN && parse_step) begin
+            symbol_index <= 6'(zeros_end);
+            if (parse_bits[1:0] != 2'd0 && zeros_end > 7'(SYMBOLS - 1)) begin
+              state <= FAILED;
+            end else if (parse_bits[1:0] != 2'd3) begin
               state <= DESCRIBE;
             end
           end
         end
 
-        // waits a cycle for the orbit count of a last less-than-one symbol
+        // both cursors start from the first symbol with states of its own, a cycle after the last count,
+        // which also lets the orbit count take a last less-than-one symbol
+        PREPARE: begin
+          cursor_next[0] <= next_normal(normal_symbols, 7'd0, symbol_total);
+          cursor_next[1] <= next_normal(normal_symbols, 7'd0, symbol_total);
+          state <= wide_table ? SEEK : SPREAD;
+        end
+
         SEEK: begin
-          if (!low_write) begin
-            if (!fetch_normal) begin
-              cursor_symbol[1] <= cursor_symbol[1] + 6'd1;
-            end else if ({1'b0, first_half_states} >= count_read) begin
-              first_half_states <= first_half_states - 9'(count_read);
-              cursor_symbol[1] <= cursor_symbol[1] + 6'd1;
-            end else begin
-              cursor_left[1] <= count_read - {1'b0, first_half_states};
-              state <= SPREAD;
-            end
+          cursor_next[1] <= cursor_following[1];
+          if ({1'b0, first_half_states} >= count_read) begin
+            first_half_states <= first_half_states - 9'(count_read);
+          end else begin
+            cursor_symbol[1] <= cursor_next[1];
+            cursor_left[1] <= count_read - {1'b0, first_half_states};
+            state <= SPREAD;
           end
         end
 
@@ -770,31 +799,26 @@ module fse_table_builder
             for (int c = 0; c < 2; c++) begin
               if (cursor_consume[c]) begin
                 cursor_left[c] <= cursor_left[c] - 10'd1;
-                if (cursor_left[c] == 10'd1) begin
-                  cursor_symbol[c] <= cursor_symbol[c] + 6'd1;
-                end
               end
             end
             if (fetch_taken) begin
+              cursor_symbol[fetch_cursor] <= fetch_symbol;
               if (fetch_end) begin
-                cursor_symbol[fetch_cursor] <= fetch_symbol;
                 cursor_left[fetch_cursor] <= CURSOR_DONE;
-              end else if (fetch_normal) begin
-                cursor_symbol[fetch_cursor] <= fetch_symbol;
-                cursor_left[fetch_cursor] <= count_read;
               end else begin
-                cursor_symbol[fetch_cursor] <= fetch_symbol + 6'd1;
-                cursor_left[fetch_cursor] <= 10'd0;
+                cursor_left[fetch_cursor] <= count_read;
+                cursor_next[fetch_cursor] <= cursor_following[fetch_cursor];
               end
             end
           end
         end
 
         WALK: begin
-          walk_phase <= walk_phase + 2'd1;
-          if (walk_phase == 2'd3) begin
-            walk_word <= walk_word + 8'd2;
-            if ({2'd0, walk_word} + 10'd2 >= (wide_table ? 10'd256 : table_size)) begin
+          if (!walk_writing) begin
+            walk_phase <= walk_phase + 2'd1;
+          end else begin
+            walk_word <= walk_word + 8'd1;
+            if ({2'd0, walk_word} + 10'd1 >= (wide_table ? 10'd256 : table_size)) begin
               state <= FINISH;
             end
           end
@@ -809,7 +833,7 @@ module fse_table_builder
         end
       endcase
 
-      if (state != SEEK && state != SPREAD) begin
+      if (state != PREPARE && state != SEEK && state != SPREAD) begin
         spread_merge <= 1'b0;
         spread_position <= 9'd0;
         cursor_symbol[0] <= 6'd0;
