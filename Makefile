@@ -14,28 +14,32 @@ PNR_DIR = $(BUILD)/pnr
 STAMP_DIR = $(BUILD)/stamps
 RTL_LIST ?= $(BUILD)/rtl.f
 
-# Release 1.5 is a full-mask revision built from the current sources with flow revision 1.5. Release 1.4,
-# also full-mask, is built from the sources of 1.4, of which the units that 1.5 changed keep a copy under
-# rtl/release_1_4, with flow revision 1.4 and the constraints of 1.4 (constraints/release_1_4). Release 1.3
+# Release 1.6 is a full-mask revision built from the current sources with flow revision 1.5. Release 1.5,
+# also full-mask, is built from the sources of 1.5, of which the units that 1.6 changed keep a copy under
+# rtl/release_1_5, with flow revision 1.5. Release 1.4, also full-mask, is built from the sources of 1.4, of
+# which the units that 1.5 changed keep a copy under rtl/release_1_4, with flow revision 1.4 and the
+# constraints of 1.4 (constraints/release_1_4). Release 1.3
 # is built from the sources of 1.3, of which the units that 1.4 changed keep a copy under rtl/release_1_3,
 # with flow revision 1.3. Release 1.2 is a metal-only change of release 1.1: its base layers are built from
 # the sources of 1.1, of which the register bank keeps a copy under rtl/release_1_1, with flow revision 1.1,
 # and the patch stage maps the changes of the sources of 1.3 onto the spare cells. RELEASE=1.1 builds
 # release 1.1 itself. Releases 1.1 to 1.4 take the functional constraints of 1.4.
-RELEASE ?= 1.5
+RELEASE ?= 1.6
 BASE_RTL_LIST = $(BUILD)/rtl_base.f
 BASE_RTL_KEPT = register_bank
 RTL_1_3_LIST = $(BUILD)/rtl_1_3.f
 RTL_1_3_KEPT = sram_256x64 sram_256x128 sram_256x32 sram_128x64_1r1w sequence_queue sequence_executor zstd_decoder
+RTL_1_5_LIST = $(BUILD)/rtl_1_5.f
+RTL_1_5_KEPT = fse_table_builder header_parser
 RTL_1_4_LIST = $(BUILD)/rtl_1_4.f
 RTL_1_4_KEPT = fse_table_builder header_parser huffman_table_builder zstd_decoder
 NEW_SYNTH_DIR = $(BUILD)/synth_1_2
-SYNTH_RTL_LIST = $(if $(filter 1.5,$(RELEASE)),$(RTL_LIST),$(if $(filter 1.4,$(RELEASE)),$(RTL_1_4_LIST),$(if $(filter 1.3,$(RELEASE)),$(RTL_1_3_LIST),$(BASE_RTL_LIST))))
-export FLOW_REVISION = $(if $(filter 1.5 1.4 1.3,$(RELEASE)),$(RELEASE),1.1)
-export FUNC_SDC = $(if $(filter 1.5,$(RELEASE)),constraints/func.sdc,constraints/release_1_4/func.sdc)
+SYNTH_RTL_LIST = $(if $(filter 1.6,$(RELEASE)),$(RTL_LIST),$(if $(filter 1.5,$(RELEASE)),$(RTL_1_5_LIST),$(if $(filter 1.4,$(RELEASE)),$(RTL_1_4_LIST),$(if $(filter 1.3,$(RELEASE)),$(RTL_1_3_LIST),$(BASE_RTL_LIST)))))
+export FLOW_REVISION = $(if $(filter 1.6,$(RELEASE)),1.5,$(if $(filter 1.5 1.4 1.3,$(RELEASE)),$(RELEASE),1.1))
+export FUNC_SDC = $(if $(filter 1.6 1.5,$(RELEASE)),constraints/func.sdc,constraints/release_1_4/func.sdc)
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 
-# the stage that is signed off: the routed and repaired layout of releases 1.5, 1.4, 1.3 and 1.1, or the
+# the stage that is signed off: the routed and repaired layout of releases 1.6 to 1.3 and 1.1, or the
 # patch of 1.2
 TOP = $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch,$(PNR_DIR)/eco)
 CHAIN_LIST = $(PNR_DIR)/$(if $(filter 1.1,$(RELEASE)),global_place,$(if $(filter 1.2,$(RELEASE)),patch,cts_func))_chains.tsv
@@ -62,8 +66,10 @@ endef
 $(BUILD)/rtl.f: design.json
 	@mkdir -p $(dir $@)
 	tclsh scripts/design_files.tcl design.json > $@
-$(RTL_1_4_LIST): $(BUILD)/rtl.f Makefile
-	sed $(foreach unit,$(RTL_1_4_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_4/$(unit).sv#') $< > $@
+$(RTL_1_5_LIST): $(BUILD)/rtl.f Makefile
+	sed $(foreach unit,$(RTL_1_5_KEPT),-e 's#^rtl/$(unit)\.sv$$#rtl/release_1_5/$(unit).sv#') $< > $@
+$(RTL_1_4_LIST): $(RTL_1_5_LIST) Makefile
+	sed $(foreach unit,$(RTL_1_4_KEPT),-e 's#^rtl/\(release_1_5/\)\{0,1\}$(unit)\.sv$$#rtl/release_1_4/$(unit).sv#') $< > $@
 $(RTL_1_3_LIST): $(RTL_1_4_LIST) Makefile
 	sed $(foreach unit,$(RTL_1_3_KEPT),-e 's#^rtl/\(release_1_4/\)\{0,1\}$(unit)\.sv$$#rtl/release_1_3/$(unit).sv#') $< > $@
 $(BASE_RTL_LIST): $(RTL_1_3_LIST) Makefile
@@ -410,7 +416,8 @@ $(PNR_DIR)/patch_area.png: $(PNR_DIR)/patch.odb scripts/picture.tcl
 signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(PNR_DIR)/patch_area.png) $(BUILD)/pin_table.rst \
 		$(if $(filter 1.3,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.2-layout) \
 		$(if $(filter 1.4,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.3-layout) \
-		$(if $(filter 1.5,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.4-layout)
+		$(if $(filter 1.5,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.4-layout) \
+		$(if $(filter 1.6,$(RELEASE)),$(PNR_DIR)/clock_tree.png $(PNR_DIR)/scan_chains.png release-1.5-layout)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter-out build,$(BUILD)),-D build=$(BUILD)) \
 		--out $(BUILD)/signoff/zstd_decoder || status=1; \
@@ -419,7 +426,7 @@ signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(P
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(TOP).gds || status=1; \
 	INPUT=$(TOP) SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/clock_skew.tcl || status=1; \
 	INPUT=$(TOP) SPEF=$(PNR_DIR)/final.spef $(LAYOUT) scripts/power_grid.tcl || status=1; \
-	$(if $(filter 1.5,$(RELEASE)),$(MAKE) --no-print-directory crossings || status=1;) \
+	$(if $(filter 1.6 1.5,$(RELEASE)),$(MAKE) --no-print-directory crossings || status=1;) \
 	SCAN_SHIFT_DIR=$(BUILD)/scan_shift scripts/scan_shift.sh $(PNR_DIR)/final.v $(CHAIN_LIST) \
 		|| status=1; \
 	scripts/x_check.sh || status=1; \
@@ -428,9 +435,10 @@ signoff: views $(PNR_DIR)/route.png $(TOP).png $(if $(filter 1.2,$(RELEASE)),$(P
 	$(MAKE) --no-print-directory check-model || status=1; \
 	exit $$status
 
-# Releases 1.1 to 1.4 as they were signed off, with their GDS and hand-off views, each in a build folder of
-# its own. Release 1.5 keeps the pins and outline of 1.4, and sign-off compares them with 1.4's layout.
+# Releases 1.1 to 1.5 as they were signed off, with their GDS and hand-off views, each in a build folder of
+# its own. Release 1.6 keeps the pins and outline of 1.5, and sign-off compares them with 1.5's layout.
 .PHONY: release-1.1 release-1.2 release-1.2-layout release-1.3 release-1.3-layout release-1.4 release-1.4-layout
+.PHONY: release-1.5 release-1.5-layout
 release-1.1:
 	$(MAKE) RELEASE=1.1 BUILD=$(BUILD)/release_1_1 TECH_DIR=$(TECH_DIR) views
 release-1.2:
@@ -445,6 +453,10 @@ release-1.4:
 	$(MAKE) RELEASE=1.4 BUILD=$(BUILD)/release_1_4 TECH_DIR=$(TECH_DIR) views
 release-1.4-layout:
 	$(MAKE) RELEASE=1.4 BUILD=$(BUILD)/release_1_4 TECH_DIR=$(TECH_DIR) eco
+release-1.5:
+	$(MAKE) RELEASE=1.5 BUILD=$(BUILD)/release_1_5 TECH_DIR=$(TECH_DIR) views
+release-1.5-layout:
+	$(MAKE) RELEASE=1.5 BUILD=$(BUILD)/release_1_5 TECH_DIR=$(TECH_DIR) eco
 
 # picture of the placed design
 $(PNR_DIR)/place.png: $(PNR_DIR)/place.odb scripts/picture.tcl

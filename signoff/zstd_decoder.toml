@@ -10,12 +10,12 @@ synth = "$build/synth/zstd_decoder.v"
 def = "$build/pnr/eco.def"
 gds = "$build/pnr/eco.gds"
 
-# Release 1.5 is a new layout with the ports, pins, pin order and outline of release 1.4, whose layout the
-# same run rebuilds (make release-1.4-layout).
+# Release 1.6 is a new layout with the ports, pins, pin order and outline of release 1.5, whose layout the
+# same run rebuilds (make release-1.5-layout).
 [frozen]
-start = "$build/release_1_4/pnr/eco.def"
+start = "$build/release_1_5/pnr/eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 changes the FSE table builders, the header parser's error order and the crossing constraints, and with them cells, placement, clock trees and routing, and keeps the block's boundary for the chip"
+reason = "release 1.6 changes the FSE table builders and the header parser's order of the literals header checks, and with them cells, placement, clock trees and routing, and keeps the block's boundary for the chip"
 
 [[macro]]
 name = "fakeram_256x64"
