@@ -228,7 +228,8 @@ Writes honour ``s_axil_wstrb``.
      - RO
      - 0
      - Cycles from the first beat to the last literal of stream 0 written
-       (first block, 0 if the frame failed before it). Frames that differ
+       (first block, 0 if the frame failed before it; not specified for a
+       first block without literals). Frames that differ
        only in the symbols of streams 1 to 3 read the same value, under the
        conditions of the Specification, section Stream 0 timing
    * - 0x03C

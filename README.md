@@ -187,9 +187,7 @@ the case (the interface's row "FSE description past the end of the block:
 10" can be read either way); a frame whose literals section is read as a
 tree description that cannot run past the section, as in a treeless block
 whose type is changed to compressed, gives 9 in both, so that kind of frame
-tests the tree check and not the section bound; STREAM0_CYCLES reads a
-nonzero value for a first block with no literals (Interface, Registers
-states only the failed frame's 0); the mutants' control survivors 99, 103
+tests the tree check and not the section bound; the mutants' control survivors 99, 103
 and 113 have reasons from reading the RTL, not proofs (`runs/mutants.rst`).
 Noted from earlier releases and unchanged: the clock muxes stand where the
 tree builder moves them, in the middle of their sinks; the memories' views
