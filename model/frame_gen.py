@@ -1120,6 +1120,7 @@ def errors_suite():
     literals_header_cases(suite)
     header_order_cases(suite)
     plain_truncation_cases(suite)
+    high_offset_table_cases(suite)
     return suite
 
 
@@ -1758,6 +1759,56 @@ def plain_truncation_cases(suite):
     first_end = two.marks[0]["end"]
     for cut in (1, 100):
         suite.add(f"plain_truncation_first_block_{cut}_before_end", bad[:first_end - cut], model.ERR_TRUNCATED)
+
+
+# lowest counted code, accuracy log, codes counted above it
+HIGH_OFFSET_TABLES = [
+    (16, 5, (24,)),
+    (17, 6, (25,)),
+    (18, 7, (26,)),
+    (19, 8, (27,)),
+    (20, 5, (21, 28)),
+    (21, 6, (29,)),
+    (22, 7, (23, 30)),
+    (23, 8, (31,)),
+    (24, 6, (25, 31)),
+    (27, 5, (30,)),
+    (30, 8, (31,)),
+    (31, 7, ()),
+]
+
+# the same, then the offset code of each sequence
+HIGH_OFFSET_ORDERS = [
+    (16, 6, (24,), (24, 16)),
+    (17, 8, (20, 27), (27, 17, 20)),
+]
+
+
+def high_offset_table_cases(suite):
+    """Transmitted offset tables that count only codes 16 to 31, each frame failing on its first offset."""
+    rng = random.Random(520)
+    tables = {"ll": "predefined", "of": "compressed", "ml": "predefined"}
+    groups = [(first, log, extra, (first,)) for first, log, extra in HIGH_OFFSET_TABLES]
+    groups += HIGH_OFFSET_ORDERS
+
+    # codes 0 to 15 have no states, so the spread must start at the first counted code
+    for first, log, extra, order in groups:
+        sequences = []
+        for code in order:
+            value = (1 << code) | rng.getrandbits(code)
+            sequences.append((rng.randint(1, 24), rng.randint(3, 20), value - 3, value))
+        literal_count = sum(sequence[0] for sequence in sequences) + rng.randint(0, 8)
+        literals = bytes(rng.randint(0x41, 0x5A) for _ in range(literal_count))
+        unused = [code for code in extra if code not in order]
+
+        encoder = Encoder("single2")
+        encoder.compressed_block(literals, sequences, last=True, literals_type="raw", tables=tables,
+                                 of_log=log, unused={"of": unused})
+        codes = "_".join(str(code) for code in (first,) + extra)
+        name = f"offset_table_{codes}_log_{log}"
+        if len(order) > 1:
+            name += "_sequences_" + "_".join(str(code) for code in order)
+        suite.add(name, encoder.frame(), model.ERR_OFFSET)
 
 
 def offsets_suite():
