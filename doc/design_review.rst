@@ -75,8 +75,9 @@ Findings
      - serious
      - The schedule is derived again along the critical path, with the sort
        at eight symbols a cycle and the buffer's readers ahead of the writer.
-       The slowest frame ends near cycle 1,320. ``COPY_BYTES`` below 8 is
-       taken only if the workload run meets the target with it.
+       The slowest frame ends near cycle 1,410 (Frame schedule).
+       ``COPY_BYTES`` below 8 is taken only if the workload run meets the
+       target with it.
      - ``+test=workload``, which prints ``FIGURE frame_cycles`` and the
        intermediate cycle counts at the chosen ``COPY_BYTES``, read by sign-off as
        ``bench_frame_cycles`` against 1,500
@@ -631,8 +632,34 @@ what became of them are below.
      - Two spread cursors write a whole word of a 512-state table in each
        cycle, less-than-one states are written as they are decoded, and a
        second counter for each symbol lets one walk pass write both halves
-       of a word. A 512-state build takes 800 to 850 cycles and a 256-state
-       build 790 to 830, and such frames end within 1,430 cycles (Frame
-       schedule).
+       of a word (Frame schedule).
      - ``+test=formats`` (tables at logs 9, 8 and 9, with and without
        less-than-one states) and the latency of ``+test=workload``
+   * - 45
+     - A slowest frame of the class whose tables at accuracy logs 9, 8 and
+       9 also count codes that no sequence uses ends 1,517 cycles after its
+       first beat against the target of 1,500. Each builder's walk read and
+       wrote every word in two cycles, each repeat flag's zero symbols took
+       a cycle apiece, and each symbol of count zero or less than one cost
+       the spread a cycle, so the match length build ended near cycle 1,070.
+     - major
+     - The spread leaves each word's symbols two addresses lower, so the
+       walk writes a word in the cycle in which the same address returns the
+       symbols of the word two ahead. A repeat flag skips its zero symbols
+       in one cycle, and the spread's cursors move straight to the next
+       symbol with states of its own. The builds now end by cycle 810 and
+       such frames within 1,410 cycles (Frame schedule).
+     - The latency of ``+test=workload``, whose suite holds two such frames,
+       one with the unused codes at less than one
+   * - 46
+     - A treeless literals section with no earlier tree whose
+       Compressed_Size runs past the block reports 14, and four streams with
+       1 to 5 literals ahead of a faulty tree description report 9, against
+       the order of the header's fields (Interface, Error precedence). The
+       section's end was checked before the treeless case, and the stream
+       count only once the tree was built.
+     - minor
+     - The header parser checks the treeless case and the stream count
+       right after the regenerated size, ahead of the section's end, and the
+       reference model in the same order.
+     - ``+test=errors`` (28 frames of the two cases)

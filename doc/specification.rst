@@ -110,7 +110,7 @@ Units and pipeline
      - ``fse_table_builder``
      - Expand a predefined, RLE or transmitted distribution into a decoding
        table, spreading one state a cycle (two in a 512-state table) and
-       walking one word every two cycles, or keep the table in repeat mode
+       walking one word a cycle, or keep the table in repeat mode
    * - Sequence decoder
      - ``sequence_decoder``
      - Reads the sequence bitstream backward, retires one sequence every two
@@ -340,7 +340,8 @@ length, offset and match length tables).
 The slowest frame of the class has 255 Huffman weights, the most that a tree
 description can carry, and puts all of stream 0's literals into its first
 sequence. Its critical path runs through the Huffman build, stream 0 and the
-remaining sequences.
+remaining sequences. The cycles in the table are those of the slowest frames
+in the testbench's workload run.
 
 .. list-table::
    :header-rows: 1
@@ -348,66 +349,74 @@ remaining sequences.
    * - Step on the critical path
      - Cycles from the first beat
      - Derivation
-   * - Headers and the weights' distribution read
-     - 0 to 15
+   * - Headers read
+     - 0 to 34
      - The frame header (7 bytes for a single segment with a 2-byte content
        size), the block header (3) and the literals section header (3) are in
-       the first beat, and the tree description starts at byte 13
+       the first beat, and the header parser reads them from the input buffer
+       in turn. The tree description starts at byte 13
    * - Weights' FSE table built
-     - 15 to 50
-     - 64 states (accuracy log 6 at most) at two a cycle. Meanwhile the rest
-       of the tree description, at most 128 bytes, arrives with the fifth
-       beat near cycle 20
+     - 34 to 108
+     - 64 states (accuracy log 6 at most), spread and ranked at two a cycle.
+       Meanwhile the rest of the tree description, at most 128 bytes,
+       arrives
    * - Weights decoded
-     - 50 to 305
+     - 108 to 364
      - One weight a cycle, 255 at most
    * - Symbols sorted by weight
-     - 305 to 340
-     - 256 symbols at eight a cycle
+     - 364 to 382
+     - 256 symbols at eight a cycle, then the weight bounds
    * - Huffman tables filled
-     - 340 to 600
+     - 382 to 640
      - 256 words of 128 bits, one a cycle, to both tables at once
    * - Stream 0 decoded
-     - 600 to 950
-     - S = 175 literals at one every two cycles. Streams 1 to 3 finish at the
-       same time
+     - 640 to 1,010
+     - S = 175 literals at about one every two cycles. Streams 1 to 3
+       finish at the same time
    * - Remaining 119 sequences executed
-     - 950 to 1,310
-     - They carry 525 literals and at most 1,348 match bytes, or about 4
-       literals and 11 match bytes each. At 8 bytes a cycle that is one cycle of
-       literals and two of match, about three cycles a sequence
+     - 1,010 to 1,405
+     - They carry 525 literals and 1,348 match bytes, or about 4 literals
+       and 11 match bytes each. At 8 bytes a cycle that is one cycle of
+       literals and two of match, and with the waits for window reads 3.2 to
+       3.3 cycles a sequence
    * - Last output beat
-     - 1,320
+     - 1,393 to 1,409
      - Packing and the output register
 
-The slowest frame thus ends near cycle 1,320 and keeps about 12% of the
-budget in reserve.
+The slowest frame thus ends about 1,410 cycles after its first beat and keeps
+about 6% of the budget in reserve. The sequence tables are built off this
+path and are ready well before stream 0 ends.
 
-Off the critical path, the input buffer is full by about cycle 160, because
-the frame compresses to about 1,100 bytes (35 beats) and readers of the buffer
-delay the writer. The sequences section header sits after the literals, near
-byte 650 in the reference frame, so the FSE builds begin near cycle 100. Each
-builder starts when the one before it has decoded its description, so the
-three builds overlap and the match length build ends last.
+The input buffer is written at 8 bytes a cycle, and its readers come ahead of
+the writer. The sequences section header sits after the literals, near byte
+650, so the FSE builds begin near cycle 95. Each builder starts when the one
+before it has decoded its description, so the three builds overlap and the
+match length build ends last.
 
-A build decodes its description at one symbol a cycle, spreads the symbols
-over the states in the format's order and then walks the states in order,
-replacing each symbol with its table entry. The memory has a single port, so
-the walk reads and writes each word once, in two cycles. A table of up to 256
-states holds one state a word, and its spread writes one state a cycle. A
-512-state table holds states s and s + 256 in one word, and steps k and k +
-256 of the spread order fall on such a pair, because the step is odd. Two
-cursors, one for each half of the spread order, therefore write a whole word a
-cycle without reading it. The second cursor's first symbol is found before the
-spread, from the number of less-than-one positions among the first 256 steps,
+A build decodes its description at one symbol a cycle, with one cycle for
+each repeat flag of a run of zero counts, spreads the symbols over the
+states in the format's order and then walks the states in order, replacing
+each symbol with its table entry. The memory has a single port, and a read
+of the word that is written in the same cycle returns the old word. The
+spread leaves the symbols of table word w at address w - 2, so the walk
+writes word w in the same cycle as it reads the symbols of word w + 2, one
+word a cycle after two reads to start.
+
+A table of up to 256 states holds one state a word, and its spread writes
+one state a cycle. A 512-state table holds states s and s + 256 in one word,
+and steps k and k + 256 of the spread order fall on such a pair, because the
+step is odd. Two cursors, one for each half of the spread order, therefore
+write a whole word a cycle without reading it. The second cursor's first
+symbol is found before the spread, one symbol with states of its own a
+cycle, from the number of less-than-one positions among the first 256 steps,
 which is counted as the description is decoded. Less-than-one states are
 written as they are decoded, and a step of a 512-state table that meets one
-reads the word before writing it. The walk of a 512-state table keeps a second
-counter for each symbol, loaded with the symbol's count plus its states in the
-lower half, so that one pass writes both halves of each word. A cursor fetches
-the count of its next symbol with the last state of the current one, so a
-symbol change costs a cycle only where the next symbol has no states of its
-own in the spread or both cursors change symbol at once.
+reads the word before writing it. The walk of a 512-state table keeps a
+second counter for each symbol, loaded with the symbol's count plus its
+states in the lower half, so that one pass writes both halves of each word.
+Each cursor holds the next symbol that has states of its own, so a symbol of
+count zero or less than one costs the spread no cycle, and a symbol change
+costs a cycle only where both cursors change symbol at once.
 
 .. list-table::
    :header-rows: 1
@@ -415,35 +424,37 @@ own in the spread or both cursors change symbol at once.
    * - Table
      - Spread cycles
      - Walk cycles
-     - Build from its start
+     - Build from its start (workload run)
    * - N states, N up to 256
-     - N, plus one for each symbol of count zero or less than one and one for
-       each less-than-one state
-     - 2N
-     - 790 to 830 at N = 256
+     - N + 2, plus one for each less-than-one state
+     - N + 2
+     - 278 to 280 at N = 128, 534 to 561 at N = 256
    * - 512 states
-     - 256, plus one for each symbol before the second cursor's first, one
-       for each symbol of count zero or less than one and one for each
-       less-than-one state
-     - 512
-     - 800 to 850
+     - 258, plus one for each symbol before the second cursor's first and
+       one for each less-than-one state
+     - 258
+     - 549 to 604
 
-With the largest accuracy logs that the format allows (9 for literal length
-and match length, 8 for offset) the builds begin near cycles 105, 140 and
-160 and end near cycles 920, 930 and 960 to 1,010. A frame of the class with
-these tables therefore starts its sequences near cycle 1,000 and, at about
-three cycles for each of 120 sequences, ends near cycle 1,360. Such frames
-end 1,363 to 1,401 cycles after their first beat with the reference frame's
-literals and 1,423 to 1,428 with the slowest frame's, which keeps about 5%
-of the budget in reserve. The sequence decoder retires a sequence every two
+A description takes one cycle a symbol, at most 36, 32 and 53, one for each
+repeat flag and a few for input words, and the cursors take one cycle to
+start. With the largest accuracy logs that the format allows (9 for literal
+length and match length, 8 for offset) the builds of the workload run begin
+near cycles 95 to 120, 125 to 165 and 140 to 210 and end by cycle 810, and
+the first sequence reaches the executor by cycle 825. The latest match
+length build of the class follows from the same counts. Literals coded at
+11 bits put the sequences section header near byte 1,110 and cycle 150, the
+three descriptions with a zero count before every second symbol take about
+220 cycles, and the seek and the spread's extra cycles together come to at
+most one for each of the 53 symbols, so that build ends near cycle 940,
+still ahead of stream 0. The sequence decoder retires a sequence every two
 cycles, faster than the executor uses them, so it runs ahead until the queue
 is full and never limits the frame.
 
 The reference frame of the class has about 128 weights and its literals
-spread evenly over the sequences. Its Huffman tables are full near cycle 470,
-and stream 0 ends near cycle 820. The executor follows stream 0 through the
-first 30 or so sequences and completes the other 90 at about three cycles
-each, so the reference frame ends near cycle 1,100.
+spread evenly over the sequences. Its Huffman tables are full near cycle 513,
+and stream 0 ends near cycle 885. The executor follows stream 0 through the
+first 30 or so sequences and completes the rest at about three cycles each,
+so the reference frame ends 1,199 to 1,222 cycles after its first beat.
 
 The testbench's workload run sends reference frames and slowest frames of
 the class back to back and prints ``FIGURE frame_cycles N``, the longest
@@ -1059,7 +1070,7 @@ latency target.
 
 The design is above 48,000 placed instances at every value, so the smallest
 value that meets the latency target was wanted. At 4 the workload run
-measured 1,665 cycles, which misses 1,500, so ``COPY_BYTES`` is 8 (1,443
+measured 1,665 cycles, which misses 1,500, so ``COPY_BYTES`` is 8 (1,409
 cycles).
 
 Size
