@@ -244,3 +244,27 @@ reason that reading the RTL gives (none of these was proved):
        first; the mutant's errors run passed.
 
 The whole run's count, with the final suites, is in ``signoff_1_5.rst``.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the FSE table builder and the header parser, so the
+draw moved again. ``signoff run --only lock,design,bench,coverage,mutants
+-j 6`` on the sources of commit dc1a99f caught 25 of 30, one short of the
+bar. The new survivor, 22, forces bit 3 in the offset builder's search for
+the first symbol with states, which changes the table only where that
+symbol is a code from 16 to 23 (``closure_1_6.rst``). The errors suite
+gained frames whose offset tables count only codes of 16 and above (commit
+86bf7f4). The same command on the sources of commit cd5f401 gave:
+
+.. code-block:: text
+
+   all:     26 of 30 caught (87%; bar 85%), 3 more proved equivalent
+   control: 17 of 20 caught (85%; bar 70%), 3 more proved equivalent,
+            2 set aside by the command's rule and drawn again
+
+Survivor 22 is caught in the errors run. The survivors 5, 7, 12 and 31 are
+release 1.5's 5, 7, 12 and 29 under the same or a new number, with the
+reasons given above. Of the control survivors, 100 is release 1.5's 99, 104
+its 103 and 114 its 113, with the reasons in the table above; none was
+proved.
