@@ -509,9 +509,10 @@ Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
      - 2.5 ns
      - 2.5 ns
 
-``irq`` leaves the block from a flip-flop of ``lite_clk`` through the port's
-output buffer (from release 1.2; in release 1.1 it came through gates from
-several registers), so its output delay is met by a clock-to-output path and
+``irq`` leaves the block from a flip-flop of ``lite_clk`` through buffers
+only, the port's output buffer and in release 1.6 a hold buffer in front of
+it (from release 1.2; in release 1.1 it came through gates from several
+registers), so its output delay is met by a clock-to-output path and
 the timing models give it a clock-to-output arc of ``lite_clk``. Its value in
 each ``lite_clk`` cycle is that of release 1.1 but for the first cycle of a
 reset, where it falls one cycle later, and it holds its level

@@ -1,9 +1,10 @@
 """Check in a flat structural Verilog netlist that an output port comes straight from a register.
 
-The port's net must have exactly one driver. That driver is either a flip-flop output, or a buffer or
-inverter whose input net has exactly one driver that is a flip-flop output. Cells are told apart by
-their ASAP7 names only: a buffer or inverter is a cell whose name starts with BUF or INV, and a
-flip-flop is one whose name starts with SDFH or DFF, seen at its pin Q or QN. Output pins of ASAP7
+The port's net must have exactly one driver. That driver is either a flip-flop output, or the last of
+a chain of buffers and inverters, at most CHAIN_LIMIT long, in which every net has exactly one driver and
+the first cell's input is a flip-flop output. Cells are told apart by their ASAP7 names only: a buffer or
+inverter is a cell whose name starts with BUF, INV or HB (the hold buffers), and a flip-flop is one whose
+name starts with SDFH or DFF, seen at its pin Q or QN. Output pins of ASAP7
 cells are taken to be Y, Q, QN, CON, SN, GCLK, H and L. An assign joins its two sides into one net.
 
 With --clock, that input port must also be among the ports in the fan-in cone of the flip-flop's CLK
@@ -24,11 +25,12 @@ import traceback
 
 ASAP7_CELL = re.compile(r".+_ASAP7_75t_(R|L|SL|SRAM)$")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
-BUFFER_CELL = re.compile(r"(BUF|INV)")
+BUFFER_CELL = re.compile(r"(BUF|INV|HB)")
 FLOP_CELL = re.compile(r"(SDFH|DFF)")
 FLOP_PINS = {"Q", "QN"}
 KINDS = {"name": "name", "escaped": "escaped name", "number": "number"}
 CLOCK_CONE = 2000
+CHAIN_LIMIT = 8
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\)|`timescale[^\n]*)
@@ -438,8 +440,8 @@ def check(design, port, clock):
             break
         if not BUFFER_CELL.match(cell):
             return chain, f"{name} ({cell}) is neither a flip-flop nor a buffer or inverter"
-        if len(chain) == 2:
-            return chain, f"a second buffer or inverter, {name} ({cell})"
+        if len(chain) > CHAIN_LIMIT:
+            return chain, f"more than {CHAIN_LIMIT} buffers or inverters, the last {name} ({cell})"
         bit = design.input_of(name)
     if clock:
         sources, problem, size = trace_clock(design, name)

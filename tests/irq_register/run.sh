@@ -19,7 +19,10 @@ while read -r sample lef expected verdict; do
     fi
 done <<'LIST'
 buffer_from_flop.v - 0 pass
-two_buffers.v - 1 FAIL
+two_buffers.v - 0 pass
+hold_buffer.v - 0 pass
+gate_in_chain.v - 1 FAIL
+buffer_loop.v - 1 FAIL
 core_clock.v - 1 FAIL
 positional_pins.v - 2 can't check
 gate_to_memory.v sample_ram.lef 1 FAIL

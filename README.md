@@ -131,7 +131,7 @@ macros rest on their typical-only views and are estimates.
 | Clock gating | idle units, memories and register banks gated | 43 gates (9 of units, 34 of memories and register banks); the clock gating check of `make assertions` covers each of them in the twelve runs | met |
 | Scan shift | 100 MHz, 8 chains | setup +4.53 ns; all 8 chains flush, one lockup latch, no memory enabled | met |
 | Port budgets | 560 ps in, 500 ps out, 1.25 ns AXI4-Lite | inside `slack` and `sdc`, both pass | met |
-| `irq` | from a register of `lite_clk` (Design review, finding 21) | the `irq_n` flip-flop through its port buffer (`check_irq_register.py`) | met |
+| `irq` | from a register of `lite_clk` (Design review, finding 21) | the `irq_n` flip-flop through a hold buffer and its port buffer (`check_irq_register.py`) | met |
 | ID register | 0x5A440101 | read by the bench | met |
 | Frame latency | 1,500 cycles, every frame of the class | 1,418 (`bench_frame_cycles`, tables at logs 8/7/8 and 9/8/9; 1,443) | met |
 | SLVT share | at most 32% of cells | 3.9% of the final netlist (3.3%) | met |
