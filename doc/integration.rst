@@ -152,9 +152,10 @@ cells of group 02 for the ``irq`` register and the ID value
 (``runs/patch_1_2.rst``). Release 1.3 is a new full-mask layout of the same
 sources, in which those functions are ordinary logic, so all 756 spare cells
 are free again in their groups, each on its tie net. Release 1.4 is a new
-full-mask layout with the clock gates, and release 1.5 one with the new FSE
-table builders and error order. Both keep the same 756 spare cells free in
-the same groups and places.
+full-mask layout with the clock gates, release 1.5 one with the new FSE
+table builders and error order, and release 1.6 one with the faster FSE
+table builders. All three keep the same 756 spare cells free in the same
+groups and places.
 
 Power
 -----
@@ -184,17 +185,18 @@ and the requirements share the chip's limit out between the levels, so the
 chip's budget must give this block 3% and hold its own drop to the rest.
 
 The power and drop figures are those of the whole sign-off run of release
-1.5, commit ec38c13, from a clean checkout (record Whole sign-off run of
-release 1.5), and they are estimates, because the SRAM views are
-characterized at the typical corner only. In that run the block drew
-45.71 mW in the workload run at the typical corner, 34.04 mW of it in the
-macros, 2.92 mW in the clock tree and 6.93 mW in the registers, which makes
-about 1.5 W for 32 copies running the workload at once. Each memory is
+1.6 (record Whole sign-off run of release 1.6), and they are estimates,
+because the SRAM views are characterized at the typical corner only. In
+that run the block drew 45.45 mW in the workload run of eight frames at the
+typical corner, which makes about 1.5 W for 32 copies running the workload
+at once. In release 1.5, on six frames, 34.04 of its 45.71 mW were drawn in
+the macros, 2.92 mW in the clock tree and 6.93 mW in the registers; that
+split was not taken again for release 1.6. Each memory is
 clocked only in the cycles in which it is read or written, and the
 memories' views charge their clock power at every edge, so the figure rests
 on that property of the views, and a workload that uses the memories more
-draws more. The worst rail dropped 10.1 mV (1.44%, VDD) in sign-off's
-analysis, 10.9 mV below the limit, and 16.3 mV (2.33%) in the project's own
+draws more. The worst rail dropped 9.9 mV (1.42%, VDD) in sign-off's
+analysis, 11.1 mV below the limit, and 15.7 mV (2.24%) in the project's own
 grid script, which sets every net to 0.1 transitions a cycle.
 
 Clocks
@@ -238,7 +240,7 @@ uncertainty on the paths between the two clocks, on top of the capture
 clock's own uncertainty, so the hold repair, the sign-off and the
 stand-alone SDCs of the hand-off keep it. The timing models have port arcs
 only, so the chip's own timing does not see these paths, and the allowance
-is the only condition on them. The crossing paths of release 1.5 keep it
+is the only condition on them. The crossing paths of release 1.6 keep it
 with these margins (``make crossings``, worst slack without the allowance
 less the allowance):
 
@@ -253,23 +255,23 @@ less the allowance):
    * - ``clk`` to ``lite_clk`` (201 endpoints)
      - hold
      - 80 (late)
-     - 121.2
-     - 25.3
+     - 116.7
+     - 20.5
    * - ``clk`` to ``lite_clk``
      - setup
      - 30 (early)
-     - 112.9
-     - 319.5
+     - 151.2
+     - 322.8
    * - ``lite_clk`` to ``clk`` (1,556 endpoints)
      - hold
      - 30 (early)
-     - 132.8
-     - 30.0
+     - 130.6
+     - 45.6
    * - ``lite_clk`` to ``clk``
      - setup
      - 80 (late)
-     - 136.5
-     - 356.0
+     - 191.4
+     - 386.4
 
 Apart from the allowance, the block is timed with the rising edges of
 ``clk`` and ``lite_clk`` coincident at its pins. Inside the block, buffers at the root of the
@@ -280,7 +282,7 @@ muxes stand side by side on the south edge, midway between the ``clk`` and
 ``scan_clk`` pins, and the memories' clock pins are balanced with the
 registers of their clock, or clocked 40 ps ahead of them where the
 memory's inputs have setup slack to spare (Specification, Clock trees). The
-insertion delay from each clock pin to the registers of release 1.5, with
+insertion delay from each clock pin to the registers of release 1.6, with
 its extraction, is given below as the mean
 over the registers and the spread between the earliest and the latest
 (``scripts/clock_skew.tcl``, late arrivals with the constraints' derates).
@@ -295,19 +297,19 @@ over the registers and the spread between the earliest and the latest
      - FF (ps)
    * - ``func``
      - ``clk``
-     - 293.5 (281.8 to 313.2)
-     - 217.1 (205.9 to 230.8)
-     - 175.6 (164.3 to 187.1)
+     - 288.6 (255.3 to 309.5)
+     - 213.2 (187.2 to 226.3)
+     - 172.7 (150.0 to 181.4)
    * - ``func``
      - ``lite_clk``
-     - 306.6 (305.5 to 308.0)
-     - 224.8 (223.7 to 226.3)
-     - 177.7 (176.5 to 179.3)
+     - 291.0 (289.2 to 292.1)
+     - 213.8 (212.1 to 215.0)
+     - 169.5 (167.8 to 170.9)
    * - ``shift``
      - ``scan_clk``
-     - 380.2 (368.3 to 399.7)
-     - 281.6 (270.2 to 295.1)
-     - 226.5 (215.2 to 238.1)
+     - 420.7 (387.8 to 441.9)
+     - 304.7 (278.9 to 318.1)
+     - 240.9 (218.5 to 249.9)
 
 The memory clock pins, through their gates:
 
@@ -320,25 +322,24 @@ The memory clock pins, through their gates:
      - FF (ps)
    * - ``u_fse_table_ll``, ``u_fse_table_ml``, ``u_fse_table_of``,
        ``u_input_buffer`` (no lead)
-     - 278.1 to 294.6
-     - 200.4 to 211.3
-     - 157.5 to 165.8
+     - 282.7 to 287.8
+     - 201.1 to 205.9
+     - 157.0 to 162.8
    * - ``u_huffman_table0``, ``u_huffman_table1``, ``u_literal_buffer``,
        ``u_window_bank0``, ``u_window_bank1`` (40 ps lead)
-     - 247.5 to 279.9
-     - 181.1 to 202.2
-     - 143.5 to 159.4
+     - 231.5 to 250.6
+     - 170.2 to 180.6
+     - 135.8 to 142.7
 
-At SS every memory clock pin lies within 15.5 ps of its aim, the mean of
-its clock's registers less its lead, but ``u_literal_buffer``'s, which lies
-26.4 ps after it. The chip's tree must deliver ``clk`` and ``lite_clk``
-with these insertion delays in view, and in test mode ``scan_clk`` about
-87 ps later than ``clk`` at SS, because its wire from the pin to the muxes
-is longer. The figures are those of the whole sign-off run of release 1.5,
-commit ec38c13 (record Whole sign-off run of release 1.5). Inside the
-block, the mean arrival of ``lite_clk`` at its registers is 13.1 ps after
+At SS every memory clock pin lies within 17.2 ps of its aim, the mean of
+its clock's registers less its lead. The chip's tree must deliver ``clk``
+and ``lite_clk`` with these insertion delays in view, and in test mode
+``scan_clk`` about 132 ps later than ``clk`` at SS, because its wire from
+the pin to the muxes is longer. The figures are those of the whole sign-off
+run of release 1.6 (record Whole sign-off run of release 1.6). Inside the
+block, the mean arrival of ``lite_clk`` at its registers is 2.4 ps after
 that of ``clk`` at SS, and the skew between the registers of crossing
-paths lies between -23.2 and +19.9 ps at SS (``scripts/clock_skew.tcl``),
+paths lies between -35.8 and +11.0 ps at SS (``scripts/clock_skew.tcl``),
 which the block's own timing holds beside the pin skew allowance.
 
 Each unit that can idle has a clock gate of the kit's ``ICGx1`` cell, whose
@@ -411,9 +412,9 @@ Test mode and scan
 ------------------
 
 Every flip-flop except the four stages of the two reset synchronizers is on
-one of eight scan chains, 13,936 flip-flops in all, the ``irq`` register
-included. Every chain has 1,742 stages, as the floorplan check counts them
-on release 1.5's layout. Chain 0 holds the 289
+one of eight scan chains, 14,172 flip-flops in all, the ``irq`` register
+included. Chains 0, 2, 4 and 6 have 1,771 stages and the others 1,772, as
+the floorplan check counts them on release 1.6's layout. Chain 0 holds the 289
 ``lite_clk`` flip-flops first and then ``clk`` flip-flops, and chains 1 to 7
 hold ``clk`` flip-flops only. Between stage 288, the last ``lite_clk`` stage,
 and stage 289 of chain 0 stands the lockup latch ``scan_lockup`` (the kit's
@@ -444,7 +445,7 @@ the chains.
      - 0
    * - ``scan_clk``
      - unused
-     - 1,742 pulses to load and unload every chain
+     - 1,772 pulses to load and unload every chain
      - one pulse
    * - ``rst_n``, ``lite_rst_n``
      - as the chip's resets
@@ -594,21 +595,20 @@ Known limits
   by 10% at both corners, so the memories' timing arcs, the models' arcs
   through them, the power and the IR drop are estimates.
 - The memories have no layout in the kit and are empty cells in the GDS.
-- The block has 82,503 placed cells in the whole run of release 1.5
-  (commit ec38c13), fill, taps and macros aside and the 756 spare cells
-  included (78,187 in release 1.4, 80,988 in release 1.3, 83,819 in
+- The block has 84,787 placed cells in the whole run of release 1.6, fill,
+  taps and macros aside and the 756 spare cells included (82,503 in release
+  1.5, 78,187 in release 1.4, 80,988 in release 1.3, 83,819 in
   releases 1.1 and 1.2), against
   the first estimate of 48,000 placed instances (Specification, section
   Size). The outline follows the measured cell count.
-- The block is signed off: the whole sign-off run of release 1.5, commit
-  ec38c13, and the release run on the same build both passed with nothing
-  pending (record Whole sign-off run of release 1.5). The sign-off's DRC runs
-  the kit's deck on samples of the die's windows of about 10 um; 76 of the
-  378 windows were run on release 1.5's layout, and the rest of the die was
-  not run.
-- The timing models are within 7.1 ps of flat timing at every port, the
-  largest difference at the setup of ``s_axil_rready`` at the slow corner,
-  on the pessimistic side (record Whole sign-off run of release 1.5).
+- The block is signed off: the whole sign-off run of release 1.6 and the
+  release run on the same build both passed with nothing pending (record
+  Whole sign-off run of release 1.6). The sign-off's DRC runs the kit's deck
+  on samples of the die's windows of about 10 um; 76 of the 378 windows were
+  run on release 1.6's layout, and the rest of the die was not run.
+- The timing models are within 3.6 ps of flat timing at every port, the
+  largest difference at the setup of ``s_axil_bready`` at the slow corner
+  (record Whole sign-off run of release 1.6).
 - Since release 1.2, ``irq`` falls one ``lite_clk`` cycle later than in
   release 1.1 at the first cycle of a reset (Interface, section Behaviour).
 - The monitor's supply wires share the corridor's 49 M5 tracks with its

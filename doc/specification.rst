@@ -750,9 +750,9 @@ The flow places the two clock muxes side by side on the lowest row, midway
 between the ``clk`` pin and the ``scan_clk`` pin on the south edge (at
 x = 191 um), before the trees are built. The tree builder then moves each
 mux, as a placed cell that drives its clock's net, to the middle of its
-sinks, and the layout holds it there: in release 1.5 the ``clk`` mux stands
-at (134.6, 69.4) um and the ``lite_clk`` mux at (46.8, 10.0) um (in release
-1.4 at (122.0, 74.5) and (52.2, 8.9)). The path from each clock pin to its
+sinks, and the layout holds it there: in release 1.6 the ``clk`` mux stands
+at (140.7, 63.7) um and the ``lite_clk`` mux at (46.6, 9.2) um (in release
+1.5 at (134.6, 69.4) and (46.8, 10.0)). The path from each clock pin to its
 mux, which no register shares, is timed in both modes with the port budgets
 counted from the registers' mean arrival. A trial layout that held both
 muxes at the edge through the tree build took about 1,100 more hold cells
@@ -1137,4 +1137,8 @@ release 1.4). Release 1.5 places 82,503, 4,316 more than release 1.4:
 75,347 synthesized cells against 71,062, most of the difference in the
 second counter arrays of the literal length and match length table
 builders (Frame schedule), and 1,191 hold cells (record Whole sign-off run
-of release 1.5).
+of release 1.5). Release 1.6 places 84,787, 2,284 more than release 1.5:
+77,449 synthesized cells against 75,347, most of the difference in the
+table builders' search for the next symbol with states and the count
+valid bits, and 1,248 hold cells (record Whole sign-off run of release
+1.6).

@@ -333,3 +333,12 @@ area without fill, taps or macros.
      - 0
      - 82,503 placed cells without fill, 1,191 hold cells (1,216); 45.71 mW on six workload frames
      - ``closure_1_5.rst``, ``signoff_1_5.rst``
+   * - release-1.6 (FSE builds with a one-word-a-cycle walk, literals header check order; cd5f401, checks of b1b19ba)
+     - new layout from synthesis, two ECO sessions, GDS and views; release 1.5 rebuilt byte for byte; whole sign-off run and release run
+     - +82.0 (sign-off; +71.8 in the flow)
+     - 0
+     - +8.8 (sign-off, both modes at FF)
+     - 0
+     - 0
+     - 84,787 placed cells without fill, 1,248 hold cells (1,191); 45.45 mW on eight workload frames
+     - ``closure_1_6.rst``, ``signoff_1_6.rst``
