@@ -522,8 +522,21 @@ x-check:
 assertions:
 	scripts/bench_assertions.sh
 
+# the testbench on the kept sources of releases 1.1, 1.2 and 1.3 (one list), 1.4 and 1.5, each with the
+# suites it was signed off with, and the one-line faults in those sources that it must catch
+RELEASE_LISTS = 1.1=$(BASE_RTL_LIST) 1.3=$(RTL_1_3_LIST) 1.4=$(RTL_1_4_LIST) 1.5=$(RTL_1_5_LIST)
+.PHONY: release-bench release-bench-samples ci-stages
+release-bench: $(BASE_RTL_LIST) $(RTL_1_3_LIST) $(RTL_1_4_LIST) $(RTL_1_5_LIST)
+	SIMULATE_TOP="$(SIMULATE_TOP)" python3 scripts/release_bench.py run $(BUILD)/release_bench $(RELEASE_LISTS)
+release-bench-samples: $(BASE_RTL_LIST) $(RTL_1_3_LIST) $(RTL_1_4_LIST) $(RTL_1_5_LIST)
+	SIMULATE_TOP="$(SIMULATE_TOP)" python3 scripts/release_bench.py samples $(BUILD)/release_bench_samples $(RELEASE_LISTS)
+
 # the checks that run at every landing
-ci: cases-check function assertions x-check irq-samples flow-ci early
+CI_STAGES = cases-check function assertions x-check irq-samples release-bench release-bench-samples flow-ci early
+ci: $(CI_STAGES)
+# the number of stages, which CI's last line gives
+ci-stages:
+	@echo $(words $(CI_STAGES))
 
 # samples of the irq register check, each with the verdict it must give
 .PHONY: irq-samples
