@@ -268,3 +268,13 @@ release 1.5's 5, 7, 12 and 29 under the same or a new number, with the
 reasons given above. Of the control survivors, 100 is release 1.5's 99, 104
 its 103 and 114 its 113, with the reasons in the table above; none was
 proved.
+
+Kept sources of earlier releases
+--------------------------------
+
+The draws above are of the current sources only. Three one-line faults in
+the kept sources of releases 1.1 and 1.5 passed every CI check, since no
+stage simulated those sources. The testbench now runs on each earlier
+release's sources with the suites it was signed off with, and catches all
+three (``release_bench.rst``). No draw was made over the kept sources.
+
